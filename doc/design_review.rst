@@ -1,0 +1,164 @@
+=============
+Design review
+=============
+
+The following table holds the faults that the design review found in the
+architecture before design work, each with its failing case, severity, fix and
+the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The latency budget left out the halfbands' group delay. At 23 taps the
+       centre tap of halfband 1 adds 22 cycles and halfband 2 adds 3, so 42
+       pipeline cycles became 67, and 75 at 31 taps.
+     - high
+     - Latency is counted to the aligned (centre-tap) output and the group delay
+       is budgeted. The total is T + 24 cycles, 47 at 23 taps and 55 at 31.
+     - ``latency`` run, ``FIGURE latency_cycles`` at most 60, from the worst
+       slot phase
+   * - DR-2
+     - A change from 15 kHz with W = 128 to 30 kHz (P = 88) lets a 128-sample
+       tail run 40 samples into the next body. The reverse change adds 56
+       unwritten tail entries into a 128-sample head.
+     - high
+     - Tail and head at a boundary use the window and ramp of the following
+       symbol. The scheduler sends W_next with each symbol, and the suffix
+       capture stores that many samples.
+     - ``numerology`` run, both directions with the widest windows
+   * - DR-3
+     - The three SRAMs are 702.83 + 416.64 + 236.80 = 1,356 um wide, against a
+       partition edge of about 1,157 um.
+     - high
+     - Two rows. The input buffer and one single-port SRAM stand in the south
+       row, and the other stands above the east end with a channel of at
+       least 40 um. None is rotated.
+     - floorplan check in CI (orientation, keep-outs, utilization), picture and
+       global-route overflow of the first placed partition
+   * - DR-4
+     - All carriers are muted after the last symbol of a slot. The gates close
+       with samples in flight, ``dac_data`` holds a DC value for the whole
+       uplink slot, and the last tail is lost or added into the next burst.
+     - high
+     - A muted period is a symbol of zeros that still receives the pending
+       tail. Gates close only after zeros have reached the ``out_`` and east
+       registers, and the symbol after a mute has no tail.
+     - ``mute`` run, every east sample against the model, ``dac_data`` zero
+       while all carriers are muted
+   * - DR-5
+     - A register write, a ramp load or early IFFT samples reach a partition
+       whose root gate is closed, and the logic never sees them.
+     - high
+     - The top raises ``clk_en`` for a pending configuration access and while
+       its input stage holds a sample, and holds the sample until the clock
+       runs.
+     - ``idle`` run, accesses to every partition and early IFFT samples,
+       nothing lost
+   * - DR-6
+     - I = Q = 30,000 at an NCO phase of 45 degrees gives a Q product of 42,426,
+       which wraps to -23,110 in 16 bits.
+     - high
+     - Every stage that can grow rounds and saturates to 16 bits, with its
+       scaling in the specification.
+     - ``fullscale`` run, ``workload`` run
+   * - DR-7
+     - A late sample's port A write falls in the cycle of its port B read. The
+       dual-port SRAM does not define that read, and its behavioural model
+       hides it.
+     - medium
+     - The read slot reads only an entry written a cycle earlier. Otherwise it
+       sends zero, sets UNDERFLOW and drops input until the next first flag.
+     - ``underflow`` run, assertion on equal port addresses
+   * - DR-8
+     - The retiming flop of the gate enable is clocked about 1.5 ns (slow) and
+       0.7 ns (fast) before the other port registers, beyond what sign-off
+       allows a port register.
+     - medium
+     - The flop is listed as a timing offset with its reason, and the
+       ``clk_en`` budget counts from the root arrival at both levels.
+     - partition timing sign-off (clock check), flat timing over both levels
+   * - DR-9
+     - The grid fed the mixers from a trunk in a 30 um channel. A 12.5 um
+       TopMetal1 bar over 1,066 um has 1.8 ohm and uses the top's whole drop at
+       8.4 mA.
+     - medium
+     - The west and east taps sit at the rows' outer edges, where the TopMetal2
+       straps are densest. Carrier 2's mixer is the worst load.
+     - top IR sign-off, drop and current-density maps at 1.25 x power with the
+       worst point named
+   * - DR-10
+     - A core reset falls after the core acted on a request but before the
+       acknowledge crossed, so the access is lost or replayed. Separately,
+       ``A_BIST_EN`` changes while functional slots still access the SRAMs.
+     - medium
+     - An access in flight at a core reset is carried out after the reset on
+       the reset state, then acknowledged. A collar changes ``A_BIST_EN`` only
+       after a cycle without access and allows none in the cycle after.
+     - ``core_reset`` run, ``mbist`` run entered during traffic with the
+       assertion on the SRAM enables
+   * - R2-1
+     - The IFFT has put 200 samples of symbol k + 1 in the buffer when k + 1 is
+       muted. They stay, and at the unmute they pass the first-flag check and
+       are sent 14 symbols late, with every later symbol late too.
+     - high
+     - The IFFT sends nothing for a muted symbol except one it had begun. At a
+       muted symbol's first slot a first-flagged head entry is discarded with
+       the rest of that symbol, credits are returned, and the clock runs until
+       it is done.
+     - ``mute`` run, a symbol already begun when the mute applies
+   * - R2-2
+     - A core reset with 56 of 256 credits left. If both sides assume 256
+       credits the other 200 are lost, if the block sends 256 pulses the IFFT
+       holds 312, and during reset the IFFT can still spend its credits.
+     - high
+     - ``ifft_ready`` is low during a core reset, the IFFT clears its credits
+       and sends nothing while it is low, and the block returns exactly 256
+       credits after the release.
+     - ``core_reset`` run, credits counted after the reset
+   * - R2-3
+     - A muted carrier's closed gate stops its NCO and its sample-slot counter.
+       At the unmute its phase is off by the offset times the closed time, not
+       repeatably, and the slots can be a cycle off frame time.
+     - high
+     - The top keeps a free-running phase accumulator per carrier and sends
+       each symbol's start phase, defined from frame time. The partition
+       reloads its slot counter at every ``sym_start``.
+     - ``mute`` run, carrier with nonzero FCW muted for many symbols, ``idle``
+       run
+   * - R2-4
+     - At 30 kHz with W = 32, a write of 15 kHz with W = 128 late in a slot's
+       last symbol finds the suffix already stored with 32 samples, so 96 stale
+       tail entries enter the next head. A 30 kHz slot can also end in the
+       middle of a 15 kHz slot.
+     - high
+     - The settings of a symbol are latched when the symbol before it starts,
+       so a later write applies a symbol later. A numerology changes only at a
+       subframe start and is deferred otherwise.
+     - ``numerology`` run, late numerology write deferred
+   * - R2-5
+     - The partition's drop starts at its TopMetal1 straps and the top's ends
+       there, so the current that runs along those straps to inner straps is
+       counted at neither level. 10 mA through 0.65 ohm of strap drops 0.54%,
+       so both levels at their limits give 2.5% in fact.
+     - medium
+     - A flat grid from the taps through the partitions' TopMetal1 to the cells
+       is also analysed at 1.25 x power and held to 2% and to 70% of the
+       current limits.
+     - flat IR analysis at 1.25 x power, to be run on the first routed pass
+       and not run yet
+   * - R2-6
+     - With W = 0 and a full-scale last sample before a mute, the flush counted
+       only the halfbands' group delay, so the gates close before the filters'
+       response ends and an old sample in halfband 1 enters the next burst.
+     - high
+     - The partition stays active for 160 cycles after its last nonzero window
+       output, which covers the full response (at most 73 cycles at 31 taps),
+       so ``out_data`` is zero before the gate closes.
+     - ``mute`` run with W = 0

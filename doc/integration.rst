@@ -1,0 +1,154 @@
+===============================
+Umbrette-WOLA integration notes
+===============================
+
+Umbrette-WOLA is delivered as the hard block ``wola_top``, which contains four
+placed instances of the hard partition ``wola_carrier``. Its outline is about
+2,524 x 2,052 um (specification, section 9.3). The IFFT block abuts its west
+edge, the DAC serializer sits across a channel from its east edge, and the
+register host, the frame strobe, the clocks, the resets and the test pins
+connect on its north edge. These notes give what the chip must provide around
+it.
+
+
+1 IFFT abutment
+===============
+
+The IFFT abuts the west edge. The sample ports of carriers 0 and 1 lie within
+the height of the north band and those of carriers 2 and 3 within the south
+band, as the following table gives. ``ifft_ready`` lies with the carrier 0
+group.
+
+========================================  ================================
+Pins                                      West edge, y from the lower edge
+========================================  ================================
+``ifft0_*``, ``ifft1_*``, ``ifft_ready``  1,782 to 2,042 um (north band)
+``ifft2_*``, ``ifft3_*``                  10 to 210 um (south band)
+========================================  ================================
+
+The IFFT's side of every port path has 3.3 ns, measured against the mean clock
+arrival at the block's port registers. An input must reach the pin within
+3.3 ns of the launching edge, and an output must get from the pin to the IFFT's
+register in 3.3 ns before the capturing edge. The IFFT's port registers must
+therefore sit close to the edge. The IFFT must follow the
+credit, ready, symbol order and deadline rules of the interface description,
+section 5. In short, it sends only with a credit and while ``ifft_ready`` is 1,
+clears its credits while ``ifft_ready`` is 0, sends nothing for a muted symbol
+except one it has begun, and delivers each sample by edge R - 3 of its read
+slot.
+
+
+2 DAC serializer
+================
+
+``dac_valid`` and ``dac_data`` leave the east edge from registers in the east
+band. The output budget is 3.7 ns, so the block delivers the data at the pins
+within 8.138 - 3.7 = 4.44 ns of its clock edge, and the channel route and the
+serializer's setup have the remaining 3.7 ns, measured against the mean clock
+arrival. The pins are specified for a load of 30 fF.
+The serializer's capture register must be clocked from the same ``clk`` tree,
+balanced to the block's mean arrival. ``dac_valid`` is 1 while the frame timing
+runs and the data is 0 while every carrier is muted.
+
+
+3 Clocks and supply
+===================
+
+``clk`` (122.88 MHz) enters at the middle of the north edge and ``reg_clk``
+(20 MHz, asynchronous) on the same edge. The block balances its own tree, and
+the chip balances the arrival at the ``clk`` pin against the IFFT and the
+serializer.
+
+VDD and VSS each enter at five TopMetal2 taps, which are the block's only
+supply pins. Two are on the west edge and two on the east edge, one at the
+height of each partition row's outer edge, and one is on the north edge above
+the vertical channel. The chip's pad-fed core ring must reach every tap. The
+block's static drop limit, 2% of 1.2 V per rail at 1.25 times peak power, is
+counted from the taps, so the drop of the ring and the pads up to the taps
+belongs to the chip. The block uses every layer up to TopMetal2, so the chip
+routes no signal across it. The exact tap positions and widths are given in the
+block's LEF.
+
+
+4 Reset sequencing
+==================
+
+``rst_n`` and ``reg_rst_n`` are independent and may be released in either
+order. Each must be held low for the minimum given in the interface
+description, section 10.3, with its clock running. The start-up order is given
+in the following table.
+
+====  =======================================================================
+Step  Action
+====  =======================================================================
+1     Assert ``rst_n`` and ``reg_rst_n`` with both clocks running, keep
+      ``frame_strobe``, ``mbist_en``, ``scan_mode`` and ``scan_en`` at 0.
+2     Release both resets. ``ifft_ready`` rises and each carrier returns 256
+      credits.
+3     Load both ramp halves of every carrier, then write GAIN, NCO_FCW, CTRL
+      and TIMING.
+4     Send the frame strobe. The carriers start at the first half boundary of
+      frame time, and ``dac_valid`` rises 48 cycles after the strobe.
+====  =======================================================================
+
+A core reset alone empties the input buffers, stops the timing and resets every
+register except the ramp tables. The IFFT must drop its credits while
+``ifft_ready`` is 0 and continue at a symbol start afterwards. The host then
+repeats steps 3 and 4.
+
+
+5 Memory BIST
+=============
+
+Memory BIST runs before traffic, and a core reset must follow it, because
+afterwards every SRAM holds zeros and the partitions' state is not specified.
+The sequence is given in the following table.
+
+====  =======================================================================
+Step  Action
+====  =======================================================================
+1     With both resets released, raise ``mbist_en``.
+2     Wait for ``mbist_done`` = 1 (two passes of March C- over all 12 SRAMs).
+3     Read ``mbist_fail`` or the BIST register at 0x002 for the failing SRAM.
+4     Lower ``mbist_en``. ``mbist_done`` falls.
+5     Pulse ``rst_n``, then continue at step 3 of the start-up order.
+====  =======================================================================
+
+Raising ``mbist_en`` during traffic is allowed, but the output is not specified
+from then until the core reset after BIST (interface description, section 11).
+
+
+6 Scan
+======
+
+The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. Bits 0
+to 15 are the four chains of each partition (bit 4C + j is chain j of
+``u_carrierC``), bits 16 to 19 the top's ``clk`` chains and bit 20 its
+``reg_clk`` chain. They shift at 25 MHz with ``scan_mode`` = 1 and
+``scan_en`` = 1, and the scan pins have 10 ns each way. In functional use the
+chip ties ``scan_mode`` and ``scan_en`` to 0.
+
+
+7 Hand-off views
+================
+
+``make handoff`` builds the views from the routed databases of both levels and
+writes them under build/handoff/, one folder per level. The views are listed in
+the following table.
+
+==============================  ================  ==================
+View                            ``wola_carrier``  ``wola_top``
+==============================  ================  ==================
+GDS                             yes               yes, with the four
+                                                  partitions merged
+LEF abstract                    yes               yes
+Liberty, slow and fast corners  yes               yes
+Netlist                         yes               yes
+SPEF                            yes               yes
+SDC                             yes               yes
+==============================  ================  ==================
+
+The drop and current-density maps at 1.25 times peak power, the idle and
+full-load power figures and the memory BIST simulation of the final netlist
+come from the sign-off run. Their figures are given in the README's results
+table and runs/.

@@ -1,0 +1,1105 @@
+===========================
+Umbrette-WOLA specification
+===========================
+
+Umbrette-WOLA is the transmit shaper and up-converter of a four-carrier LTE/NR
+small cell. For each carrier it windows the IFFT's extended OFDM symbols by
+overlap-add, interpolates them by four to the core rate and mixes them to the
+carrier offset. The four carriers are then scaled, added and saturated into one
+32-bit I/Q stream of one sample per core cycle, which leaves on the east edge
+towards the DAC serializer. The block is built in IHP SG13G2 at 122.88 MHz as
+two levels: the carrier partition ``wola_carrier``, placed four times, and the
+top ``wola_top``. Ports, registers and protocols are specified in the interface
+description. Integration rules for the chip are given in the integration notes.
+
+
+1 Design overview
+=================
+
+1.1 Function
+------------
+
+Each carrier partition receives one carrier's symbols from the IFFT on a
+valid/credit port and holds them in a 256-entry input buffer. The window stage
+multiplies the first W samples of each symbol (its head) by a rising ramp and
+adds the previous symbol's tail. The tail is the first W body samples of the
+previous symbol (its cyclic suffix), stored while that symbol ran and multiplied
+by the falling ramp. Two halfband filters then raise the rate from 30.72 MHz to
+61.44 MHz and 122.88 MHz, and an NCO with a complex mixer shifts the carrier to
+its offset.
+
+The top holds the frame scheduler, which times every carrier's symbols against
+the frame strobe, and the combiner, which applies each carrier's gain and adds
+the four carriers. It also holds the register port, the memory BIST controller
+for the 12 SRAMs, the IFFT input stages, the reset synchronizers and the clock
+gates of the combiner and the BIST controller.
+
+The main figures are listed in the following table.
+
+===================  ================================================
+Item                 Value
+===================  ================================================
+Core clock ``clk``   122.88 MHz (8.138 ns)
+Carrier sample rate  30.72 MHz, one sample every 4 core cycles
+Carriers             4, each 15 kHz or 30 kHz subcarrier spacing
+Output               32-bit I/Q, one sample every core cycle
+Register port clock  20 MHz (50 ns), asynchronous to ``clk``
+SRAMs                12, three in each partition
+Estimated size       78,000 placed cells, 4 x 16,000 in the
+                     partitions and 14,000 of the top's own
+Latency limit        60 core cycles, 47 budgeted at ``HB1_TAPS`` = 23
+Static drop limit    2% of 1.2 V per rail at 1.25 x peak power
+Idle limit           15% of full-load standard-cell power
+===================  ================================================
+
+1.2 Size and the halfband 1 length
+----------------------------------
+
+The length of halfband 1, ``HB1_TAPS``, is the sizing parameter of
+``wola_carrier``. It may be 19, 23, 27 or 31 and changes neither throughput nor
+interfaces. After the first synthesis of each level the value whose partition
+cell count comes nearest 16,000 is chosen. Until that count exists the value is
+23, and every figure in this document that depends on it is stated for 23 and as
+a formula of T = ``HB1_TAPS``. The cell counts of each level are given in the
+README's results table and in runs/ once synthesized. No logic is added to reach
+a size and no function is cut to stay under it.
+
+The cell ceilings of the sign-off limits are 32,000 for ``wola_carrier`` and
+28,000 for the top's own logic, twice the estimated counts.
+
+
+2 Numerologies and frame timing
+===============================
+
+2.1 Numerologies
+----------------
+
+Each carrier uses one of two numerologies, chosen by the NUMEROLOGY bit of its
+CTRL register. A symbol consists of P prefix samples (window extension, then
+cyclic prefix) followed by an N-sample body. The parameters are given in the
+following table.
+
+==  =======  ====  ===============  ========  ===========  =====
+mu  Spacing  N     P, first symbol  P, other  Symbols per  W max
+                   of each half     symbols   half
+==  =======  ====  ===============  ========  ===========  =====
+0   15 kHz   2048  160              144       7            128
+1   30 kHz   1024  88               72        14           72
+==  =======  ====  ===============  ========  ===========  =====
+
+Both numerologies fill a half exactly (2,208 + 6 x 2,192 and 1,112 + 13 x 1,096
+samples). A 15 kHz slot is 14 symbols and spans one subframe. A 30 kHz slot is
+14 symbols and spans one half. W max never exceeds the shortest prefix of its
+numerology, so a head never reaches the body of its own symbol and a tail never
+reaches beyond the prefix of the next.
+
+2.2 Frame timing
+----------------
+
+Frame time is counted in carrier samples. The time units are given in the
+following table.
+
+========  ===============  ===========
+Unit      Carrier samples  Core cycles
+========  ===============  ===========
+Sample    1                4
+Half      15,360           61,440
+Subframe  30,720           122,880
+Frame     307,200          1,228,800
+========  ===============  ===========
+
+The frame position of a sample is p = half x 15,360 + sample, with half in 0 to
+19, and it wraps at 307,200. A half boundary is a position with p mod 15,360 = 0
+and a subframe start is a position with p mod 30,720 = 0.
+
+The TIMING register holds the start position p0 (START_HALF and
+START_SAMPLE). A frame strobe is a one-cycle pulse on ``frame_strobe``. When it
+is sampled at edge Es, position p0 is given the read slot Es + 32 and the timing
+runs (TIMING.RUNNING = 1). From then on the read slot of position
+p is
+
+::
+
+    R(p) = Es + 32 + 4 (p - p0)
+
+counted across halves and frames. The read slot is the edge at which the carrier
+input reads a sample from its input buffer, and every carrier uses the same
+slots.
+
+The carriers' symbol timing starts at the first half boundary at or after p0
+(p0 itself when START_SAMPLE is 0). Until then every carrier is muted and has no
+tail. From that boundary on, every carrier has a symbol boundary at every symbol
+of its current numerology, whether it is muted or not. Before the first strobe
+after a core reset nothing is scheduled and ``dac_valid`` is 0.
+
+A strobe that arrives while the timing runs is handled as follows. A strobe
+sampled at edge Es + 1,228,800 k (k = 1, 2, ...), exactly a whole number of
+frames after the strobe that started the timing, while TIMING holds the same
+start position as then, is the expected strobe and changes nothing. Any other
+strobe restarts the timing as described above, from its own edge. Every carrier
+is then muted until the next half boundary, its tail is dropped and its phase
+reference is reset. ``dac_valid`` falls at a restart and rises again 48 cycles
+after the new strobe. Output samples that still carry data from before a
+restart are not specified. Testbench runs use one strobe, or strobes exactly
+10 ms apart.
+
+2.3 Symbol settings and when they apply
+---------------------------------------
+
+The scheduler gives each symbol k of carrier c the settings in the following
+table.
+
+==========  ===================================================================
+Setting     Value
+==========  ===================================================================
+mute        not CTRL.ENABLE
+mu          CTRL.NUMEROLOGY
+P           long or short prefix of mu, by the symbol's position in its half
+N           2048 (mu = 0) or 1024 (mu = 1)
+W           CTRL.WINDOW, clamped to W max of mu
+W_next      W of symbol k + 1, clamped to W max of that symbol's numerology
+tail_valid  1 if symbol k - 1 was unmuted, 0 for the first symbol of the timing
+phi         phase at the start of the symbol (section 3.6)
+fcw         NCO_FCW
+==========  ===================================================================
+
+The settings of symbol k + 1 are fixed while symbol k starts. They are taken
+from the CTRL and NCO_FCW registers within the 32 core cycles that end at edge
+R_k - 5, where R_k is the read slot of the first sample of symbol k. A write
+carried out in the core before that interval applies to symbol k + 1. A write
+carried out after it applies to symbol k + 2 at the earliest. For a write
+carried out inside the interval either outcome is allowed. The first symbol of
+the timing takes its settings in the same way, in the 32 cycles that end at its
+own edge R - 5.
+
+A numerology may change only at a subframe start. If the pending NUMEROLOGY
+differs from that of symbol k and symbol k + 1 does not begin at a subframe
+start, the whole pending CTRL is deferred. Symbol k + 1 then keeps the CTRL
+settings of symbol k and the decision is taken again at the next symbol.
+NCO_FCW is never deferred. The first symbol of the timing uses the NUMEROLOGY in
+the register even if its half boundary is not a subframe start.
+
+GAIN is not latched per symbol. It applies in the combiner from the cycle in
+which the write is carried out.
+
+
+3 Signal processing
+===================
+
+3.1 Conventions
+---------------
+
+A sample is 32 bits, with I in bits [31:16] and Q in [15:0], each a 16-bit two's
+complement number. I and Q pass through the window and the halfbands separately
+and by the same rule. Two operators are used throughout:
+
+* round_s(a) = (a + 2^(s-1)) >> s with an arithmetic shift, that is, rounding
+  half up.
+* sat16(a) clamps a to -32,768 to 32,767.
+
+Every sum ahead of a rounding is computed exactly. Every stage that can grow
+ends in round and sat16, so a full-scale sample saturates and never wraps.
+
+3.2 Window
+----------
+
+For symbol k with input samples s[0] to s[P+N-1], the window output is
+
+::
+
+    y[n] = sat16(round_15(s[n] r[n] + t[n] (32768 - r[n])))   for n < W
+
+    y[n] = s[n]                                               for n >= W
+
+with r[n] = RAMP[128 mu + n] of the partition's ramp table. The tail is
+t[n] = s_(k-1)[P_(k-1) + n], the first W body samples of symbol k - 1, when
+tail_valid is 1, and 0 otherwise. Symbol k - 1 stored exactly these W samples
+because its W_next equals W of symbol k. The input s is 0 in a muted symbol and
+wherever the carrier input substitutes zero after an underflow or a
+misalignment.
+
+A ramp entry is a 16-bit unsigned number in which 32,768 stands for 1.0. Entries
+must lie in 0 to 32,768. With such entries y is a weighted mean of s and t and
+sat16 never acts. The output for a larger entry is not specified. The table
+holds 128 entries for each numerology and the block uses whatever is loaded. A
+raised cosine, r[n] = round(32768 x 0.5 x (1 - cos(pi (n + 0.5) / W))), is the
+usual content.
+
+A muted symbol still receives the tail of the unmuted symbol before it, so a
+burst ends on the falling ramp. The symbol after a muted symbol has
+tail_valid = 0.
+
+3.3 Halfband 1
+--------------
+
+Halfband 1 interpolates by two from 30.72 MHz to 61.44 MHz. It has
+T = ``HB1_TAPS`` = 4M + 3 taps g[0] to g[T-1], symmetric about the centre tap
+g[(T-1)/2] = 1. Odd taps other than the centre are 0. The even taps are designed
+as h[k] = sinc((k - (T-1)/2) / 2) x kaiser(T, 6.0)[k], scaled so that the even
+taps add up to 1, and quantized to G[k] = round(g[k] 2^17) as 18-bit signed
+numbers. The generator model/gen_rtl_tables.py writes them for every allowed T
+into rtl/wola_coefficients_pkg.sv. The values at T = 23 are given in the
+following table, where taps k and 22 - k are equal.
+
+======  ================
+Tap k   G[k]
+======  ================
+0, 22   -113
+2, 20   975
+4, 18   -3,469
+6, 16   9,205
+8, 14   -22,602
+10, 12  81,540
+11      131,072 (centre)
+======  ================
+
+The input x is the window output stream of the carrier, one sample every 4
+cycles, continuous across symbols and muted periods, and 0 before any sample.
+The output is
+
+::
+
+    z[m] = x[(m - 2M - 1) / 2]                                   for odd m
+
+    z[m] = sat16(round_17(sum over even k of G[k] x[(m - k) / 2]))   for even m
+
+The odd outputs are copies, because (T - 1) / 2 = 2M + 1 is odd. For the even
+outputs the two samples of each symmetric pair are added first (17 bits) and
+then multiplied. The group delay is (T - 1) / 2 outputs, that is T - 1 core
+cycles.
+
+3.4 Halfband 2
+--------------
+
+Halfband 2 interpolates by two from 61.44 MHz to 122.88 MHz with the fixed taps
+[-1, 0, 9, 16, 9, 0, -1] / 16. The output is
+
+::
+
+    w[j] = z[(j - 3) / 2]                                                  for odd j
+
+    w[j] = sat16(round_4(-z[j/2] + 9 z[j/2 - 1] + 9 z[j/2 - 2] - z[j/2 - 3]))   for even j
+
+Its group delay is 3 core cycles. Across both halfbands, input sample x[n] is
+aligned with output w[4n + T + 2].
+
+3.5 Aligned regions
+-------------------
+
+Let n_k be the index in the carrier's x stream of the first sample of symbol k.
+The aligned region of symbol k is the range of output indices
+4 n_k + T + 2 <= j < 4 n_(k+1) + T + 2. Phase and frequency of the NCO change at
+region boundaries, so the filters' ringing from symbol k - 1 is mixed with the
+settings of symbol k.
+
+3.6 NCO
+-------
+
+Within the aligned region of symbol k the phase of output j is
+
+::
+
+    theta[j] = phi_k + fcw_k (j - 4 n_k - T - 2)   mod 2^32
+
+where fcw is the phase step per core cycle (2^32 is one turn). The start phase
+is phi = 0 at the first symbol boundary after the strobe that started the
+timing, and
+
+::
+
+    phi_(k+1) = phi_k + 4 fcw_k (P_k + N_k)   mod 2^32
+
+for every symbol, muted or not. The top keeps one free-running 32-bit phase
+accumulator per carrier, which adds the current symbol's fcw every cycle and is
+sent with each symbol. The phase after a mute is therefore fixed by frame time,
+however long the partition's clock was stopped.
+
+The sine table holds S[i] = round(32767 sin(2 pi (i + 0.5) / 1024)) for i = 0 to
+255. It is written by model/gen_rtl_tables.py into rtl/wola_sine_rom.sv. With
+p = theta >> 22 (10 bits), quadrant q = p[9:8] and index i = p[7:0], sine and
+cosine are taken as given in the following table.
+
+==========  ===========  ===========
+Quadrant q  sin          cos
+==========  ===========  ===========
+0           S[i]         S[255 - i]
+1           S[255 - i]   -S[i]
+2           -S[i]        -S[255 - i]
+3           -S[255 - i]  S[i]
+==========  ===========  ===========
+
+3.7 Mixer
+---------
+
+The mixer rotates each halfband 2 output by theta:
+
+::
+
+    I' = sat16(round_15(I cos - Q sin))
+
+    Q' = sat16(round_15(I sin + Q cos))
+
+As an example, I = Q = 30,000 at p = 128 (45 degrees, sin = 23,241,
+cos = 23,099) gives I' = -130 and an exact Q' of 42,426, which saturates to
+32,767.
+
+3.8 Combiner
+------------
+
+The combiner adds the four carriers' mixer outputs with their GAIN registers
+(unsigned, 0x8000 = 1.0):
+
+::
+
+    D_I = sat16(round_15(sum over c of GAIN_c I'_c))
+
+and D_Q likewise. The east output is ``dac_data`` = {D_I, D_Q}. A carrier whose
+partition clock is stopped contributes 0, because its ``out_data`` register
+holds 0 before the gate closes (section 8.2).
+
+3.9 Output timing
+-----------------
+
+Let x_c[n] be the window output of carrier c for frame position p0 + n, with
+x_c[n] = 0 for n < 0. Each carrier's w, I' and Q' follow from sections 3.3 to
+3.7 with this indexing. The east output at edge Es + 48 + j is then D[j] for
+every j >= 0, so the aligned output of the sample at position p appears at
+edge R(p) + T + 18. Outputs ahead of the first symbol's aligned region are 0.
+``dac_valid`` is 1 at every edge from Es + 48 on while the
+timing runs, and 0 before. A core reset clears it. While every carrier is muted
+and its filters have been flushed, ``dac_data`` is 0.
+
+
+4 Hierarchy and names
+=====================
+
+The names in the following table are fixed and are used by the sign-off limits.
+
+===============================  =============================================
+Item                             Name
+===============================  =============================================
+Top level and its configuration  ``wola_top``
+Partition and its configuration  ``wola_carrier``
+Partition instances              ``u_carrier0`` to ``u_carrier3``, written out
+Core clock                       ``clk``
+Register port clock              ``reg_clk``
+Core reset                       ``rst_n``
+Register port reset              ``reg_rst_n``
+Modes                            ``func``, ``shift``, ``mbist``
+Sizing parameter                 ``HB1_TAPS`` of ``wola_carrier``
+===============================  =============================================
+
+The RTL holds one module per file. The modules of each level are listed in the
+following table.
+
+=========================  =========  =======================================
+Module                     Level      Function
+=========================  =========  =======================================
+``wola_top``               top        top level, the four partition instances
+``wola_carrier``           partition  partition level
+``wola_carrier_input``     partition  input buffer pointers, credits,
+                                      first-sample check, discard
+``wola_window``            partition  suffix capture, ramp and tail reads,
+                                      overlap-add
+``wola_halfband1``         partition  halfband 1
+``wola_halfband2``         partition  halfband 2
+``wola_nco``               partition  phase accumulator, sine and cosine
+``wola_mixer``             partition  complex multiply
+``wola_carrier_regs``      partition  STATUS and ramp access, cfg bus
+``wola_bist_collar``       partition  BIST port drive and compare
+``wola_frame_scheduler``   top        frame position, strobe, phases
+``wola_symbol_scheduler``  top        one carrier's symbol settings
+``wola_combiner``          top        gain, sum, saturation, east register
+``wola_register_bridge``   top        register port, crossing, registers
+``wola_mbist_controller``  top        March C- sequence
+``wola_input_stage``       top        IFFT port registers and FIFO
+``wola_reset_sync``        both       reset synchronizer
+``wola_sync``              top        two-flop level synchronizer
+``wola_clock_gate``        both       wrapper of ``sg13g2_slgcp_1``
+``wola_sram_2p_256x32``    partition  input buffer wrapper
+``wola_sram_1p_256x32``    partition  tail buffer wrapper
+``wola_sram_1p_256x16``    partition  ramp table wrapper
+``wola_coefficients_pkg``  partition  halfband 1 taps (generated)
+``wola_sine_rom``          partition  sine table (generated)
+=========================  =========  =======================================
+
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are given in the following table. Uncertainty is 250 ps for setup
+and 50 ps for hold in every mode. Timing must hold at the slow corner (1.08 V,
+125 C) with 5% OCV, and hold also at the fast corner.
+
+===========  =======================  ===================  =========
+Clock        Function                 ``func``, ``mbist``  ``shift``
+===========  =======================  ===================  =========
+``clk``      core, north edge centre  8.138 ns             40 ns
+``reg_clk``  register port            50 ns, asynchronous  40 ns
+===========  =======================  ===================  =========
+
+The sign-off limits state the ``clk`` period rounded to 8.14 ns. The only
+crossings between the clocks are in the register bridge (interface
+description, section 4.2) and at the reset and ``mbist_en`` synchronizers. Each
+is bounded by a maximum delay of one core period (8.138 ns).
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port's ``reg_clk``
+side. Both are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own clock. The partition's ``rst_n`` comes from
+the top's core synchronizer and is released once more through the partition's
+own synchronizer on the ungated clock, so the partition's flops see a clean
+release even while its gate is closed. With ``scan_mode`` = 1 every reset
+synchronizer passes its input straight through, so the resets stay under the
+tester's control while the chains shift. What a reset of one domain alone does
+is specified in the interface description, section 10.
+
+5.3 Modes
+---------
+
+The three modes are held by case analysis on the mode pins as the following
+table gives.
+
+=====  =============  ===========  ============  =============================
+Mode   ``scan_mode``  ``scan_en``  ``mbist_en``  Clocks
+=====  =============  ===========  ============  =============================
+func   0              0            0             ``clk`` 8.138, ``reg_clk`` 50
+shift  1              1            0             both 40 ns (25 MHz)
+mbist  0              0            1             ``clk`` 8.138, ``reg_clk`` 50
+=====  =============  ===========  ============  =============================
+
+The flow's own constraints leave ``scan_en`` free so that the shift paths get
+hold repair. The sign-off constraints of each mode fix it as in the table.
+
+
+6 Pipeline and cycle offsets
+============================
+
+6.1 Cycle offsets
+-----------------
+
+Every offset counts rising edges of ``clk``. An input sampled at edge E is the
+value present just before E. The offsets of one sample sent at its deadline
+are given in the following table, relative to its read slot R. They are exact,
+and the reference model and the testbench rely on them.
+
+=========================================================  =================
+Event                                                      Edge
+=========================================================  =================
+Top drives the partition's ``sym_`` inputs (first sample)  R - 5
+Partition samples ``sym_start``                            R - 4
+Sample sampled at the west port (deadline)                 R - 3
+Partition input register (clock running, FIFO empty)       R - 2
+Input buffer write                                         R - 1
+Input buffer read (read slot)                              R
+Following reads of the symbol                              R + 4, R + 8, ...
+Aligned output in the partition's ``out_data``             R + T + 13
+Aligned output in the top's band register                  R + T + 14
+Aligned output in ``dac_data``                             R + T + 18
+=========================================================  =================
+
+Between the read and ``out_data`` the sample passes the buffer output register
+(1 cycle), the window (3), the group delay of halfband 1 (T - 1) and of halfband
+2 (3), the halfbands' arithmetic registers (3), the NCO and mixer (3) and the
+output register (1). Between ``out_data`` and ``dac_data`` it passes the band
+register (1) and the combiner with the east register (4).
+
+6.2 Latency budget
+------------------
+
+Latency is counted from the edge E0 at which a symbol's first prefix sample is
+sampled at the west port to the edge at which its aligned output is in
+``dac_data``, with an empty input buffer and no contention. A sample sampled at
+E0 can be read from E0 + 3 on, and read slots come every 4 cycles, so the worst
+phase is E0 = R - 6, one cycle too late for slot R - 4. The budget at that phase
+is given in the following table.
+
+==============================================  ======  =========
+Stage                                           Cycles  At T = 23
+==============================================  ======  =========
+West port register to partition input register  1       1
+Partition input register to input buffer write  1       1
+Write to the earliest read                      1       1
+Wait for the read slot, worst phase             3       3
+Buffer output register                          1       1
+Window (multiply, overlap-add, saturation)      3       3
+Halfband 1 group delay                          T - 1   22
+Halfband 2 group delay                          3       3
+Halfband arithmetic registers                   3       3
+NCO and mixer                                   3       3
+Partition output register                       1       1
+Band register                                   1       1
+Combiner and east register                      4       4
+Total                                           T + 24  47
+==============================================  ======  =========
+
+The limit is 60 cycles, and it holds for every allowed length (43, 47, 51 and 55
+cycles at T = 19, 23, 27 and 31). The multipliers get no pipeline stages beyond
+this budget. The latency run measures the sample sent at R - 3, R - 4, R - 5 and
+R - 6 and reports the largest, which must equal T + 24.
+
+
+7 SRAM use
+==========
+
+7.1 Macros
+----------
+
+Each partition holds the three SRAMs in the following table. Sizes are from the
+kit's LEF and clock-to-output times from its slow-corner Liberty.
+
+============  ===================================  ===============  ==========
+SRAM          Macro                                Size (um)        Clock to Q
+============  ===================================  ===============  ==========
+Input buffer  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.83 x 136.97  5.31 ns
+Tail buffer   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  5.18 ns
+Ramp table    ``RM_IHPSG13_1P_256x16_c2_bm_bist``  236.80 x 118.78  5.00 ns
+============  ===================================  ===============  ==========
+
+Every SRAM output is captured by a register at the macro's pins with no logic in
+between, because the clock-to-output time leaves no room for more. ``A_DLY`` and
+``B_DLY`` are tied to 1, and ``A_BIST_CLK`` and ``B_BIST_CLK`` are on the
+clock net of ``A_CLK``. Each SRAM stands behind a wrapper module.
+
+The input buffer's port A writes arriving samples (up to one per cycle) and its
+port B reads one sample per sample period. The tail buffer has two 128-entry
+halves, and consecutive symbols alternate between them, so the suffix that a
+symbol stores never overwrites the tail that its own head reads. The ramp table
+holds 128 entries for each numerology at address 128 mu + n.
+
+7.2 Access slots
+----------------
+
+Within each 4-cycle sample period every SRAM access has a fixed slot. The slots
+are counted from the read slot R of the period, and the partition reloads its
+sample-period counter at every ``sym_start``, so a stopped clock never shifts
+them. The slots are given in the following table.
+
+============  ==================================  =========
+SRAM          Access                              Slot
+============  ==================================  =========
+Input buffer  port B read of the head entry       R
+Input buffer  port A write of an arriving sample  any cycle
+Ramp table    window read of sample n             R
+Tail buffer   tail read of sample n               R
+Tail buffer   suffix write of sample n - 1        R + 1
+Ramp table    configuration read or write         R + 2
+============  ==================================  =========
+
+A configuration access to the ramp table therefore never meets or delays a
+window read, and the tail buffer's write and read never meet. The input buffer
+has no conflict handling of its own. The read slot reads only an entry written
+at edge R - 1 or earlier, so port B never reads the address that port A writes
+in the same cycle. The outcome when an entry is not there in time is
+specified in the interface description, section 12. During memory BIST no
+functional access takes place (section 12).
+
+
+8 Clock gating and idle
+=======================
+
+8.1 Partition root gate
+-----------------------
+
+Each partition's clock pin feeds a root clock gate (``wola_clock_gate`` around
+``sg13g2_slgcp_1``, GATE from the retimed enable, SCE from ``scan_en``) placed
+beside the pin. The enable ``clk_en`` is retimed by one flop on the ungated
+clock, which resets to 1. Everything else in the partition except that flop and
+the reset synchronizer runs on the gated clock. If the retiming flop samples
+``clk_en`` = 1 at edge t, the gated clock delivers edges from t + 1 on. The top
+treats the partition clock as running from t + 2 on, to keep one cycle of
+margin.
+
+The retiming flop is clocked at the root, about one insertion delay ahead of the
+port registers (about 1.5 ns at the slow corner and 0.7 ns at the fast corner,
+estimated before the clock tree). It is listed as a timing offset with that
+reason, and the ``clk_en`` budget counts from the root arrival at both levels.
+
+8.2 Activity and flush
+----------------------
+
+The partition's registered output ``out_active`` is 1 while any of the
+following holds, and resets to 1:
+
+* the current symbol is unmuted (the top covers the next one)
+* a discard or a credit return is pending
+* a configuration or BIST access is in progress
+* fewer than 160 cycles have passed since the last window output that can be
+  nonzero (the last sample of an unmuted symbol, or the last tail sample of a
+  muted symbol with tail_valid = 1)
+
+The flush covers the filters' full response. The last sample that a nonzero
+window output x[n] affects is w[4n + 2T + 4], which reaches ``out_data``
+2T + 11 cycles after x[n] leaves the window, 57 cycles at T = 23 and 73 at
+T = 31. After 160 cycles halfband 1, halfband 2, the mixer and ``out_data`` all
+hold 0, also with W = 0. The combiner keeps adding the carrier's ``out_data``,
+which is 0 from then on.
+
+8.3 Enables from the top
+------------------------
+
+The top raises ``clk_en`` of carrier c while any of the following holds:
+
+* ``out_active`` of the partition is 1
+* the scheduler has carrier c unmuted in the current symbol or in the latched
+  next symbol
+* the timing runs and carrier c has not yet started its first symbol
+* the carrier is in the last four sample periods before a symbol boundary or
+  in the three after it
+* the input stage's FIFO for c holds a sample, or its port register does
+* a configuration access to c is pending
+* memory BIST runs
+* the core left reset less than 8 cycles ago
+
+The window around each boundary lets the partition sample every
+``sym_start``, muted or not, at the cost of about 30 cycles per symbol. A
+partition whose gate is closed therefore still finds a symbol that the IFFT
+began before a mute, and discards it.
+
+The combiner has its own gate, enabled while any carrier's ``clk_en`` is 1 and
+for 16 cycles after the last, which covers its 5-cycle depth. The BIST
+controller's gate is enabled while ``mbist_en`` is 1 or BIST is busy.
+
+8.4 Idle
+--------
+
+The block is idle when every carrier is muted and flushed. The frame scheduler,
+the register bridge, the phase accumulators and the clock tree up to the gates
+keep running. Every partition gate, the combiner gate and the BIST gate are
+closed, except that each partition gate opens for about 30 cycles around every
+symbol boundary, under 1% of the time. Idle standard-cell power must be at most 15% of full-load standard-cell
+power, where full load is the workload run (four carriers, full-scale random
+QAM, widest windows, NCOs at extreme offsets).
+
+By the cell estimates about 6,400 of the 78,000 cells stay clocked in idle (the
+frame scheduler, the register bridge and part of the ports and resets), about
+8%, which leaves the clock trunk to the four partition gates within the limit.
+This is an estimate. The measured ratio, from the idle and workload runs on the
+final netlist, is given in the README's results table and runs/.
+
+
+9 Floorplan
+===========
+
+9.1 Partition outline
+---------------------
+
+The partition is a landscape rectangle of aspect ratio 1.5:1 at 52% utilization
+(standard cells and macros over the core area). The first outline is derived
+from the estimates in the following table. It is recomputed from the first
+placed cell area and then fixed at RTL freeze.
+
+=====================================================  ===========
+Quantity                                               Value
+=====================================================  ===========
+Standard cells, 16,000 at 18 um2 (after scan, repair)  288,000 um2
+SRAMs (96,267 + 49,488 + 28,127 um2)                   173,900 um2
+Total placed area                                      461,900 um2
+Core area at 52%                                       888,300 um2
+Height, rounded up to whole 3.78 um rows (204)         771.12 um
+Width, 1.5 x height on the 0.48 um site grid           1,156.80 um
+Core area of the outline                               892,030 um2
+Utilization of the outline                             51.8%
+=====================================================  ===========
+
+The partition's die equals its core, since it has no ring of its own and its
+supply pins are TopMetal1 straps.
+
+9.2 Partition SRAM rows and pins
+--------------------------------
+
+The three SRAMs are 1,356 um wide together, so they need two rows. The input
+buffer stands at the west end of the south edge. The tail buffer joins it at the
+east end of that row only if the partition is at least 1,160 um wide. At
+1,156.80 um the ramp table takes the east end of the south row, and the tail
+buffer stands in a second row above the east end of the first, with a channel of
+at least 40 um between the rows. The north (pin) edge of the input buffer stays
+open to the logic above it. Every SRAM is placed MX, so its pin edge faces the
+logic, and none is rotated, because their upright Metal4 supply bars must cross
+the horizontal Metal5 straps.
+
+All signal pins of the partition are on its north edge (in R0). The ``in_``
+group is at the west end, the ``out_`` group at the east end, and the clock,
+``clk_en``, ``sym_``, ``cfg_``, ``bist_`` and ``scan_`` pins lie between them.
+Every input is registered within 50 um of its pin and every output is driven by
+a register within 50 um of its pin. Data flows from the north-west corner down
+to the SRAMs and back east to the mixer at the north-east corner.
+
+9.3 Top outline
+---------------
+
+The four partitions form a two-by-two array with 30 um channels. ``u_carrier0``
+(north-west) and ``u_carrier1`` (north-east) are placed R0, ``u_carrier2``
+(south-west) and ``u_carrier3`` (south-east) MX, so every partition's pin edge
+faces outward. The top adds three bands around the array, as the following table
+gives.
+
+=====  ======  =======================================================
+Band   Depth   Contents
+=====  ======  =======================================================
+North  260 um  register bridge, frame scheduler of carriers 0 and 1,
+               BIST controller, clock root, resets, IFFT ports and band
+               registers of carriers 0 and 1
+South  200 um  scheduler of carriers 2 and 3, IFFT ports and band
+               registers of carriers 2 and 3, routes of the south row
+East   160 um  combiner and DAC output registers
+=====  ======  =======================================================
+
+The outline follows from these figures and a 10 um margin at every edge for pins
+and supply taps, as the following table gives.
+
+========================================  =====================
+Quantity                                  Value
+========================================  =====================
+Array                                     2,343.6 x 1,572.24 um
+Top width (margin, array, east band)      2,523.6 um
+Top height (margin, south, array, north)  2,052.24 um
+Aspect ratio                              1.23:1
+========================================  =====================
+
+The partition origins (lower-left corners of their outlines) are given in the
+following table. They move with the partition outline when it is recomputed.
+
+==============  ===========  ========  ========
+Instance        Orientation  x (um)    y (um)
+==============  ===========  ========  ========
+``u_carrier2``  MX           10.00     210.00
+``u_carrier3``  MX           1,196.80  210.00
+``u_carrier0``  R0           10.00     1,011.12
+``u_carrier1``  R0           1,196.80  1,011.12
+==============  ===========  ========  ========
+
+The IFFT ports of carriers 0 and 1 enter at the west end of the north band and
+those of carriers 2 and 3 at the west end of the south band. Each partition's
+outputs run east along its band to the combiner, so the channels carry only the
+clock trunk, the north supply trunk and a few control signals.
+
+9.4 Pin sides and routing layers
+--------------------------------
+
+The pin sides are given in the following table.
+
+============================================  ================  ==========
+Pins                                          Level             Edge
+============================================  ================  ==========
+``ifftK_*``, ``ifft_ready``                   ``wola_top``      west
+``dac_valid``, ``dac_data``                   ``wola_top``      east
+clocks, resets, strobe, ``reg_*``, test pins  ``wola_top``      north
+every signal pin                              ``wola_carrier``  north (R0)
+============================================  ================  ==========
+
+The partition routes signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1, and TopMetal2 carries only power.
+
+
+10 Power grid
+=============
+
+10.1 Layers
+-----------
+
+The grid of each level uses the layers in the following table.
+
+================  ====================================================================
+Level             Grid
+================  ====================================================================
+``wola_carrier``  Metal1 rails, horizontal Metal5 straps over the SRAMs (whose
+                  supply pins are upright Metal4 bars), vertical TopMetal1 straps over
+                  the whole partition, denser over the mixer and halfband 2. The
+                  TopMetal1 straps are the partition's supply pins.
+``wola_top``      Horizontal TopMetal2 straps across the whole top, joined by TopVia2
+                  to every partition's TopMetal1 straps, densest along both rows'
+                  outer edges. In the bands, the top's cells have Metal1 rails tied
+                  up through Metal5 and TopMetal1 straps to TopMetal2.
+================  ====================================================================
+
+10.2 Supply taps
+----------------
+
+VDD and VSS each enter at five TopMetal2 taps from the chip's core ring, which
+are the top's only supply pins. Two are on the west edge and two on the east
+edge, one at the height of each row's outer (pin) edge, and one is on the north
+edge at the vertical channel. The mixers sit at the rows' outer edges, those of
+carriers 0 and 2 at the two ends of the vertical channel and those of carriers 1
+and 3 at the array's north-east and south-east corners. Carrier 2's mixer is the
+load farthest from every tap, so the straps are densest along the outer edges,
+fed from the west and east taps at those heights. The north tap feeds the north
+band's straps near the mixers of carriers 0 and 1. A trunk in a 30 um channel
+cannot feed a mixer, since a 12.5 um TopMetal1 bar over 1,066 um has about
+1.8 ohm.
+
+10.3 Static drop
+----------------
+
+The static drop must be at most 2% of 1.2 V (24 mV) per rail at 1.25 times the
+peak workload's power. Sign-off measures each level at 1.0 times that power,
+where the drop is 1/1.25 of its value at 1.25 times. The drop is divided between
+the levels as the following table gives.
+
+============================================  ==============  =============
+Level and path                                At 1.0 x        At 1.25 x
+============================================  ==============  =============
+``wola_carrier``, from its TopMetal1 pins     0.6% (7.2 mV)   0.75% (9 mV)
+``wola_top``, taps to partition pins and top  1.0% (12 mV)    1.25% (15 mV)
+Total                                         1.6% (19.2 mV)  2.0% (24 mV)
+============================================  ==============  =============
+
+The partitions' TopMetal1 straps also carry current through to neighbouring
+straps and cells, which neither level counts, since the partition's analysis
+starts at those straps and the top's ends there. A flat analysis of one grid,
+from the taps through the partitions' TopMetal1 to every cell, is therefore also
+held to 2% (24 mV) per rail at 1.25 times peak power, and to the current-density
+limits of section 10.4.
+
+10.4 Current density
+--------------------
+
+At 1.25 times peak power the current in every strap and via must stay under 70%
+of the technology LEF's DC limit. The limits are given in the following table.
+
+================  ==============  ===============
+Layer             LEF limit       70%
+================  ==============  ===============
+Metal1            1 mA/um         0.7 mA/um
+Metal2 to Metal5  2 mA/um         1.4 mA/um
+Via1 to Via4      0.4 mA per cut  0.28 mA per cut
+TopVia1           1.4 mA per cut  0.98 mA per cut
+TopMetal1         15 mA/um        10.5 mA/um
+TopVia2           10 mA per cut   7.0 mA per cut
+TopMetal2         16 mA/um        11.2 mA/um
+================  ==============  ===============
+
+The drop and current-density figures of each analysis are given in the README's
+results table and runs/ once measured.
+
+
+11 Scan
+=======
+
+Scan uses ``sg13g2_sdfrbpq_1``. The flops are swapped after the floorplan and
+stitched by location after global placement. Each chain holds flops of one
+clock only, so no chain needs a lockup latch, and no chain ends on the first
+stage of a synchronizer. ``scan_en`` gets a buffer tree at both levels. SRAMs
+are not in the chains, since memory BIST tests them. The chains and their
+numbering at the top's ports are given in the following table.
+
+=========================  ===========  =====  =======================================
+Chains                     Clock        Count  Top port bits
+=========================  ===========  =====  =======================================
+Chain j of ``u_carrierC``  ``clk``      4 x 4  ``scan_in[4C+j]``, ``scan_out[4C+j]``
+Top, core                  ``clk``      4      ``scan_in[19:16]``, ``scan_out[19:16]``
+Top, register port         ``reg_clk``  1      ``scan_in[20]``, ``scan_out[20]``
+=========================  ===========  =====  =======================================
+
+Each partition has ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top passes
+them to its own ports. In the RTL, before stitching, the partitions'
+``scan_out`` and the top's ``scan_out[20:16]`` are 0. The chains shift at 25
+MHz (both clocks at 40 ns) with ``scan_mode`` = 1 and ``scan_en`` = 1. The
+clock gates pass the clock while ``scan_en`` = 1.
+
+
+12 Memory BIST
+==============
+
+12.1 Algorithm
+--------------
+
+Raising ``mbist_en`` (synchronized in the top) starts March C- over all 12 SRAMs
+in parallel, on addresses 0 to 255 with all-zero and all-one data:
+
+::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+This is 10 operations per address, 2,560 per pass. The march runs twice. In
+pass 0 the input buffer is written through port A and read through port B, and
+in pass 1 it is written through port B and read through port A. The
+single-port SRAMs run both passes in the same way.
+
+12.2 Broadcast and compare
+--------------------------
+
+The controller broadcasts each operation to the four BIST collars over one
+registered stage (``bist_enable``, ``bist_valid``, ``bist_write``,
+``bist_pass``, ``bist_addr``, ``bist_data``). Each collar drives its three
+SRAMs' BIST ports, compares the read data, registered at the macro pins, one
+cycle later, and keeps a sticky fail bit per SRAM. The fail bits are cleared
+when ``bist_enable`` rises.
+
+12.3 Entry and exit
+-------------------
+
+On entry the collar first blocks every functional SRAM access, lets one cycle
+pass with no access, then sets ``A_BIST_EN`` and ``B_BIST_EN``, and allows no
+access in the cycle after. The controller sends its first operation 8 cycles
+after ``bist_enable`` rises. Exit mirrors entry when ``bist_enable`` falls. The
+SRAM datasheet forbids any access in the cycle before and after a change of
+``A_BIST_EN``, and an RTL assertion checks this.
+
+12.4 Results
+------------
+
+``mbist_done`` is 1 from the end of pass 1 until ``mbist_en`` falls.
+``mbist_fail`` is the OR of all fail bits. The BIST register holds the fail bit
+of each SRAM and the done flag (interface description, section 3). After a
+complete BIST every SRAM holds zeros, and the partitions' functional state is
+not specified, so the host must pulse ``rst_n`` before traffic and reload the
+ramp tables.
+
+
+13 Verification
+===============
+
+13.1 Testbench
+--------------
+
+A self-checking testbench drives ``wola_top`` with four IFFT models and a
+register-port host, and compares every ``dac_data`` word with the bit-exact
+reference model in model/. It runs in Verilator, which sign-off uses, and in
+the four-state simulator. The model writes each run's cases into
+tests/cases/<run>/, and the files say that they are generated. All files are
+hex, one value per line, for ``$readmemh``. The first line after the comment
+gives the number of entries. The files are listed in the following table.
+
+===========  ====================================================================
+File         Words
+===========  ====================================================================
+events.hex   128 bits: {cycle[31:0], kind[7:0], arg0[23:0], arg1[31:0],
+             arg2[31:0]}, sorted by cycle
+ifft<c>.hex  64 bits: {flags[7:0], earliest_cycle[23:0], data[31:0]}, flags bit 0
+             first sample, bit 1 resynchronization marker after a core reset
+expect.hex   64 bits: {cycle[31:0], data[31:0]}, ``dac_data`` right after edge
+             ``cycle`` with ``dac_valid`` = 1, bit 31 of cycle set for a skipped
+             range
+===========  ====================================================================
+
+Cycles count rising edges of ``clk`` from the first edge after the testbench
+releases both resets (edge 1). The event kinds are given in the following table.
+Register accesses are performed in order, each after the previous one has
+finished.
+
+====  ==================================================================
+Kind  Event
+====  ==================================================================
+01    frame strobe sampled at edge ``cycle``
+02    register write, arg0 address, arg1 data, started at the first
+      ``reg_clk`` edge at or after ``cycle``
+03    register read, arg1 expected value, arg2 mask
+04    core reset, ``rst_n`` low for arg1 cycles
+05    register-port reset, ``reg_rst_n`` low for arg1 ``reg_clk`` cycles
+06    ``mbist_en`` = arg1
+07    expected ``mbist_done`` and ``mbist_fail``, arg1 = {fail, done}
+08    end of run
+====  ==================================================================
+
+An IFFT model offers each sample, in order, at the first edge at or after its
+earliest cycle at which it holds a credit and ``ifft_ready`` is 1.
+
+13.2 Runs
+---------
+
+The testbench has the runs in the following table, selected with
+``+test=NAME``. Together they must take less than 40 s in Verilator, and each
+has a watchdog.
+
+==============  ================================================================  ==============
+Run             Content                                                           Covers
+==============  ================================================================  ==============
+``workload``    four carriers, two at 30 kHz (W = 72) and two at 15 kHz           throughput,
+                (W = 128), full-scale random QAM, NCOs near -45, -15, +15 and     activity for
+                +45 MHz, several symbols each. Prints ``FIGURE                    power, DR-6
+                output_samples_per_cycle``, which must be at least 1.0
+``latency``     one carrier, W = 0, FCW = 0, an impulse as each symbol's first    DR-1
+                sample, sent at R - 3, R - 4, R - 5 and R - 6 in four symbols.
+                Prints ``FIGURE latency_cycles`` (the largest), at most 60
+``idle``        all carriers muted for a long stretch, register writes and        DR-5, R2-3,
+                reads to every partition (ramp and status), IFFT samples of the   idle power
+                next unmuted symbol sent while the gate is closed, nothing lost.
+                Prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
+``mute``        mute and unmute in mid-traffic with W = 0 and W max, a symbol     DR-4, R2-1,
+                already begun when the mute applies, ``dac_data`` zero while all  R2-3, R2-6
+                are muted, a carrier with nonzero FCW muted for many symbols and
+                unmuted
+``numerology``  30 to 15 kHz and 15 to 30 kHz at subframe starts with the         DR-2, R2-4
+                widest windows, a numerology write late in the last symbol
+                before a boundary (deferred)
+``fullscale``   I = Q = 30,000 (DC) with FCW = 2^29, so outputs fall on           DR-6
+                45-degree steps and saturate
+``underflow``   a late sample, a missing first flag and an early first flag,      DR-7
+                recovery at the next first flag, STATUS read and cleared
+``core_reset``  ``rst_n`` alone in mid-traffic with a register access in flight,  DR-10, R2-2
+                an access in the first cycle after the reset, exactly 256
+                credits after it, traffic again after reconfiguration
+``reg_reset``   ``reg_rst_n`` alone in mid-traffic, traffic unchanged, an access  reset of one
+                in the first ``reg_clk`` cycle after it                           domain alone
+``ramp_load``   reloads of the other numerology's ramp half during traffic, then  ramp port
+                a switch to it                                                    against window
+                                                                                  reads
+``mbist``       ``mbist_en`` raised during traffic, both passes, ``mbist_done``   DR-10, BIST
+                without ``mbist_fail``, BIST register read, then ``rst_n`` and
+                traffic again
+==============  ================================================================  ==============
+
+13.3 Assertions
+---------------
+
+The RTL and the testbench hold the assertions in the following table.
+
+============  =========================================================
+Where         Assertion
+============  =========================================================
+input buffer  no port B read address equals the port A write address of
+              the same cycle
+BIST collar   no SRAM access in the cycle before or after a change of
+              ``A_BIST_EN`` or ``B_BIST_EN``
+top           ``cfg_valid`` only while the partition clock runs
+testbench     exactly 256 credit pulses after ``ifft_ready`` rises
+testbench     the IFFT never holds more than 256 credits
+============  =========================================================
+
+13.4 Own checks
+---------------
+
+Beside the sign-off command, which runs the testbench on RTL and netlists,
+coverage, mutants, equivalence, crossings, timing in every mode and corner,
+layout checks, the grid and static drop, DRC and LVS, the project's own scripts
+run the checks in the following table. Each check must be seen to fail once on
+a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Limit
+   * - Flat timing over both levels, every mode, slow and fast corners
+     - no setup or hold violation
+   * - Scan shift through every chain on the final netlists of both levels,
+       ``shift`` at 40 ns
+     - pattern out equals pattern in
+   * - Four-state simulation after reset
+     - no control output unknown
+   * - Drop per rail at 1.25 x power, partition and top summed
+     - 2% (24 mV)
+   * - Flat IR analysis at 1.25 x power, from the taps through the
+       partitions' TopMetal1 to the cells
+     - 2% (24 mV)
+   * - Current density of every strap and via at 1.25 x power
+     - 70% of the LEF DC limit
+   * - Idle against full-load standard-cell power
+     - 15%
+   * - Partition utilization
+     - 52%
+   * - Channel widths and top aspect ratio
+     - 30 um, about 1.2:1
+   * - Pin sides, macro orientation, keep-outs, chains and routing layers
+     - sections 9 and 11
+   * - Memory BIST on the final netlists
+     - all 12 SRAMs pass, a planted fault fails
+
+The results of every run are given in the README's results table and runs/.
