@@ -21,7 +21,7 @@ the run or check that covers it.
        pipeline cycles became 67, and 75 at 31 taps.
      - high
      - Latency is counted to the aligned (centre-tap) output and the group delay
-       is budgeted. The total is T + 24 cycles, 47 at 23 taps and 55 at 31.
+       is budgeted. The total is T + 24 cycles, 43 at the chosen 19 taps and 55 at 31.
      - ``latency`` run, ``FIGURE latency_cycles`` at most 60, from the worst
        slot phase
    * - DR-2

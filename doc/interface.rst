@@ -899,17 +899,18 @@ the testbench must accept both.
 --------------
 
 At every read slot of an unmuted symbol the carrier input reads the head entry
-of its input buffer if that entry was written at edge R - 1 or earlier. If no
-such entry exists, nothing is read, s = 0, STATUS.UNDERFLOW is set, and the
-carrier input drops every following entry without a first flag, returning a
-credit for each, until an entry with a first flag reaches the head. That entry
-stays at the head for the next symbol. The rest of the symbol is zeros.
+of its input buffer if that entry was written at edge R - 1 or earlier. If the
+entry for slot n of the symbol is not there, nothing is read, s = 0 for the rest
+of the symbol, and STATUS.UNDERFLOW is set. The carrier input then discards the
+next P + N - n entries that arrive, which are the rest of the symbol with its
+late sample n, at most one a cycle and with a credit for each. An entry with the
+first flag among them, other than a late sample 0 itself, ends the discard
+early, sets MISALIGN and stays at the head for the next symbol start. A drop or
+discard that is still running at the next symbol's first read slot gives an
+unspecified result for that symbol, which a conforming IFFT never causes.
 
-If the missing entry is sample 0 of a symbol, its late arrival carries the first
-flag, ends the dropping and is read at the next symbol's first slot. The carrier
-then runs one symbol late. The lengths differ at the next long prefix, so
-MISALIGN is set within half a millisecond, and a core reset restores the
-alignment. The IFFT must therefore meet the deadline for every sample 0.
+A late sample 0 is therefore discarded with its symbol, and the carrier is
+aligned again at the next symbol without a reset.
 
 12.2 Misalignment
 -----------------

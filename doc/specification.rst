@@ -47,7 +47,7 @@ Register port clock  20 MHz (50 ns), asynchronous to ``clk``
 SRAMs                12, three in each partition
 Estimated size       78,000 placed cells, 4 x 16,000 in the
                      partitions and 14,000 of the top's own
-Latency limit        60 core cycles, 47 budgeted at ``HB1_TAPS`` = 23
+Latency limit        60 core cycles, 43 budgeted at ``HB1_TAPS`` = 19
 Static drop limit    2% of 1.2 V per rail at 1.25 x peak power
 Idle limit           15% of full-load standard-cell power
 ===================  ================================================
@@ -57,12 +57,26 @@ Idle limit           15% of full-load standard-cell power
 
 The length of halfband 1, ``HB1_TAPS``, is the sizing parameter of
 ``wola_carrier``. It may be 19, 23, 27 or 31 and changes neither throughput nor
-interfaces. After the first synthesis of each level the value whose partition
-cell count comes nearest 16,000 is chosen. Until that count exists the value is
-23, and every figure in this document that depends on it is stated for 23 and as
-a formula of T = ``HB1_TAPS``. The cell counts of each level are given in the
-README's results table and in runs/ once synthesized. No logic is added to reach
-a size and no function is cut to stay under it.
+interfaces. After the first synthesis of the partition the value whose cell
+count comes nearest 16,000 is chosen. The first synthesis (slow corner, layout
+estimate, before scan and repair) gave the following counts.
+
+=========  ======  =====================
+T          Cells   Cells without buffers
+=========  ======  =====================
+19         17,878  17,562
+23         19,185  18,784
+27         20,059  19,568
+31         20,556  20,091
+=========  ======  =====================
+
+``HB1_TAPS`` is therefore 19. The partition stays about 12% above the planned
+16,000 cells at the shortest allowed filter. Halfband 1 (7,040 cells at T = 23),
+the mixer (4,654) and the window (3,527) are the largest units. The top's own
+logic synthesized to 18,691 cells, 33% above its estimate of 14,000, mostly in
+the combiner's eight gain multipliers (10,223 cells). No logic is added to reach
+a size and no function is cut to stay under it. Counts after placement are given
+in the README's results table and in runs/.
 
 The cell ceilings of the sign-off limits are 32,000 for ``wola_carrier`` and
 28,000 for the top's own logic, twice the estimated counts.
@@ -238,19 +252,18 @@ g[(T-1)/2] = 1. Odd taps other than the centre are 0. The even taps are designed
 as h[k] = sinc((k - (T-1)/2) / 2) x kaiser(T, 6.0)[k], scaled so that the even
 taps add up to 1, and quantized to G[k] = round(g[k] 2^17) as 18-bit signed
 numbers. The generator model/gen_rtl_tables.py writes them for every allowed T
-into rtl/wola_coefficients_pkg.sv. The values at T = 23 are given in the
-following table, where taps k and 22 - k are equal.
+into rtl/wola_coefficients_pkg.sv. The values at T = 19 are given in the
+following table, where taps k and 18 - k are equal.
 
 ======  ================
 Tap k   G[k]
 ======  ================
-0, 22   -113
-2, 20   975
-4, 18   -3,469
-6, 16   9,205
-8, 14   -22,602
-10, 12  81,540
-11      131,072 (centre)
+0, 18   138
+2, 16   -1,647
+4, 14   6,699
+6, 12   -20,371
+8, 10   80,717
+9       131,072 (centre)
 ======  ================
 
 The input x is the window output stream of the carrier, one sample every 4
@@ -364,7 +377,10 @@ Let x_c[n] be the window output of carrier c for frame position p0 + n, with
 x_c[n] = 0 for n < 0. Each carrier's w, I' and Q' follow from sections 3.3 to
 3.7 with this indexing. The east output at edge Es + 48 + j is then D[j] for
 every j >= 0, so the aligned output of the sample at position p appears at
-edge R(p) + T + 18. Outputs ahead of the first symbol's aligned region are 0.
+edge R(p) + T + 18. The NCO phase ahead of the first symbol after a strobe is
+not specified. The first (T + 5) / 4 samples of that symbol reach outputs ahead
+of its aligned region, where that phase applies, so those outputs are 0 only
+when these samples are 0. The generated cases send them as zeros.
 ``dac_valid`` is 1 at every edge from Es + 48 on while the
 timing runs, and 0 before. A core reset clears it. While every carrier is muted
 and its filters have been flushed, ``dac_data`` is 0.
@@ -520,7 +536,7 @@ phase is E0 = R - 6, one cycle too late for slot R - 4. The budget at that phase
 is given in the following table.
 
 ==============================================  ======  =========
-Stage                                           Cycles  At T = 23
+Stage                                           Cycles  At T = 19
 ==============================================  ======  =========
 West port register to partition input register  1       1
 Partition input register to input buffer write  1       1
@@ -528,14 +544,14 @@ Write to the earliest read                      1       1
 Wait for the read slot, worst phase             3       3
 Buffer output register                          1       1
 Window (multiply, overlap-add, saturation)      3       3
-Halfband 1 group delay                          T - 1   22
+Halfband 1 group delay                          T - 1   18
 Halfband 2 group delay                          3       3
 Halfband arithmetic registers                   3       3
 NCO and mixer                                   3       3
 Partition output register                       1       1
 Band register                                   1       1
 Combiner and east register                      4       4
-Total                                           T + 24  47
+Total                                           T + 24  43
 ==============================================  ======  =========
 
 The limit is 60 cycles, and it holds for every allowed length (43, 47, 51 and 55
@@ -635,7 +651,7 @@ following holds, and resets to 1:
 
 The flush covers the filters' full response. The last sample that a nonzero
 window output x[n] affects is w[4n + 2T + 4], which reaches ``out_data``
-2T + 11 cycles after x[n] leaves the window, 57 cycles at T = 23 and 73 at
+2T + 11 cycles after x[n] leaves the window, 49 cycles at T = 19 and 73 at
 T = 31. After 160 cycles halfband 1, halfband 2, the mixer and ``out_data`` all
 hold 0, also with W = 0. The combiner keeps adding the carrier's ``out_data``,
 which is 0 from then on.
@@ -659,7 +675,10 @@ The top raises ``clk_en`` of carrier c while any of the following holds:
 The window around each boundary lets the partition sample every
 ``sym_start``, muted or not, at the cost of about 30 cycles per symbol. A
 partition whose gate is closed therefore still finds a symbol that the IFFT
-began before a mute, and discards it.
+began before a mute, and discards it. The window is also needed because the
+halfbands' leading samples of an unmuted symbol reach the mixer while the
+preceding muted symbol's phase applies, so the partition must have taken that
+symbol's ``sym_start`` and phase.
 
 The combiner has its own gate, enabled while any carrier's ``clk_en`` is 1 and
 for 16 cycles after the last, which covers its 5-cycle depth. The BIST

@@ -147,7 +147,7 @@ def test_check_fails_on_wrapping_mixer():
 
 
 def test_fullscale_case_catches_wrap():
-    builder, _ = gen_cases.run_fullscale(23)
+    builder, _ = gen_cases.run_fullscale(gen_cases.DEFAULT_TAPS)
     good = builder.model().run().words
     saved = model.mix
     try:
@@ -178,7 +178,7 @@ def test_window_overlap():
 
 
 def test_scheduler_rules():
-    builder = gen_cases.Builder("check", 23, 0)
+    builder = gen_cases.Builder("check", gen_cases.DEFAULT_TAPS, 0)
     builder.setup_carrier(0, True, 1, 72)
     builder.setup_carrier(1, True, 0, 200)
     strobe = builder.start_timing(0)
@@ -204,7 +204,7 @@ def test_scheduler_rules():
 
 
 def test_late_write_is_refused():
-    builder = gen_cases.Builder("check", 23, 0)
+    builder = gen_cases.Builder("check", gen_cases.DEFAULT_TAPS, 0)
     builder.setup_carrier(0, True, 1, 0)
     strobe = builder.start_timing(0)
     symbols = builder.schedule(strobe + 20000)[0].symbols[0]
@@ -217,7 +217,7 @@ def test_late_write_is_refused():
 
 
 def deadline_case(offset):
-    builder = gen_cases.Builder("check", 23, 0)
+    builder = gen_cases.Builder("check", gen_cases.DEFAULT_TAPS, 0)
     builder.setup_carrier(0, True, 1, 0)
     strobe = builder.start_timing(0)
     builder.finish(strobe + 12000)
@@ -237,7 +237,91 @@ def test_input_deadline():
     events, read_edge = deadline_case(3)
     assert events == [], events
     events, read_edge = deadline_case(2)
-    assert events == [(read_edge, model.STATUS_UNDERFLOW, 0)], events
+    assert events == [(read_edge, model.STATUS_UNDERFLOW, 0, read_edge)], events
+
+
+class FirstFlagInput(model.CarrierInput):
+    """Underflow handling of the earlier rule: drop until the next first flag."""
+
+    def _start_discard(self, cycle, symbol, offset):
+        self._start_dropping(cycle)
+
+
+def underflow_run(input_class):
+    saved = model.CarrierInput
+    try:
+        model.CarrierInput = input_class
+        builder, _ = gen_cases.run_underflow(gen_cases.DEFAULT_TAPS)
+        result = builder.model().run()
+    finally:
+        model.CarrierInput = saved
+    return builder, result
+
+
+def check_realigned(builder, result):
+    """After each underflow the carrier reads the next symbol in place."""
+    wrong = gen_cases.misread_symbols(builder, result, 0, builder.cuts)
+    assert not wrong, f"symbols {wrong} of carrier 0 are not read in place"
+
+
+def test_underflow_realigns():
+    builder, result = underflow_run(model.CarrierInput)
+    check_realigned(builder, result)
+    symbols = result.segments[0].symbols[0]
+    late_first = symbols[7].first_slot
+    late_again = symbols[9].first_slot + 4 * 300
+    flags = [(cycle, bit) for cycle, bit, _, _ in result.status_events[0]]
+    assert [bit for _, bit in flags] == [1, 2, 2, 1, 1, 2], flags
+    assert (late_first, model.STATUS_UNDERFLOW) in flags
+    assert (late_again, model.STATUS_UNDERFLOW) in flags
+    assert flags[-1][1] == model.STATUS_MISALIGN and late_again < flags[-1][0] < symbols[10].first_slot
+    counts = result.traces[0][0].input_counts
+    assert counts["discarded"] == (symbols[1].length - 500) + symbols[7].length + (symbols[9].length - 50 - 300)
+
+
+def test_realign_check_fails_on_old_rule():
+    builder, result = underflow_run(FirstFlagInput)
+    try:
+        check_realigned(builder, result)
+    except AssertionError as error:
+        assert "symbols [8," in str(error), str(error)
+        return
+    raise AssertionError("the realignment check passed the drop-until-first rule")
+
+
+def test_open_discard_is_refused():
+    builder = gen_cases.Builder("check", gen_cases.DEFAULT_TAPS, 0)
+    builder.setup_carrier(0, True, 1, 0)
+    strobe = builder.start_timing(0)
+    builder.finish(strobe + 16000)
+    symbols = builder.schedule(builder.end)[0].symbols[0]
+    for symbol in gen_cases.sent_symbols(symbols, builder.end):
+        samples = (numpy.full(symbol.length, 1000, numpy.int64), numpy.zeros(symbol.length, numpy.int64))
+        earliest = symbol.first_slot + 4 * numpy.arange(symbol.length) - 20
+        if symbol.index == 1:
+            # sample 0 late, and the rest slower than the read slots
+            earliest = symbol.first_slot - 2 + 5 * numpy.arange(symbol.length)
+        builder.send(0, symbol, samples, gen_cases.previous_of(symbols, symbol),
+                     earliest=numpy.maximum(earliest, strobe + 1))
+    try:
+        builder.model().run()
+    except model.ModelError as error:
+        assert "discard" in str(error), str(error)
+        return
+    raise AssertionError("a discard running into the next symbol was accepted")
+
+
+def test_lead_in_covers_first_phase():
+    """Only the first (T + 5) / 4 samples of a symbol reach outputs ahead of its region."""
+    for taps in TAPS_CHOICES:
+        reach = (taps + 5) // 4
+        assert reach <= gen_cases.LEAD_IN
+        for offset in range(reach + 3):
+            samples = numpy.zeros(64, numpy.int64)
+            samples[20 + offset] = 32767
+            wide = model.Halfband2().run(model.Halfband1(taps).run(samples))
+            ahead = bool(wide[:4 * 20 + taps + 2].any())
+            assert ahead == (offset < reach), (taps, offset)
 
 
 def test_latency_edges():
@@ -262,7 +346,7 @@ def read_hex(path):
 
 def test_case_files():
     with tempfile.TemporaryDirectory() as folder:
-        summary = gen_cases.generate("core_reset", gen_cases.run_core_reset, 23, Path(folder))
+        summary = gen_cases.generate("core_reset", gen_cases.run_core_reset, gen_cases.DEFAULT_TAPS, Path(folder))
         case = Path(folder) / "core_reset"
         events = read_hex(case / "events.hex")
         cycles = [word >> 96 for word in events]
@@ -294,6 +378,10 @@ TESTS = [
     test_scheduler_rules,
     test_late_write_is_refused,
     test_input_deadline,
+    test_underflow_realigns,
+    test_realign_check_fails_on_old_rule,
+    test_open_discard_is_refused,
+    test_lead_in_covers_first_phase,
     test_latency_edges,
     test_case_files,
 ]

@@ -469,9 +469,13 @@ CREDIT_RETURN_MAX = 16
 # can add this many cycles before the buffer write.
 GATE_EXTRA = 12
 
-# Dropped and discarded entries are taken to leave at least every second cycle.
-# At one per read slot a drop would end exactly at the next symbol's first read.
-DROP_PERIOD = 2
+# An entry that leaves unread can go in the cycle of its buffer write, one
+# cycle before a read slot could take it.
+REMOVE_AHEAD = 1
+
+# Drops and discards start within this many cycles of the read slot that
+# starts them.
+REMOVE_START = 2
 
 
 class CarrierInput:
@@ -485,8 +489,9 @@ class CarrierInput:
         self.consume_max = []
         self.pointer = 0
         self.dropping = False
-        self.drop_start_min = 0
-        self.drop_start_max = 0
+        self.discard_left = 0
+        self.discard_position = 0
+        self.remove_start = (0, 0)
         self.busy_until = 0
         self.status_events = []
         self.counts = {"read": 0, "dropped": 0, "discarded": 0, "underflow": 0, "misalign": 0}
@@ -538,67 +543,94 @@ class CarrierInput:
         self.consume_max.append(high)
         self.pointer += 1
 
-    def _settle_drops(self):
+    # ---------------------------------------------------------------------
+    # Entries that leave unread, one per cycle
+    # ---------------------------------------------------------------------
+
+    def _remove_window(self):
+        low, high = self.visible_window(self.pointer)
+        previous_min = self.consume_min[-1] if self.consume_min else 0
+        previous_max = self.consume_max[-1] if self.consume_max else 0
+        start_min, start_max = self.remove_start
+        return (max(low - REMOVE_AHEAD, start_min, previous_min + 1),
+                max(high, start_max, previous_max + 1))
+
+    def _remove(self, kind):
+        low, high = self._remove_window()
+        self._consume(low, high)
+        self.busy_until = max(self.busy_until, high)
+        self.counts[kind] += 1
+
+    def _settle(self):
+        """Carry out a pending drop or discard as far as the stream reaches."""
         while self.dropping and self.pointer < len(self.entries):
-            entry = self.entries[self.pointer]
-            if entry.first:
+            if self.entries[self.pointer].first:
                 self.dropping = False
                 break
-            low, high = self.visible_window(self.pointer)
-            previous_min = self.consume_min[-1] if self.consume_min else 0
-            previous_max = self.consume_max[-1] if self.consume_max else 0
-            low = max(low, self.drop_start_min, previous_min + 1)
-            high = max(high, self.drop_start_max, previous_max + DROP_PERIOD)
-            self._consume(low, high)
-            self.busy_until = max(self.busy_until, high)
-            self.counts["dropped"] += 1
+            self._remove("dropped")
+        while self.discard_left and self.pointer < len(self.entries):
+
+            # sample 0 of the symbol carries its own first flag and goes too
+            if self.entries[self.pointer].first and self.discard_position > 0:
+                low, high = self._remove_window()
+                self._flag(low, STATUS_MISALIGN, high)
+                self.discard_left = 0
+                break
+            self._remove("discarded")
+            self.discard_left -= 1
+            self.discard_position += 1
 
     def _check_idle(self, cycle):
+        if self.discard_left:
+            raise ModelError(f"a discard still waits for {self.discard_left} entries at {cycle}")
         if self.busy_until >= cycle:
             raise ModelError(f"drop or discard may still run at {cycle} (until {self.busy_until})")
 
     def _start_dropping(self, cycle):
         self.dropping = True
-        self.drop_start_min = cycle
-        self.drop_start_max = cycle + DROP_PERIOD
-        self._settle_drops()
+        self.remove_start = (cycle, cycle + REMOVE_START)
+        self._settle()
 
-    def _flag(self, cycle, bit):
-        self.status_events.append((cycle, bit))
+    def _start_discard(self, cycle, symbol, offset):
+        self.discard_left = symbol.length - offset
+        self.discard_position = offset
+        self.remove_start = (cycle, cycle + REMOVE_START)
+        self._settle()
+
+    def _flag(self, cycle, bit, latest=None):
+        self.status_events.append((cycle, bit, cycle if latest is None else latest))
         self.counts["underflow" if bit == STATUS_UNDERFLOW else "misalign"] += 1
 
+    # ---------------------------------------------------------------------
+    # Symbols
+    # ---------------------------------------------------------------------
+
     def muted_symbol(self, symbol):
-        self._settle_drops()
+        self._settle()
         cycle = symbol.first_slot
         if not self._available(cycle) or not self.entries[self.pointer].first:
             return
 
         # an unfinished discard would hide this head from the check
         self._check_idle(cycle)
+        self.remove_start = (cycle - CLOCKS_PER_SAMPLE, cycle + CLOCKS_PER_SAMPLE)
         for offset in range(symbol.length):
             if self.pointer >= len(self.entries):
                 raise ModelError("a begun muted symbol is shorter than its P + N")
-            low, high = self.visible_window(self.pointer)
-            previous_min = self.consume_min[-1] if self.consume_min else 0
-            previous_max = self.consume_max[-1] if self.consume_max else 0
-            low = max(low, cycle - CLOCKS_PER_SAMPLE, previous_min + 1)
-            high = max(high, cycle + CLOCKS_PER_SAMPLE, previous_max + DROP_PERIOD)
-            self._consume(low, high)
-            self.busy_until = max(self.busy_until, high)
-            self.counts["discarded"] += 1
+            self._remove("discarded")
 
     def unmuted_symbol(self, symbol):
         """Samples s[0..P+N-1] of an unmuted symbol as two int64 arrays."""
         length = symbol.length
         in_phase = numpy.zeros(length, numpy.int64)
         quadrature = numpy.zeros(length, numpy.int64)
-        self._settle_drops()
+        self._settle()
         self._check_idle(symbol.first_slot)
         for offset in range(length):
             cycle = symbol.first_slot + CLOCKS_PER_SAMPLE * offset
             if not self._available(cycle):
                 self._flag(cycle, STATUS_UNDERFLOW)
-                self._start_dropping(cycle)
+                self._start_discard(cycle, symbol, offset)
                 break
             entry = self.entries[self.pointer]
             if offset == 0 and not entry.first:
@@ -925,7 +957,8 @@ class TransmitModel:
             segment_traces = []
             for carrier in range(CARRIERS):
                 in_phase, quadrature, feed = self._carrier(segment, carrier, count)
-                self.status_events[carrier] += [(cycle, bit, segment.epoch) for cycle, bit in feed.status_events]
+                self.status_events[carrier] += [(cycle, bit, segment.epoch, latest)
+                                                for cycle, bit, latest in feed.status_events]
                 wide_in_phase = halfband2.run(halfband1.run(in_phase))[:outputs]
                 wide_quadrature = halfband2.run(halfband1.run(quadrature))[:outputs]
                 theta, region_start = nco_phase(segment.symbols[carrier], timing, self.taps, outputs)
@@ -1044,21 +1077,21 @@ class TransmitModel:
 
     def _status_value(self, access, epoch):
         carrier = access.key[1]
-        sets = [(cycle + STATUS_LAG, bit) for cycle, bit, event_epoch in self.status_events[carrier]
-                if event_epoch == epoch]
+        sets = [(cycle + STATUS_LAG, latest + STATUS_LAG, bit)
+                for cycle, bit, event_epoch, latest in self.status_events[carrier] if event_epoch == epoch]
         clears = [write for write in self.registers.writes.get(("status", carrier), [])
                   if write.event_index < access.event_index and self.port.epoch(write.effect) == epoch]
-        for time, _ in sets:
+        for earliest, latest, _ in sets:
             windows = [(access.effect_min, access.effect_max)]
             windows += [(write.effect_min, write.effect_max) for write in clears]
             for low, high in windows:
-                if low - SETTLE_MARGIN <= time <= high + SETTLE_MARGIN:
-                    raise ModelError(f"STATUS access near a flag of carrier {carrier} at {time}")
+                if low - SETTLE_MARGIN <= latest and earliest <= high + SETTLE_MARGIN:
+                    raise ModelError(f"STATUS access near a flag of carrier {carrier} at {earliest}..{latest}")
         value = 0
-        for time, bit in sets:
-            if time >= access.effect_min:
+        for earliest, _, bit in sets:
+            if earliest >= access.effect_min:
                 continue
-            cleared = any(write.effect > time and write.event.arg1 & bit for write in clears)
+            cleared = any(write.effect > earliest and write.event.arg1 & bit for write in clears)
             if not cleared:
                 value |= bit
         return value
