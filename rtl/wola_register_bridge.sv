@@ -67,6 +67,7 @@ module wola_register_bridge (
   logic [11:0] port_addr;
   logic [31:0] port_wdata;
   logic        ack_synced;
+  logic        core_alive;
   logic        port_ready;
 
   logic        core_ack;
@@ -98,13 +99,27 @@ module wola_register_bridge (
     .q     (ack_synced)
   );
 
-  // core_rdata holds still while core_ack is high
+  // Core reset state on reg_clk. The core reset clears it at once, while an
+  // acknowledge raised before that reset can still be inside u_ack_sync, so
+  // reg_ack waits for it and the access is carried out again after the reset.
+  wola_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_alive_sync (
+    .clk   (reg_clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_alive)
+  );
+
+  // core_rdata holds still while core_ack is high and through a core reset.
+  // It is loaded at every edge until reg_ack rises, and the last load counts.
   always_ff @(posedge reg_clk or negedge register_rst_n) begin
     if (!register_rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= ack_synced;
+      reg_ack <= ack_synced & core_alive;
       if (ack_synced & ~reg_ack) begin
         reg_rdata <= core_rdata;
       end
@@ -203,7 +218,6 @@ module wola_register_bridge (
       command_wdata <= '0;
       target        <= '0;
       core_ack      <= 1'b0;
-      core_rdata    <= '0;
       cfg_pending   <= '0;
       cfg_valid     <= '0;
       cfg_write     <= 1'b0;
@@ -232,7 +246,6 @@ module wola_register_bridge (
             cfg_wdata            <= command_wdata[15:0];
             state                <= FORWARD;
           end else begin
-            core_rdata <= command_write ? 32'd0 : read_value;
             core_ack   <= request;
             state      <= request ? ACKNOWLEDGE : IDLE;
           end
@@ -250,7 +263,6 @@ module wola_register_bridge (
           abandoned <= abandoned | ~request;
           if (cfg_answer) begin
             cfg_pending[target] <= 1'b0;
-            core_rdata          <= cfg_write ? 32'd0 : {16'd0, cfg_rdata[target]};
             core_ack            <= request & ~abandoned;
             state               <= (request & ~abandoned) ? ACKNOWLEDGE : IDLE;
           end
@@ -267,6 +279,16 @@ module wola_register_bridge (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Read data has no reset, so that an acknowledge taken at the reg_clk edge
+  // where a core reset asserts still brings clean data from before it.
+  always_ff @(posedge clk) begin
+    if ((state == EXECUTE) & ~forwarded) begin
+      core_rdata <= command_write ? 32'd0 : read_value;
+    end else if ((state == WAIT_ACK) & cfg_answer) begin
+      core_rdata <= cfg_write ? 32'd0 : {16'd0, cfg_rdata[target]};
     end
   end
 

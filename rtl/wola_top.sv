@@ -64,7 +64,9 @@ module wola_top (
   // Resets
   // ---------------------------------------------------------------------------
 
+  logic       core_reset_synced;
   logic       core_rst_n;
+  logic       register_reset_synced;
   logic       register_rst_n;
   logic [2:0] reset_age;
   logic       reset_recent;
@@ -72,14 +74,18 @@ module wola_top (
   wola_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_reset_synced)
   );
 
   wola_reset_sync u_register_reset (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
-    .rst_n_out (register_rst_n)
+    .rst_n_out (register_reset_synced)
   );
+
+  // scan bypass, resets from the pins
+  assign core_rst_n     = scan_mode ? rst_n     : core_reset_synced;
+  assign register_rst_n = scan_mode ? reg_rst_n : register_reset_synced;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
