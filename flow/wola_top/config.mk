@@ -1,0 +1,79 @@
+# =============================================================================
+# config.mk : flow settings of the top level
+# =============================================================================
+
+design_dir   := $(dir $(realpath $(lastword $(MAKEFILE_LIST))))
+project_root := $(realpath $(design_dir)/../..)
+
+export DESIGN_NAME     = wola_top
+export DESIGN_NICKNAME = wola_top
+export PLATFORM        = ihp-sg13g2
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# Gate netlist from synthesis, with the partitions as black boxes
+export SYNTH_NETLIST_FILES ?= $(project_root)/build/wola_top/synth/synth.v
+export SDC_FILE            = $(project_root)/constraints/wola_top.sdc
+
+# Partition views: abstract LEF and Liberty at the slow and fast corners
+export CARRIER_VIEWS    ?= $(project_root)/build/wola_carrier/views
+export CARRIER_LEF      = $(CARRIER_VIEWS)/wola_carrier.lef
+export CARRIER_SLOW_LIB = $(CARRIER_VIEWS)/wola_carrier_slow.lib
+export CARRIER_FAST_LIB = $(CARRIER_VIEWS)/wola_carrier_fast.lib
+
+export ADDITIONAL_LEFS      = $(CARRIER_LEF)
+export ADDITIONAL_SLOW_LIBS = $(CARRIER_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(CARRIER_FAST_LIB)
+export CORNERS              = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Bands around the two-by-two partition array, in um from the array to the die
+# edge. The west strip holds only the supply spines.
+export WOLA_NORTH_BAND  = 260
+export WOLA_SOUTH_BAND  = 200
+export WOLA_EAST_BAND   = 160
+export WOLA_WEST_STRIP  = 30
+export WOLA_CHANNEL     = 30
+export WOLA_CORE_MARGIN = 4
+
+# The partitions are placed by script. The flow's macro placer still keeps
+# cells off placed macros by this halo, which the bands cannot spare.
+export MACRO_PLACE_HALO = 4 4
+
+# The die follows the partition outline in its LEF.
+carrier_size := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(CARRIER_LEF))
+die_width    := $(shell echo $(carrier_size) | awk '{ printf "%.2f", $(WOLA_WEST_STRIP) + 2 * $$1 + $(WOLA_CHANNEL) + $(WOLA_EAST_BAND) }')
+die_height   := $(shell echo $(carrier_size) | awk '{ printf "%.2f", $(WOLA_SOUTH_BAND) + 2 * $$2 + $(WOLA_CHANNEL) + $(WOLA_NORTH_BAND) }')
+
+export DIE_AREA  = 0 0 $(die_width) $(die_height)
+export CORE_AREA = $(WOLA_CORE_MARGIN) $(WOLA_CORE_MARGIN) \
+                   $(shell echo $(die_width) $(die_height) | awk '{ print $$1 - $(WOLA_CORE_MARGIN), $$2 - $(WOLA_CORE_MARGIN) }')
+
+# The flow's timing repair at the floorplan works from wire-load guesses and
+# strings buffers along the long nets. Drop synthesis buffers there instead
+# and leave repair to placement.
+export REMOVE_ABC_BUFFERS = 1
+
+export MAKE_TRACKS         = $(design_dir)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(design_dir)/macros.tcl
+export TAPCELL_TCL         = $(design_dir)/rows.tcl
+export IO_CONSTRAINTS      = $(design_dir)/pins.tcl
+export PDN_TCL             = $(design_dir)/pdn.tcl
+export POST_PDN_TCL        = $(design_dir)/taps.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Signals up to TopMetal1; TopMetal2 carries the supply only.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
