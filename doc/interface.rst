@@ -905,9 +905,11 @@ of the symbol, and STATUS.UNDERFLOW is set. The carrier input then discards the
 next P + N - n entries that arrive, which are the rest of the symbol with its
 late sample n, at most one a cycle and with a credit for each. An entry with the
 first flag among them, other than a late sample 0 itself, ends the discard
-early, sets MISALIGN and stays at the head for the next symbol start. A drop or
-discard that is still running at the next symbol's first read slot gives an
-unspecified result for that symbol, which a conforming IFFT never causes.
+early, sets MISALIGN and stays at the head for the next symbol start. If entries are
+still owed when the next symbol's first slot underflows as well, that symbol's
+P + N is added to the count and first flags are not checked until the count
+ends. A conforming IFFT never causes this, and the generated cases do not
+exercise it.
 
 A late sample 0 is therefore discarded with its symbol, and the carrier is
 aligned again at the next symbol without a reset.

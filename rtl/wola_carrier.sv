@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module wola_carrier #(
-  parameter int HB1_TAPS = 23
+  parameter int HB1_TAPS = 19
 ) (
   input  logic        clk,
   input  logic        rst_n,

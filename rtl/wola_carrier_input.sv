@@ -165,7 +165,9 @@ module wola_carrier_input (
   logic [7:0]  first_address_0;
   logic [7:0]  first_address_1;
   logic [1:0]  first_count;
-  logic [11:0] discard_count;
+  logic [13:0] discard_count;
+  logic        discard_expect_first;
+  logic        discard_check_first;
   logic        dropping;
   logic        symbol_zero;
 
@@ -175,6 +177,7 @@ module wola_carrier_input (
   logic        first_hit;
   logic        head_first;
   logic        discarding;
+  logic        discard_stop;
   logic        head_ready;
   logic        read_turn;
   logic        read_now;
@@ -186,6 +189,10 @@ module wola_carrier_input (
   logic        advance;
   logic        push;
   logic        pop;
+  logic [11:0] late_count;
+  logic [13:0] discard_left;
+  logic [14:0] discard_total;
+  logic        discard_chained;
 
   // An entry counts as available at read edge R when it is written at R-1 at
   // the latest, which includes the one in the input register now.
@@ -194,8 +201,12 @@ module wola_carrier_input (
   assign available  = stored || write_now;
   assign first_hit  = (first_count != 2'd0) && (first_address_0 == read_pointer[7:0]);
   assign head_first = stored ? first_hit : in_first;
-  assign discarding = discard_count != 12'd0;
-  assign head_ready = available && !discarding;
+  assign discarding = discard_count != 14'd0;
+
+  // A first entry that ends a late discard stays at the head and can be read
+  // in the same cycle.
+  assign discard_stop = discarding && discard_check_first && available && head_first;
+  assign head_ready   = available && (!discarding || discard_stop);
 
   // Read decision, made in slot 2 for the read at the following edge
   assign read_turn     = (slot == 2'd2) && sample_unmuted && !symbol_zero && !memory_block;
@@ -205,8 +216,10 @@ module wola_carrier_input (
   assign discard_start = (slot == 2'd2) && sample_muted_first && head_ready && head_first && !memory_block;
 
   // Entries that never reach the window
-  assign discard_now = discarding && available && !memory_block;
-  assign drop_now    = dropping && head_ready && !head_first && !read_now && !memory_block;
+  // A drop goes on through a discard that starts during it, so the count
+  // begins at the next first entry.
+  assign discard_now = discarding && available && !discard_stop && (!dropping || head_first) && !memory_block;
+  assign drop_now    = dropping && available && !head_first && !read_now && !memory_block;
 
   assign advance = read_now || discard_now || drop_now;
   assign push    = write_now && in_first && !(advance && !stored);
@@ -257,22 +270,46 @@ module wola_carrier_input (
     end
   end
 
+  // Owed entries
+  // An underflow during a running discard adds its symbol to the count and
+  // leaves first flags unchecked, because the owed symbol's own first entry
+  // can no longer be told from a short symbol. A sum past the counter's range
+  // adds nothing.
+  assign late_count      = symbol_last - sample_index + 12'd1;
+  assign discard_left    = discard_stop ? 14'd0 : discard_count - {13'd0, discard_now};
+  assign discard_total   = {1'b0, discard_left} + {3'd0, late_count};
+  assign discard_chained = discard_left != 14'd0;
+
   // Discard, drop and zeroed symbol
+  // A late sample 0 carries its own first flag, so the check for a short
+  // symbol starts with the entry after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      discard_count <= '0;
-      dropping      <= 1'b0;
-      symbol_zero   <= 1'b0;
+      discard_count        <= '0;
+      discard_expect_first <= 1'b0;
+      discard_check_first  <= 1'b0;
+      dropping             <= 1'b0;
+      symbol_zero          <= 1'b0;
     end else begin
       if (discard_start) begin
-        discard_count <= symbol_last + 12'd1;
-      end else if (discard_now) begin
-        discard_count <= discard_count - 12'd1;
+        discard_count        <= {2'd0, symbol_last} + 14'd1;
+        discard_expect_first <= 1'b0;
+        discard_check_first  <= 1'b0;
+      end else if (underflow_now && !discard_total[14]) begin
+        discard_count        <= discard_total[13:0];
+        discard_expect_first <= sample_first && !discard_chained;
+        discard_check_first  <= !sample_first && !discard_chained;
+      end else begin
+        discard_count <= discard_left;
+        if (discard_now) begin
+          discard_expect_first <= 1'b0;
+          discard_check_first  <= discard_check_first || discard_expect_first;
+        end
       end
 
-      if (underflow_now || (misalign_now && sample_first)) begin
+      if (misalign_now && sample_first) begin
         dropping <= 1'b1;
-      end else if (head_ready && head_first) begin
+      end else if (available && head_first) begin
         dropping <= 1'b0;
       end
 
@@ -335,7 +372,7 @@ module wola_carrier_input (
   // ---------------------------------------------------------------------------
 
   assign underflow = underflow_now;
-  assign misalign  = misalign_now;
+  assign misalign  = misalign_now || discard_stop;
   assign busy      = discarding || credit_now || (symbol_active && !symbol_mute);
 
   // ---------------------------------------------------------------------------
@@ -348,5 +385,8 @@ module wola_carrier_input (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(push && !pop && (first_count == 2'd2)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(underflow_now && discarding && !sample_first));
 
 endmodule
