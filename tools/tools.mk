@@ -1,0 +1,169 @@
+# =============================================================================
+# tools.mk : tool executables and their recipes
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Executables
+# -----------------------------------------------------------------------------
+SYNTH_EXE     := gatesyn
+ROUTER_EXE    := laypnr
+SIM_EXE       := poppy
+EQUIV_EXE     := eqcheck
+VERILATOR_EXE := verilator
+
+ROUTER_PATH := $(shell command -v $(ROUTER_EXE))
+TOOLS_DIR   := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# -----------------------------------------------------------------------------
+# Versions
+# -----------------------------------------------------------------------------
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(ROUTER_EXE) -version
+	@$(SIM_EXE) --version
+	@$(EQUIV_EXE) --version
+	@$(VERILATOR_EXE) --version
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# $(call synthesize,TOP,OUT_DIR,SOURCES,SDC,BLACKBOXES,RESETS)
+define synthesize
+	test -n "$(strip $(3))" || { echo "no sources for $(1)"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(2) \
+	SYNTH_SOURCES="$(3)" \
+	SYNTH_SDC=$(4) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_RESETS="$(6)" \
+	SYNTH_CELL_LIBERTY=$(CELL_SLOW_LIB) \
+	SYNTH_MACRO_LIBERTY="$(SRAM_SLOW_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_EXE) --run-record $(2)/run.json $(TOOLS_DIR)synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(2)/synth.log
+endef
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+# Every run must exit cleanly and end on BENCH PASS.
+# $(call simulate,FILE_LIST,BENCH_TOP,PLUSARGS,LOG)
+define simulate
+	$(SIM_EXE) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(THREADS) \
+	  $(3) +period_ns=$(CORE_PERIOD) > $(4) 2>&1 \
+	  || { tail -n 20 $(4); echo "simulation failed: $(3)"; exit 1; }
+	! grep -q 'BENCH FAIL' $(4)
+	tail -n 1 $(4) | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(4); echo "no BENCH PASS at the end: $(3)"; exit 1; }
+endef
+
+# The bench as sign-off builds it, for runs outside sign-off.
+# $(call verilate,FILE_LIST,BENCH_TOP,OUT_DIR)
+define verilate
+	$(VERILATOR_EXE) --binary --timing -Wno-fatal -j $(THREADS) \
+	  --top-module $(2) -f $(1) --Mdir $(3) -o bench > $(3).log 2>&1 \
+	  || { tail -n 30 $(3).log; exit 1; }
+endef
+
+# The built bench ends on its own report lines, each beginning with '- '.
+# $(call run_verilated,BINARY,PLUSARGS,LOG)
+define run_verilated
+	$(1) $(2) +period_ns=$(CORE_PERIOD) > $(3) 2>&1 \
+	  || { tail -n 20 $(3); echo "run failed: $(2)"; exit 1; }
+	! grep -q 'BENCH FAIL' $(3)
+	grep -v '^- ' $(3) | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(3); echo "no BENCH PASS at the end: $(2)"; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# The stock flow runs on the router with a given netlist in place of its own
+# synthesis. Each call runs in a fresh work folder, so the flow's own date
+# checks never skip a stage.
+# $(call flow_make,CONFIG,WORK_HOME,NAME,NETLIST) TARGETS
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(1)) \
+	WORK_HOME=$(abspath $(2)) \
+	DESIGN_NICKNAME=$(3) \
+	FLOW_VARIANT=base \
+	OPENROAD_EXE=$(ROUTER_PATH) \
+	NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(4))
+
+# Later stages keep the copied netlist, whose rule the flow would redo.
+flow_keep_netlist = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
+
+# $(call export_layout,DATABASE,DEF,NETLIST)
+define export_layout
+	LAYOUT_DB=$(abspath $(1)) \
+	LAYOUT_DEF=$(abspath $(2)) \
+	LAYOUT_NETLIST=$(abspath $(3)) \
+	$(ROUTER_PATH) -exit -no_init $(TOOLS_DIR)export_layout.tcl > $(2).log 2>&1 \
+	  || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# The flow must stop on an unconstrained endpoint or a constraint that
+# matches nothing. check_setup runs in the floorplan step, and every step
+# reads the constraints.
+FLOW_LOG_FAULTS := There (is|are) [0-9]+ unconstrained endpoints?|\[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# $(call check_flow_logs,LOG_DIR)
+define check_flow_logs
+	test -s $(1)/2_1_floorplan.log \
+	  || { echo "no floorplan log in $(1)"; exit 1; }
+	grep -q 'check_setup' $(1)/2_1_floorplan.log \
+	  || { echo "the floorplan log shows no check_setup"; exit 1; }
+	! grep -EH '$(FLOW_LOG_FAULTS)' $(1)/*.log \
+	  || { echo "constraint faults in the flow logs (above)"; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. Scan is compared in
+# functional mode: scan_en and scan_mode are held at 0, and the scan outputs
+# leave the reference and a copy of the netlist.
+# $(call equivalence,TOP,WORK_DIR,NETLIST,SOURCES,STAGES,CLOCKS)
+define equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top $(1) --lib $(CELL_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(2)/in/reference.found \
+	  -o $(2)/in/reference.v $(4) > $(2)/reference.log 2>&1 \
+	  || { tail -n 20 $(2)/reference.log; exit 1; }
+	python3 $(TOOLS_DIR)drop_output.py $(3) $(2)/in/netlist.v $(1) scan_out
+	cp -r $(5) $(2)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQUIV_SECONDS)" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equivalence.log'" > $(2)/job.yaml
+	cd $(2) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 5 run.log; echo "not proved equal (exit code above)"; exit 1; }
+	grep 'Verdict' $(2)/run.log
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
