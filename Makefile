@@ -1,0 +1,356 @@
+# =============================================================================
+# Makefile : build, checks and sign-off of both levels
+# =============================================================================
+
+include tools/tools.mk
+include tests/checks.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all tables cases sim sim-verilator bench-signoff \
+        synth-carrier synth-top place-carrier place-top carrier-views equiv \
+        early early-carrier early-top check-floorplan check-floorplan-top test \
+        route-carrier route-top signoff handoff clean
+
+all: test
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+HB1_TAPS      ?= 23
+THREADS       ?= 2
+CORE_PERIOD   := 8.138
+EQUIV_SECONDS ?= 1800
+
+BUILD   := build
+CARRIER := $(BUILD)/wola_carrier
+TOP     := $(BUILD)/wola_top
+SIM     := $(BUILD)/sim
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS           := RM_IHPSG13_2P_256x32_c2_bm_bist \
+                   RM_IHPSG13_1P_256x32_c2_bm_bist \
+                   RM_IHPSG13_1P_256x16_c2_bm_bist
+CELL_SLOW_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS  := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+TECH_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SIM_MODELS      := $(CELL_DIR)/verilog/sg13g2_udp.v \
+                   $(CELL_DIR)/verilog/sg13g2_stdcell.v \
+                   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Scan flops are swapped in after the floorplan, and delay cells are left to
+# hold repair.
+SYNTH_DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                   sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
+
+# -----------------------------------------------------------------------------
+# Sources, as the design files list them
+# -----------------------------------------------------------------------------
+json_field = $(shell python3 -c 'import json, sys, functools; \
+  value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+  print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2) 2>/dev/null)
+
+CARRIER_RTL   := $(call json_field,designs/wola_carrier.json,files)
+TOP_RTL       := $(call json_field,designs/wola_top.json,files)
+BENCH_TOP     := $(call json_field,designs/wola_top.json,bench top)
+BENCH_FILES   := $(call json_field,designs/wola_top.json,bench files)
+BENCH_RUNS    := $(call json_field,designs/wola_top.json,bench plusargs)
+CASE_FILES     = $(shell find tests/cases -type f 2>/dev/null | sort)
+
+CARRIER_SDC   := constraints/wola_carrier.sdc
+TOP_SDC       := constraints/wola_top.sdc
+CARRIER_FLOW_FILES = $(shell find flow/wola_carrier -type f 2>/dev/null | sort)
+TOP_FLOW_FILES     = $(shell find flow/wola_top -type f 2>/dev/null | sort)
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+define newline
+
+
+endef
+
+run_name = $(subst +,,$(subst =,_,$(1)))
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs or its settings changes,
+# not their dates. Its stamp holds a sha256 over both and is rewritten only
+# when that sum changes. A missing input stops the stage.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@test -n "$(strip $(1))" || { echo "$@: no inputs listed"; exit 1; }
+	@sha256sum $(1) > $@.list
+	@echo '$(strip $(2))' >> $@.list
+	@sha256sum < $@.list > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Model outputs
+# -----------------------------------------------------------------------------
+tables:
+	python3 model/gen_rtl_tables.py
+
+cases:
+	python3 model/gen_cases.py --hb1-taps $(HB1_TAPS) --out tests/cases
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+SIM_INPUTS = $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) $(CASE_FILES) designs/wola_top.json
+
+$(SIM)/inputs.sha256: $(SIM_INPUTS) FORCE
+	$(call stamp,$(SIM_INPUTS),$(BENCH_RUNS))
+
+$(SIM)/bench.f: $(SIM)/inputs.sha256
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) > $@
+
+# Every run of the bench, in the simulator
+$(SIM)/passed: $(SIM)/bench.f
+	rm -f $@
+	$(foreach run,$(BENCH_RUNS),$(call simulate,$<,$(BENCH_TOP),$(run),$(SIM)/$(call run_name,$(run)).log)$(newline))
+	echo "$(BENCH_RUNS)" > $@
+
+sim: $(SIM)/passed
+
+# The same runs as sign-off builds them
+sim-verilator: $(SIM)/bench.f
+	$(call verilate,$<,$(BENCH_TOP),$(SIM)/verilated)
+	$(foreach run,$(BENCH_RUNS),$(call run_verilated,$(SIM)/verilated/bench,$(run),$(SIM)/verilated_$(call run_name,$(run)).log)$(newline))
+
+bench-signoff:
+	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,mutants
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_SETTINGS = $(SRAM_SLOW_LIBS) $(SYNTH_DONT_USE)
+
+CARRIER_SYNTH_INPUTS = $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl tools/tools.mk
+
+$(CARRIER)/synth.sha256: $(CARRIER_SYNTH_INPUTS) FORCE
+	$(call stamp,$(CARRIER_SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(CARRIER)/synth/synth.v: $(CARRIER)/synth.sha256
+	$(call synthesize,wola_carrier,$(CARRIER)/synth,$(CARRIER_RTL),$(CARRIER_SDC),,rst_n)
+
+synth-carrier: $(CARRIER)/synth/synth.v
+
+# The partitions stay black boxes in the top's netlist.
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+
+$(TOP)/synth.sha256: $(TOP_SYNTH_INPUTS) FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(TOP)/synth/synth.v: $(TOP)/synth.sha256
+	$(call synthesize,wola_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),wola_carrier,rst_n reg_rst_n)
+
+synth-top: $(TOP)/synth/synth.v
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# Each level runs the flow in its own folder, from floorplan to global
+# placement, on the netlist of the synthesis stage.
+flow_results = $(abspath $(1))/flow/results/ihp-sg13g2/$(2)/base
+flow_logs    = $(abspath $(1))/flow/logs/ihp-sg13g2/$(2)/base
+
+CARRIER_RESULTS := $(call flow_results,$(CARRIER),wola_carrier)
+CARRIER_LOGS    := $(call flow_logs,$(CARRIER),wola_carrier)
+TOP_RESULTS     := $(call flow_results,$(TOP),wola_top)
+TOP_LOGS        := $(call flow_logs,$(TOP),wola_top)
+
+CARRIER_PLACE_INPUTS = $(CARRIER)/synth/synth.v tools/tools.mk tools/export_layout.tcl $(CARRIER_FLOW_FILES) \
+                       $(wildcard constraints/wola_carrier*.sdc)
+
+$(CARRIER)/place.sha256: $(CARRIER_PLACE_INPUTS) FORCE
+	$(call stamp,$(CARRIER_PLACE_INPUTS),$(THREADS))
+
+$(CARRIER)/placed.def: $(CARRIER)/place.sha256
+	rm -rf $(CARRIER)/flow
+	$(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
+	  $(CARRIER_RESULTS)/3_3_place_gp.odb > $(CARRIER)/place.log 2>&1 \
+	  || { tail -n 40 $(CARRIER)/place.log; exit 1; }
+	$(call check_flow_logs,$(CARRIER_LOGS))
+	$(call export_layout,$(CARRIER_RESULTS)/3_3_place_gp.odb,$@,$(CARRIER)/placed.v)
+
+place-carrier: $(CARRIER)/placed.def
+
+# Timing and abstract views of the partition, one corner to a session. They
+# are written in a flow variant of their own from the stage's database and an
+# SDC without the driving cells, which name the slow library and would count
+# its drive into every arc.
+CARRIER_CORNERS      := slow typ fast
+CARRIER_VIEW_RESULTS := $(abspath $(CARRIER))/flow/results/ihp-sg13g2/wola_carrier/views
+
+# $(call corner_view,SOURCE_STAGE,DIR,CORNER)
+define corner_view
+	$(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
+	  FLOW_VARIANT=views ABSTRACT_SOURCE=$(1) CORNERS=$(3) do-generate_abstract \
+	  > $(2)/$(3).log 2>&1 || { tail -n 20 $(2)/$(3).log; exit 1; }
+	cp $(CARRIER_VIEW_RESULTS)/wola_carrier_$(3).lib $(2)/
+endef
+
+# $(call partition_views,SOURCE_STAGE,DIR)
+define partition_views
+	rm -rf $(2) $(CARRIER_VIEW_RESULTS)
+	mkdir -p $(2) $(CARRIER_VIEW_RESULTS)
+	cp $(CARRIER_RESULTS)/$(1).odb $(CARRIER_VIEW_RESULTS)/
+	if [ -f $(CARRIER_RESULTS)/$(1).spef ]; then cp $(CARRIER_RESULTS)/$(1).spef $(CARRIER_VIEW_RESULTS)/; fi
+	sdc=$(CARRIER_RESULTS)/$(1).sdc; test -f $$sdc || sdc=$(CARRIER_RESULTS)/2_floorplan.sdc; \
+	  grep -v '^ *set_driving_cell' $$sdc > $(CARRIER_VIEW_RESULTS)/$(1).sdc
+	$(foreach corner,$(CARRIER_CORNERS),$(call corner_view,$(1),$(2),$(corner))$(newline))
+	cp $(CARRIER_VIEW_RESULTS)/wola_carrier.lef $(2)/
+endef
+
+# Early views from global placement serve the top's placement.
+$(CARRIER)/views/wola_carrier.lef: $(CARRIER)/placed.def
+	$(call partition_views,3_3_place_gp,$(@D))
+
+carrier-views: $(CARRIER)/views/wola_carrier.lef
+
+# The top's flow reads the partition's views from CARRIER_VIEWS, and its GDS
+# from CARRIER_GDS once routed.
+CARRIER_VIEWS = $(CARRIER)/views/wola_carrier.lef \
+                $(foreach corner,$(CARRIER_CORNERS),$(CARRIER)/views/wola_carrier_$(corner).lib)
+
+TOP_PLACE_INPUTS = $(TOP)/synth/synth.v tools/tools.mk tools/export_layout.tcl $(TOP_FLOW_FILES) \
+                   $(wildcard constraints/wola_top*.sdc) $(CARRIER)/views/wola_carrier.lef
+
+$(TOP)/place.sha256: $(TOP_PLACE_INPUTS) FORCE
+	$(call stamp,$(TOP_PLACE_INPUTS) $(CARRIER_VIEWS),$(THREADS))
+
+$(TOP)/placed.def: $(TOP)/place.sha256
+	rm -rf $(TOP)/flow
+	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
+	  CARRIER_VIEWS=$(abspath $(CARRIER)/views) \
+	  $(TOP_RESULTS)/3_3_place_gp.odb > $(TOP)/place.log 2>&1 \
+	  || { tail -n 40 $(TOP)/place.log; exit 1; }
+	$(call check_flow_logs,$(TOP_LOGS))
+	$(call export_layout,$(TOP_RESULTS)/3_3_place_gp.odb,$@,$(TOP)/placed.v)
+
+place-top: $(TOP)/placed.def
+
+# -----------------------------------------------------------------------------
+# Equivalence of the partition's placed netlist with its RTL
+# -----------------------------------------------------------------------------
+EQUIV_INPUTS = $(CARRIER)/placed.v $(CARRIER_RTL) tools/tools.mk tools/drop_output.py
+
+$(CARRIER)/equiv.sha256: $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(SRAM_SLOW_LIBS))
+
+$(CARRIER)/equiv.passed: $(CARRIER)/equiv.sha256
+	$(call equivalence,wola_carrier,$(realpath $(BUILD))/wola_carrier/equiv,$(CARRIER)/placed.v,$(CARRIER_RTL),$(CARRIER)/synth/stages,clk)
+	touch $@
+
+equiv: $(CARRIER)/equiv.passed
+
+# -----------------------------------------------------------------------------
+# Early sign-off: constraints and taps before routing
+# -----------------------------------------------------------------------------
+early-carrier: $(CARRIER)/placed.def
+	signoff run signoff/wola_carrier.toml -j $(THREADS) --early $<
+
+# The top is judged on its netlist, with the views of the placed partition.
+early-top: $(TOP)/synth/synth.v $(CARRIER)/views/wola_carrier.lef
+	signoff run signoff/wola_top.toml -j $(THREADS) --early $< -D carrier_views=views
+
+early: early-carrier early-top
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+# The check must fail on the planted faults and pass on the placed partition.
+FLOORPLAN_BAD  := tests/cases/floorplan_bad
+FLOORPLAN_LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+# The planted faults first, so that a failing design still shows the check
+# failing on them
+check-floorplan: $(CARRIER)/placed.def
+	python3 $(FLOORPLAN_BAD)/make_bad_def.py --check $(FLOORPLAN_BAD)/bad.def
+	python3 scripts/check_floorplan.py --level partition --def $(FLOORPLAN_BAD)/bad.def \
+	  --config $(FLOORPLAN_BAD)/config.mk --lef $(FLOORPLAN_LEFS) > $(BUILD)/floorplan_bad.log; \
+	  status=$$?; cat $(BUILD)/floorplan_bad.log; \
+	  test $$status -eq 1 || { echo "the check did not fail on the planted faults (exit $$status)"; exit 1; }
+	python3 $(FLOORPLAN_BAD)/make_bad_def.py --expect $(BUILD)/floorplan_bad.log
+	python3 scripts/check_floorplan.py --level partition --def $(CARRIER)/placed.def \
+	  --config flow/wola_carrier/config.mk --lef $(FLOORPLAN_LEFS)
+
+# The top, by side per interface, with the partitions' own chains
+check-floorplan-top: $(TOP)/placed.def
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/placed.def \
+	  --config flow/wola_top/config.mk --lef $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(CARRIER)/views/wola_carrier.lef
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+test: bench-signoff place-carrier equiv early check-floorplan
+
+# -----------------------------------------------------------------------------
+# Routing, sign-off and hand-off
+# -----------------------------------------------------------------------------
+# Both levels continue in their placement folders through the flow's last
+# stage and the GDS.
+$(CARRIER)/final.def: $(CARRIER)/placed.def
+	$(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
+	  $(call flow_keep_netlist,$(CARRIER_RESULTS)) \
+	  $(CARRIER_RESULTS)/6_final.gds > $(CARRIER)/route.log 2>&1 \
+	  || { tail -n 40 $(CARRIER)/route.log; exit 1; }
+	$(call export_layout,$(CARRIER_RESULTS)/6_final.odb,$@,$(CARRIER)/final.v)
+	cp $(CARRIER_RESULTS)/6_final.gds $(CARRIER)/final.gds
+
+$(CARRIER)/final_views/wola_carrier.lef: $(CARRIER)/final.def
+	$(call partition_views,6_final,$(@D))
+
+route-carrier: $(CARRIER)/final.def $(CARRIER)/final_views/wola_carrier.lef
+
+$(TOP)/final.def: $(TOP)/placed.def $(CARRIER)/final_views/wola_carrier.lef
+	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
+	  CARRIER_VIEWS=$(abspath $(CARRIER)/final_views) CARRIER_GDS=$(abspath $(CARRIER)/final.gds) \
+	  $(call flow_keep_netlist,$(TOP_RESULTS)) \
+	  $(TOP_RESULTS)/6_final.gds > $(TOP)/route.log 2>&1 \
+	  || { tail -n 40 $(TOP)/route.log; exit 1; }
+	$(call export_layout,$(TOP_RESULTS)/6_final.odb,$@,$(TOP)/final.v)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+
+route-top: $(TOP)/final.def
+
+# Own checks beside the sign-off command. Those still missing make this
+# target fail after the others have run.
+OWN_CHECKS         := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist
+MISSING_OWN_CHECKS := flat timing over both levels, drop at 1.25 times power, current density, \
+                      idle against full-load power
+
+signoff: route-carrier route-top
+	signoff run signoff/wola_carrier.toml -j $(THREADS)
+	signoff run signoff/wola_top.toml -j $(THREADS)
+	$(MAKE) -k $(OWN_CHECKS)
+	@echo "own sign-off checks not written yet: $(MISSING_OWN_CHECKS)"
+	@exit 1
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: route-carrier route-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/wola_carrier $(HANDOFF)/wola_top
+	cp $(CARRIER)/final.gds $(CARRIER)/final.v $(CARRIER_RESULTS)/6_final.sdc $(HANDOFF)/wola_carrier/
+	cp $(CARRIER_RESULTS)/6_final.spef $(HANDOFF)/wola_carrier/
+	cp $(CARRIER)/final_views/wola_carrier.lef $(CARRIER)/final_views/*.lib $(HANDOFF)/wola_carrier/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wola_top/
+
+clean:
+	rm -rf $(CARRIER) $(TOP) $(SIM) $(BUILD)/signoff $(BUILD)/handoff

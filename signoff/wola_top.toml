@@ -1,0 +1,145 @@
+# =============================================================================
+# wola_top.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/wola_top.limits.toml"
+design  = "designs/wola_top.json"
+
+# The partition's views: those of its routed layout, or for an early run
+# those of its global placement (-D carrier_views=views)
+[vars]
+carrier_views = "final_views"
+
+[files]
+synth = "build/wola_top/synth/synth.v"
+def   = "build/wola_top/final.def"
+gds   = "build/wola_top/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wola_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wola_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/wola_top_mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Partitions and SRAMs
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "wola_carrier"
+lef  = "build/wola_carrier/$carrier_views/wola_carrier.lef"
+gds  = "build/wola_carrier/final.gds"
+lib  = { slow = "build/wola_carrier/$carrier_views/wola_carrier_slow.lib", typical = "build/wola_carrier/$carrier_views/wola_carrier_typ.lib", fast = "build/wola_carrier/$carrier_views/wola_carrier_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_bridge.port_req", "u_register_bridge.core_ack", "u_register_reset.rst_n_out"]
+reason = "the request and the register port's reset state cross into clk and the acknowledge level back into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_en"]
+reason = "an outside pin with no clock relation to the core, synchronized before the memory BIST controller"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bridge.port_write", "u_register_bridge.port_addr", "u_register_bridge.port_wdata", "u_register_bridge.core_rdata"]
+reason = "address, write data and read data are held stable while the synchronized request or acknowledge is high, and are taken only behind it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released by its own synchronizer"
+
+# In shift mode scan_mode selects the reset pins around the synchronizers, and
+# the tester holds both resets inactive while it shifts.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift mode; both resets are static tester inputs there"
+
+# -----------------------------------------------------------------------------
+# Port budgets beside the specification's
+# -----------------------------------------------------------------------------
+# Clocks, resets and test pins
+[[timing.port]]
+name   = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_mode", "scan_en", "mbist_en"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name    = ["mbist_done", "mbist_fail", "scan_out*"]
+modes   = ["func", "mbist"]
+load_ff = 20.0
+
+# Scan shift runs the functional ports at the budgets of the other modes.
+[[timing.port]]
+name      = ["ifft*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["dac_*"]
+modes     = ["shift"]
+output_ns = [0.0, 3.7]
+load_ff   = 30.0
+
+[[timing.port]]
+name     = ["frame_strobe"]
+modes    = ["shift"]
+input_ns = [0.0, 4.1]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+[[timing.port]]
+name    = ["mbist_done", "mbist_fail"]
+modes   = ["shift"]
+load_ff = 20.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by clock domain after global placement; the RTL ties scan_out[20:16] low"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The five TopMetal2 taps of each rail are the top's only supply pins, so the
+# drop analysis is fed there without further sources.
+[power]
+workload = "test=workload"
