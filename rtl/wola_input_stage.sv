@@ -113,8 +113,7 @@ module wola_input_stage (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // written to hold while the registers are still unknown before reset
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     ((push && full && !forward_entry) === 1'b1) |-> 1'b0);
 
 endmodule

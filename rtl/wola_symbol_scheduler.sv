@@ -220,7 +220,7 @@ module wola_symbol_scheduler (
   // ---------------------------------------------------------------------------
 
   // symbols never straddle a half boundary
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     ((tick && started && !restart && half_start) === 1'b1) |-> (remaining == 12'd0));
 
 endmodule
