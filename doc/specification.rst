@@ -1040,28 +1040,33 @@ Run             Content                                                         
                 reads to every partition (ramp and status), IFFT samples of the   idle power
                 next unmuted symbol sent while the gate is closed, nothing lost.
                 Prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
-``mute``        mute and unmute in mid-traffic with W = 0 and W max, a symbol     DR-4, R2-1,
+``mute``        mute and unmute in mid-traffic with W = 0, 72 and 128, a symbol   DR-4, R2-1,
                 already begun when the mute applies, ``dac_data`` zero while all  R2-3, R2-6
-                are muted, a carrier with nonzero FCW muted for many symbols and
-                unmuted
-``numerology``  30 to 15 kHz and 15 to 30 kHz at subframe starts with the         DR-2, R2-4
+                are muted, a carrier with nonzero FCW muted for eight symbols
+                and unmuted, then every carrier muted for most of a frame and
+                unmuted across the expected strobe one frame after the first
+``numerology``  30 to 15 kHz and 15 to 30 kHz at a subframe start with the        DR-2, R2-4
                 widest windows, a numerology write late in the last symbol
-                before a boundary (deferred)
+                before a boundary (deferred), WINDOW = 200 clamped
 ``fullscale``   I = Q = 30,000 (DC) with FCW = 2^29, so outputs fall on           DR-6
-                45-degree steps and saturate
-``underflow``   a late sample, a missing first flag and an early first flag,      DR-7
-                recovery at the next first flag, STATUS read and cleared
-``core_reset``  ``rst_n`` alone in mid-traffic with a register access in flight,  DR-10, R2-2
-                an access in the first cycle after the reset, exactly 256
+                45-degree steps and saturate, the negative case at 135 degrees,
+                halfband worst-case patterns and combiner saturation
+``underflow``   late samples (two of them sample 0), a missing and an early       DR-7
+                first flag on every carrier, discards ended by a first flag,
+                realignment at the next symbol, STATUS read and cleared
+``core_reset``  ``rst_n`` alone, twice in mid-traffic and once idle, with a read   DR-10, R2-2
+                and a write in flight at assertion (both carried out on the
+                reset state), an access issued during the reset, exactly 256
                 credits after it, traffic again after reconfiguration
-``reg_reset``   ``reg_rst_n`` alone in mid-traffic, traffic unchanged, an access  reset of one
-                in the first ``reg_clk`` cycle after it                           domain alone
-``ramp_load``   reloads of the other numerology's ramp half during traffic, then  ramp port
-                a switch to it                                                    against window
+``reg_reset``   ``reg_rst_n`` alone in mid-traffic, traffic unchanged, a write    reset of one
+                issued during it and carried out in the first ``reg_clk`` cycle   domain alone
+                after release, writes that the register map ignores
+``ramp_load``   reloads of the other numerology's ramp half during traffic, read  ramp port
+                back, then a switch to it at the next subframe                    against window
                                                                                   reads
-``mbist``       ``mbist_en`` raised during traffic, both passes, ``mbist_done``   DR-10, BIST
-                without ``mbist_fail``, BIST register read, then ``rst_n`` and
-                traffic again
+``mbist``       ``mbist_en`` raised during traffic and dropped early, then both   DR-10, BIST
+                passes, ``mbist_done`` without ``mbist_fail``, BIST register
+                read, then ``rst_n``, ramp tables read as zeros, traffic again
 ==============  ================================================================  ==============
 
 13.3 Assertions
@@ -1077,8 +1082,15 @@ input buffer  no port B read address equals the port A write address of
 BIST collar   no SRAM access in the cycle before or after a change of
               ``A_BIST_EN`` or ``B_BIST_EN``
 top           ``cfg_valid`` only while the partition clock runs
-testbench     exactly 256 credit pulses after ``ifft_ready`` rises
+testbench     exactly 256 credit pulses, one per cycle, after
+              ``ifft_ready`` rises
 testbench     the IFFT never holds more than 256 credits
+testbench     ``ifft_ready`` low and no credit pulse while ``rst_n`` is
+              asserted, ``reg_ack`` low while ``reg_rst_n`` is
+testbench     ``dac_valid`` and ``dac_data`` 0 until strobe + 48, then
+              ``dac_valid`` 1 until the next core reset
+testbench     ``mbist_done`` only after 5,120 cycles of ``mbist_en``, never
+              while it is low, and ``mbist_fail`` 0 on a sound SRAM
 ============  =========================================================
 
 13.4 Own checks

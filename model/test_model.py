@@ -270,13 +270,17 @@ def test_underflow_realigns():
     symbols = result.segments[0].symbols[0]
     late_first = symbols[7].first_slot
     late_again = symbols[9].first_slot + 4 * 300
+    late_short = symbols[11].first_slot
     flags = [(cycle, bit) for cycle, bit, _, _ in result.status_events[0]]
-    assert [bit for _, bit in flags] == [1, 2, 2, 1, 1, 2], flags
+    assert [bit for _, bit in flags] == [1, 2, 2, 1, 1, 2, 1, 2], flags
     assert (late_first, model.STATUS_UNDERFLOW) in flags
     assert (late_again, model.STATUS_UNDERFLOW) in flags
-    assert flags[-1][1] == model.STATUS_MISALIGN and late_again < flags[-1][0] < symbols[10].first_slot
+    assert (late_short, model.STATUS_UNDERFLOW) in flags
+    assert flags[5][1] == model.STATUS_MISALIGN and late_again < flags[5][0] < symbols[10].first_slot
+    assert flags[7][1] == model.STATUS_MISALIGN and late_short < flags[7][0] < symbols[12].first_slot
     counts = result.traces[0][0].input_counts
-    assert counts["discarded"] == (symbols[1].length - 500) + symbols[7].length + (symbols[9].length - 50 - 300)
+    assert counts["discarded"] == ((symbols[1].length - 500) + symbols[7].length + (symbols[9].length - 50 - 300)
+                                   + (symbols[11].length - 120))
 
 
 def test_realign_check_fails_on_old_rule():

@@ -20,6 +20,8 @@ HALF_SAMPLES = 15360
 SUBFRAME_SAMPLES = 30720
 FRAME_HALVES = 20
 
+FRAME_CYCLES = CLOCKS_PER_SAMPLE * HALF_SAMPLES * FRAME_HALVES
+
 READ_OFFSET = 32
 OUTPUT_OFFSET = 48
 LATCH_LEAD = 5
@@ -50,6 +52,9 @@ OFFSET_STATUS = 0x003
 OFFSET_RAMP = 0x100
 
 RESET_VALUES = {"ctrl": 0, "fcw": 0, "gain": 0x8000, "timing": 0}
+
+# writable bits of each register, the others read 0
+FIELD_MASKS = {"ctrl": 0xFF03, "fcw": 0xFFFFFFFF, "gain": 0xFFFF, "timing": 0x001F3FFF}
 
 STATUS_UNDERFLOW = 0x1
 STATUS_MISALIGN = 0x2
@@ -171,6 +176,10 @@ REG_CYCLE = 7
 # request to the acknowledge falling, and to act inside that span.
 ACCESS_MIN = 18
 ACCESS_MAX = 123
+# reg_ack can rise four reg_clk edges after the request at the earliest (port
+# register, two synchronizer stages, output register), 24 core cycles rounded
+# down. A core reset asserted before then always meets the access unanswered.
+ACK_EARLIEST = 24
 SETTLE_MARGIN = 200
 CORE_RESET_RELEASE = 4
 REG_RESET_RELEASE = 4 * REG_CYCLE
@@ -189,6 +198,7 @@ class Access:
     end_min: int = 0
     end_max: int = 0
     spans_reset: bool = False
+    redone: bool = False
 
     @property
     def effect(self):
@@ -233,8 +243,16 @@ class RegisterPort:
             end_max_access = start_max + ACCESS_MAX
 
             # core reset
+            # An access that the reset meets before reg_ack can have risen waits
+            # and is carried out on the reset state after the release.
             for asserted, released_min, released_max in self.core_resets:
-                if start_min < asserted <= effect_max:
+                if start_min < asserted <= start_min + ACK_EARLIEST:
+                    access.redone = True
+                    effect_min = released_min
+                    effect_max = max(start_max, released_max) + ACCESS_MAX
+                    end_min_access = released_min + ACCESS_MIN
+                    end_max_access = effect_max
+                elif start_min < asserted <= effect_max:
                     access.spans_reset = True
                     effect_max = released_max + ACCESS_MAX
                     end_max_access = effect_max
@@ -858,9 +876,10 @@ class TransmitModel:
             return self._segments
         stops = [asserted for asserted, _, _ in self.port.core_resets]
         stops += [cycle for cycle, value in self.mbist_changes if value]
+        starts = self.starting_strobes()
         result = []
-        for index, strobe in enumerate(self.strobes):
-            later = [cycle for cycle in stops + self.strobes[index + 1:] if cycle > strobe]
+        for index, strobe in enumerate(starts):
+            later = [cycle for cycle in stops + starts[index + 1:] if cycle > strobe]
             expect_end = min(later + [self.end_cycle])
             for asserted, _, released in self.port.core_resets:
                 if asserted <= strobe <= released:
@@ -873,6 +892,27 @@ class TransmitModel:
             result.append(segment)
         self._segments = result
         return result
+
+    def starting_strobes(self):
+        """Strobes that start or restart the timing.
+
+        A strobe a whole number of frames after the one that started the
+        running timing, with TIMING unchanged, is the expected one and changes
+        nothing.
+        """
+        starts = []
+        for strobe in self.strobes:
+            if starts:
+                started = starts[-1]
+                reset = self.port.last_reset_before(strobe)
+                running = reset is None or reset < started
+                self.registers.check_settled(("timing",), strobe, what="strobe")
+                loaded = [self.registers.value(("timing",), cycle) & FIELD_MASKS["timing"] for cycle in (started, strobe)]
+                same = loaded[0] == loaded[1]
+                if running and same and (strobe - started) % FRAME_CYCLES == 0:
+                    continue
+            starts.append(strobe)
+        return starts
 
     # ---------------------------------------------------------------------
     # Ramp table
@@ -888,6 +928,39 @@ class TransmitModel:
             if level and last_write < change <= cycle:
                 return None
         return value
+
+    def _bist_runs(self):
+        """(rise, fall) of every mbist_en pulse, fall past the end if it stays high."""
+        runs = []
+        rise = None
+        for change, level in self.mbist_changes:
+            if level and rise is None:
+                rise = change
+            elif not level and rise is not None:
+                runs.append((rise, change))
+                rise = None
+        if rise is not None:
+            runs.append((rise, self.end_cycle + 1))
+        return runs
+
+    def _ramp_zeroed(self, access):
+        """A complete BIST is the last thing to reach the entry before the read.
+
+        It leaves zeros, which a core reset keeps. A BIST that was stopped
+        early, met a core reset or still runs near the read leaves the entry
+        unspecified.
+        """
+        writes = [write.effect_max for write in self.registers.writes.get(access.key, [])
+                  if write.event_index < access.event_index]
+        last_write = max(writes, default=-1)
+        zeroed = False
+        for rise, fall in self._bist_runs():
+            if rise <= last_write or rise > access.effect_max:
+                continue
+            complete = fall - rise >= BIST_DONE_MAX and not any(rise <= asserted < fall
+                                                                for asserted, _, _ in self.port.core_resets)
+            zeroed = complete and fall + SETTLE_MARGIN <= access.effect_min
+        return zeroed
 
     def _ramp(self, carrier, symbol):
         needed = not symbol.mute or symbol.tail_valid
@@ -1049,6 +1122,7 @@ class TransmitModel:
             value = self.registers.value_before(key, access.event_index, epoch)
             if value is None:
                 value = RESET_VALUES[name]
+            value &= FIELD_MASKS[name]
             if name == "timing":
                 running = {self._running(cycle) for cycle in (access.effect_min, access.effect_max)}
                 if len(running) != 1:
@@ -1056,6 +1130,8 @@ class TransmitModel:
                 value |= 0x80000000 if running.pop() else 0
             return value
         if name == "ramp":
+            if self._ramp_zeroed(access):
+                return 0
             values = {self._ramp_value(key, cycle) for cycle in (access.effect_min, access.effect_max)}
             value = self.registers.value_before(key, access.event_index, epoch)
             if len(values) != 1 or value is None or values.pop() is None:

@@ -23,6 +23,12 @@ module wola_tb;
   localparam int LATENCY_SPAN    = 200;
   localparam int REPORT_LIMIT    = 8;
 
+  // East port and BIST pin timing
+  localparam int EAST_START      = 48;
+  localparam int FRAME_CYCLES    = 1228800;
+  localparam int BIST_DONE_MIN   = 5120;
+  localparam int BIST_DONE_FALL  = 8;
+
   // Idle window trims. The gates close after the flush of the last unmuted
   // symbol, and may reopen one symbol (at most a 15 kHz long-prefix symbol)
   // before the unmute, or briefly after a register access or an IFFT sample.
@@ -179,6 +185,14 @@ module wola_tb;
   int  credits_most   [4]    = '{default: 0};
   int  samples_sent   [4]    = '{default: 0};
   bit  ready_previous [4]    = '{default: 1'b0};
+  bit  credit_counting [4]   = '{default: 1'b0};
+  int  credit_count    [4]   = '{default: 0};
+
+  int  east_strobe           = -1;
+  int  east_loose_until      = -1;
+  int  mbist_rise            = -1;
+  int  mbist_fall            = -1;
+  bit  done_previous         = 1'b0;
 
   int  impulse_count                   = 0;
   int  impulse_carrier [IMPULSE_DEPTH] = '{default: 0};
@@ -564,6 +578,29 @@ module wola_tb;
       end
     end
 
+    // East port from the strobes and core resets: quiet until 48 edges after
+    // the strobe that starts the timing, valid from then until a core reset.
+    // A restarting strobe leaves dac_valid free until its own edge + 48.
+    if (cycle > east_loose_until) begin
+      if (east_strobe < 0 || cycle < east_strobe + EAST_START) begin
+        if (dac_valid !== 1'b0 || dac_data !== 32'd0)
+          protocol_error($sformatf("dac_valid %b dac_data %08h before the timing runs", dac_valid, dac_data));
+      end
+      else if (dac_valid !== 1'b1)
+        protocol_error($sformatf("dac_valid %b while the timing runs", dac_valid));
+    end
+
+    // mbist_done only after both passes while mbist_en stays high, and
+    // mbist_fail never, since the SRAM models hold no fault
+    if (mbist_done === 1'b1) begin
+      if (mbist_en === 1'b1 ? (mbist_rise < 0 || cycle - mbist_rise < BIST_DONE_MIN)
+                            : (!done_previous || mbist_fall < 0 || cycle - mbist_fall >= BIST_DONE_FALL))
+        protocol_error("mbist_done high without a complete BIST under mbist_en");
+    end
+    done_previous = (mbist_done === 1'b1);
+    if (mbist_fail !== 1'b0)
+      protocol_error("mbist_fail raised");
+
     // Response peaks after each impulse
     if (dac_valid === 1'b1 && !$isunknown(dac_data)) begin
       int size;
@@ -640,9 +677,18 @@ module wola_tb;
       length = int'(word[63:32]);
       drive_pointer++;
       case (word[95:88])
-        KIND_STROBE:
+        KIND_STROBE: begin
           frame_strobe = 1'b1;
+          close_credit_count();
+          if (east_strobe < 0)
+            east_strobe = cycle + 1;
+          else if ((cycle + 1 - east_strobe) % FRAME_CYCLES != 0) begin
+            east_strobe      = cycle + 1;
+            east_loose_until = cycle + EAST_START;
+          end
+        end
         KIND_CORE_RESET: begin
+          east_strobe = -1;
           if (length < 1)
             bench_fail($sformatf("core reset of %0d cycles at cycle %0d", length, cycle + 1));
           rst_n = 1'b0;
@@ -655,8 +701,13 @@ module wola_tb;
           reg_reset_seen        = 1'b1;
           reg_reset_cycles_left = length;
         end
-        KIND_MBIST:
+        KIND_MBIST: begin
+          if (word[32] && mbist_en !== 1'b1)
+            mbist_rise = cycle + 1;
+          if (!word[32] && mbist_en === 1'b1)
+            mbist_fall = cycle + 1;
           mbist_en = word[32];
+        end
         default: ;
       endcase
     end
@@ -724,12 +775,18 @@ module wola_tb;
     if (ready !== 1'b1) begin
       if (credit === 1'b1)
         protocol_error($sformatf("ifft%0d_credit pulse while ifft_ready is low", carrier));
-      if (ready_previous[carrier])
+      if (ready_previous[carrier]) begin
+        close_credit_count();
         resynchronize(carrier);
+      end
       credits_held[carrier]   = 0;
       ready_previous[carrier] = 1'b0;
       drive_sample(carrier, 1'b0, 1'b0, $urandom);
       return;
+    end
+    if (!ready_previous[carrier]) begin
+      credit_counting[carrier] = 1'b1;
+      credit_count[carrier]    = 0;
     end
     ready_previous[carrier] = 1'b1;
 
@@ -755,6 +812,17 @@ module wola_tb;
     else
       drive_sample(carrier, 1'b0, 1'b0, $urandom);
 
+    // Credits after ifft_ready rises, one per cycle, counted until the strobe
+    if (credit_counting[carrier]) begin
+      if (credit === 1'b1)
+        credit_count[carrier]++;
+      else if (credit_count[carrier] > 0 && credit_count[carrier] < CREDIT_LIMIT) begin
+        protocol_error($sformatf("ifft%0d_credit paused after %0d of the credits after ifft_ready rose",
+                                 carrier, credit_count[carrier]));
+        credit_counting[carrier] = 1'b0;
+      end
+    end
+
     // Take this cycle's credit
     if (credit === 1'b1) begin
       credits_held[carrier]++;
@@ -766,6 +834,17 @@ module wola_tb;
                    credits_held[carrier]);
         credit_error_count++;
       end
+    end
+  endtask
+
+  // Exactly 256 credits between ifft_ready rising and the next strobe, core
+  // reset or end of run, since no entry can leave the buffer before a strobe.
+  task automatic close_credit_count();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      if (credit_counting[carrier] && credit_count[carrier] != CREDIT_LIMIT)
+        protocol_error($sformatf("ifft%0d received %0d credit pulses after ifft_ready rose", carrier,
+                                 credit_count[carrier]));
+      credit_counting[carrier] = 1'b0;
     end
   endtask
 
@@ -977,6 +1056,7 @@ module wola_tb;
       end
     end
 
+    close_credit_count();
     while (expect_pointer <= expect_count && expect_words[expect_pointer][63])
       expect_pointer++;
 
