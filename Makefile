@@ -6,7 +6,7 @@ include tools/tools.mk
 include tests/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all tables cases sim sim-verilator bench-signoff \
+.PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
         route-carrier route-top signoff handoff clean
@@ -129,6 +129,9 @@ sim: $(SIM)/passed
 sim-verilator: $(SIM)/bench.f
 	$(call verilate,$<,$(BENCH_TOP),$(SIM)/verilated)
 	$(foreach run,$(BENCH_RUNS),$(call run_verilated,$(SIM)/verilated/bench,$(run),$(SIM)/verilated_$(call run_name,$(run)).log)$(newline))
+
+model-check:
+	python3 model/test_model.py
 
 bench-signoff:
 	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,mutants
@@ -298,7 +301,7 @@ check-floorplan-top: $(TOP)/placed.def
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-test: bench-signoff place-carrier equiv early check-floorplan
+test: model-check bench-signoff place-carrier equiv early check-floorplan
 
 # -----------------------------------------------------------------------------
 # Routing, sign-off and hand-off
