@@ -107,7 +107,7 @@ name      = ["clk"]
 driver    = "sg13g2_buf_4"
 
 [[timing.offset]]
-name   = ["enable_retimed"]
+name   = ["enable_retimed*"]
 reason = "the root clock gate's enable is retimed on the ungated root branch, about one insertion delay ahead of the other port registers, so that the enable path stays beside the gate; the clk_en budget counts from the root arrival"
 
 # -----------------------------------------------------------------------------

@@ -58,10 +58,11 @@ export FAST_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m4
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# 1.5:1 at 52% utilization of the placed cells and SRAMs, on whole sites
-# (0.48 um) and rows (3.78 um).
-export DIE_AREA               = 0 0 1179.84 790.02
-export CORE_AREA              = 2.88 3.78 1176.96 786.24
+# 1.5:1 at 52% utilization of the placed cells and SRAMs (459,719 um2 at
+# HB1_TAPS = 19), on whole sites (0.48 um) and rows (3.78 um): 2,410 sites by
+# 204 rows.
+export DIE_AREA               = 0 0 1162.56 778.68
+export CORE_AREA              = 2.88 3.78 1159.68 774.90
 
 export MAKE_TRACKS            = $(CARRIER_DIR)/tracks.tcl
 export FASTROUTE_TCL          = $(CARRIER_DIR)/routing_layers.tcl
@@ -81,17 +82,22 @@ export POST_DETAIL_PLACE_TCL  = $(CARRIER_DIR)/detail_place.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the clock tree too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 50
+# Liberty's fanout limit of 8 binds the clock tree too. The skew bound keeps
+# the port registers near the mean arrival that their budgets count from.
+export CTS_ARGS               = -sink_clustering_size 8 \
+                                -sink_clustering_max_diameter 50 \
+                                -max_skew 0.25
 
 # Repair after the tree runs in the hook, once the SDC has been read again with
 # the port budgets on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CARRIER_DIR)/clock_tree.tcl
 
-# The SRAMs' long hold times need margin at the fast corner.
-export HOLD_SLACK_MARGIN      = 0.1
+# The SRAMs' long hold times need margin at the fast corner. At 0.1 ns on the
+# global routes one SRAM data input still missed hold at sign-off by 1 ps,
+# since sign-off's extraction at the fast corner gives these paths about
+# 0.1 ns less.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # -----------------------------------------------------------------------------
 # Routing and finishing
@@ -99,6 +105,14 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(CARRIER_DIR)/routing_layers.tcl
 
-# Decap cells break the kit's Metal1 spacing rule (M1.b).
+# The repair on the global routes runs in the hook, with a margin.
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(CARRIER_DIR)/antennas.tcl
+
+export PRE_DETAIL_ROUTE_TCL   = $(CARRIER_DIR)/decap.tcl
+
+# Decap cells break the kit's Metal1 spacing rule (M1.b) once wires stand
+# beside them, so the fill after routing has none.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -18,3 +18,4 @@ foreach inst [$block getInsts] {
 }
 
 source $here/scan_stitch.tcl
+source $here/reset_tree.tcl

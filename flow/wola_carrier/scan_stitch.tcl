@@ -9,6 +9,7 @@
 # stage of a synchronizer.
 
 set chain_count 4
+set port_buffer_master sg13g2_buf_2
 
 # Hooks run inside a procedure, so what the procedures below share is global.
 set ::band_height 10.0
@@ -160,6 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pool [lsearch -all -inline -not -exact $pool $tail]
     move_under $head $in_point
     move_under $tail $out_point
+    set out_points($chain) $out_point
     lappend heads $head
     lappend tails $tail
 }
@@ -189,12 +191,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # The port was tied low until now. The tie cell goes once it drives
-    # nothing.
+    # The port was tied low until now, so port buffering passed it over. It
+    # gets a buffer of its own under the pin, since the last register also
+    # drives logic. The tie cell goes once it drives nothing.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
+    move_under $port_buffer $out_points($chain)
+    $port_buffer setPlacementStatus PLACED
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$old_net getITerms] {
@@ -212,3 +221,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     utl::info FLW 920 "Scan chain $chain: [llength $order] registers, [[lindex $heads $chain] getName] to [[lindex $tails $chain] getName]."
 }
+
+# Supplies of the scan port buffers
+global_connect
