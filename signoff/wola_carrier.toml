@@ -118,3 +118,5 @@ reason = "the root clock gate's enable is retimed on the ungated root branch, ab
 # straps, which feed the drop analysis without further sources.
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"    # all four carriers active
+to_ns    = "workload_end_ns"

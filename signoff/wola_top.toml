@@ -143,3 +143,5 @@ reason = "scan flops are swapped in after the floorplan and stitched by clock do
 # drop analysis is fed there without further sources.
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"    # all four carriers active
+to_ns    = "workload_end_ns"

@@ -1019,6 +1019,8 @@ module wola_tb;
       $display("measured window: cycles %0d to %0d, %0d samples matched", measure_start, measure_end,
                window_matched);
       $display("FIGURE output_samples_per_cycle %0.4f", rate);
+      $display("FIGURE workload_start_ns %0.1f", edge_zero_ns + real'(measure_start) * period_ns);
+      $display("FIGURE workload_end_ns %0.1f", edge_zero_ns + real'(measure_end) * period_ns);
     end
 
     // Latency, largest over the impulses
