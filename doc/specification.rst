@@ -709,25 +709,26 @@ final netlist, is given in the README's results table and runs/.
 ---------------------
 
 The partition is a landscape rectangle of aspect ratio 1.5:1 at 52% utilization
-(standard cells and macros over the core area). The first outline is derived
-from the estimates in the following table. It is recomputed from the first
-placed cell area and then fixed at RTL freeze.
+(standard cells and macros over the core area). The outline was first derived
+from the estimates and then recomputed from the first placed area at
+``HB1_TAPS`` = 19, as the following table shows. It is fixed at RTL freeze.
 
-=====================================================  ===========
-Quantity                                               Value
-=====================================================  ===========
-Standard cells, 16,000 at 18 um2 (after scan, repair)  288,000 um2
-SRAMs (96,267 + 49,488 + 28,127 um2)                   173,900 um2
-Total placed area                                      461,900 um2
-Core area at 52%                                       888,300 um2
-Height, rounded up to whole 3.78 um rows (204)         771.12 um
-Width, 1.5 x height on the 0.48 um site grid           1,156.80 um
-Core area of the outline                               892,030 um2
-Utilization of the outline                             51.8%
-=====================================================  ===========
+=====================================================  ===========  ===========
+Quantity                                               Estimate     Placed
+=====================================================  ===========  ===========
+Standard cells after scan and repair                   288,000 um2  285,837 um2
+SRAMs (96,267 + 49,488 + 28,127 um2)                   173,882 um2  173,882 um2
+Total placed area                                      461,882 um2  459,719 um2
+Core area at 52%                                       888,235 um2  884,075 um2
+Height, whole 3.78 um rows (204)                       771.12 um    771.12 um
+Width, 1.5 x height on the 0.48 um site grid           1,156.80 um  1,156.80 um
+Core area of the outline                               892,032 um2  892,032 um2
+Utilization of the outline                             51.8%        51.5%
+=====================================================  ===========  ===========
 
-The partition's die equals its core, since it has no ring of its own and its
-supply pins are TopMetal1 straps.
+The die adds one row at the south and north and six sites at the west and east
+edges, 1,162.56 x 778.68 um, so that the rails and the TopMetal1 supply straps
+end inside the die. The partition has no ring of its own.
 
 9.2 Partition SRAM rows and pins
 --------------------------------
