@@ -9,7 +9,8 @@ include tests/checks.mk
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
-        route-carrier route-top signoff handoff clean
+        route-carrier route-top picture-carrier signoff-carrier signoff \
+        handoff-carrier handoff clean
 
 all: test
 
@@ -44,6 +45,7 @@ SIM_MODELS      := $(CELL_DIR)/verilog/sg13g2_udp.v \
                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                    $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
 SIGNOFF_SDC_DIR := /opt/signoff
+LAYOUT_VIEWER   := openroad
 
 # Scan flops are swapped in after the floorplan, and delay cells are left to
 # hold repair.
@@ -178,59 +180,37 @@ TOP_LOGS        := $(call flow_logs,$(TOP),wola_top)
 CARRIER_PLACE_INPUTS = $(CARRIER)/synth/synth.v tools/tools.mk tools/export_layout.tcl $(CARRIER_FLOW_FILES) \
                        $(wildcard constraints/wola_carrier*.sdc)
 
+# Every stage of the partition runs in the one work folder, each call with its
+# own log. The netlist and constraints are copied in as the flow's synthesis
+# results, which the calls keep.
+# $(call carrier_flow,LOG,TARGETS)
+carrier_flow = $(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
+	$(call flow_keep_netlist,$(CARRIER_RESULTS)) $(2) > $(1) 2>&1 \
+	|| { tail -n 40 $(1); exit 1; }
+
 $(CARRIER)/place.sha256: $(CARRIER_PLACE_INPUTS) FORCE
 	$(call stamp,$(CARRIER_PLACE_INPUTS),$(THREADS))
 
 $(CARRIER)/placed.def: $(CARRIER)/place.sha256
 	rm -rf $(CARRIER)/flow
-	$(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
-	  $(CARRIER_RESULTS)/3_3_place_gp.odb > $(CARRIER)/place.log 2>&1 \
-	  || { tail -n 40 $(CARRIER)/place.log; exit 1; }
+	mkdir -p $(CARRIER_RESULTS)
+	cp $(CARRIER)/synth/synth.v $(CARRIER_RESULTS)/1_2_yosys.v
+	cp $(CARRIER_SDC) $(CARRIER_RESULTS)/1_2_yosys.sdc
+	$(call carrier_flow,$(CARRIER)/place.log,$(CARRIER_RESULTS)/3_3_place_gp.odb)
 	$(call check_flow_logs,$(CARRIER_LOGS))
 	$(call export_layout,$(CARRIER_RESULTS)/3_3_place_gp.odb,$@,$(CARRIER)/placed.v)
 
 place-carrier: $(CARRIER)/placed.def
 
-# Timing and abstract views of the partition, one corner to a session. They
-# are written in a flow variant of their own from the stage's database and an
-# SDC without the driving cells, which name the slow library and would count
-# its drive into every arc.
-CARRIER_CORNERS      := slow typ fast
-CARRIER_VIEW_RESULTS := $(abspath $(CARRIER))/flow/results/ihp-sg13g2/wola_carrier/views
-
-# $(call corner_view,SOURCE_STAGE,DIR,CORNER)
-define corner_view
-	$(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
-	  FLOW_VARIANT=views ABSTRACT_SOURCE=$(1) CORNERS=$(3) do-generate_abstract \
-	  > $(2)/$(3).log 2>&1 || { tail -n 20 $(2)/$(3).log; exit 1; }
-	cp $(CARRIER_VIEW_RESULTS)/wola_carrier_$(3).lib $(2)/
-endef
-
-# $(call partition_views,SOURCE_STAGE,DIR)
-define partition_views
-	rm -rf $(2) $(CARRIER_VIEW_RESULTS)
-	mkdir -p $(2) $(CARRIER_VIEW_RESULTS)
-	cp $(CARRIER_RESULTS)/$(1).odb $(CARRIER_VIEW_RESULTS)/
-	if [ -f $(CARRIER_RESULTS)/$(1).spef ]; then cp $(CARRIER_RESULTS)/$(1).spef $(CARRIER_VIEW_RESULTS)/; fi
-	sdc=$(CARRIER_RESULTS)/$(1).sdc; test -f $$sdc || sdc=$(CARRIER_RESULTS)/2_floorplan.sdc; \
-	  grep -v '^ *set_driving_cell' $$sdc > $(CARRIER_VIEW_RESULTS)/$(1).sdc
-	$(foreach corner,$(CARRIER_CORNERS),$(call corner_view,$(1),$(2),$(corner))$(newline))
-	cp $(CARRIER_VIEW_RESULTS)/wola_carrier.lef $(2)/
-endef
-
-# Early views from global placement serve the top's placement.
-$(CARRIER)/views/wola_carrier.lef: $(CARRIER)/placed.def
-	$(call partition_views,3_3_place_gp,$(@D))
-
-carrier-views: $(CARRIER)/views/wola_carrier.lef
-
-# The top's flow reads the partition's views from CARRIER_VIEWS, and its GDS
-# from CARRIER_GDS once routed.
-CARRIER_VIEWS = $(CARRIER)/views/wola_carrier.lef \
-                $(foreach corner,$(CARRIER_CORNERS),$(CARRIER)/views/wola_carrier_$(corner).lib)
+# The top's flow reads the routed partition's views (carrier-views) from
+# CARRIER_VIEWS, and its GDS from CARRIER_GDS.
+CARRIER_CORNERS  := slow typ fast
+CARRIER_VIEW_DIR := $(CARRIER)/final_views
+CARRIER_VIEWS    := $(CARRIER_VIEW_DIR)/wola_carrier.lef \
+                    $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_VIEW_DIR)/wola_carrier_$(corner).lib)
 
 TOP_PLACE_INPUTS = $(TOP)/synth/synth.v tools/tools.mk tools/export_layout.tcl $(TOP_FLOW_FILES) \
-                   $(wildcard constraints/wola_top*.sdc) $(CARRIER)/views/wola_carrier.lef
+                   $(wildcard constraints/wola_top*.sdc) $(CARRIER_VIEW_DIR)/wola_carrier.lef
 
 $(TOP)/place.sha256: $(TOP_PLACE_INPUTS) FORCE
 	$(call stamp,$(TOP_PLACE_INPUTS) $(CARRIER_VIEWS),$(THREADS))
@@ -238,7 +218,7 @@ $(TOP)/place.sha256: $(TOP_PLACE_INPUTS) FORCE
 $(TOP)/placed.def: $(TOP)/place.sha256
 	rm -rf $(TOP)/flow
 	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
-	  CARRIER_VIEWS=$(abspath $(CARRIER)/views) \
+	  CARRIER_VIEWS=$(abspath $(CARRIER_VIEW_DIR)) \
 	  $(TOP_RESULTS)/3_3_place_gp.odb > $(TOP)/place.log 2>&1 \
 	  || { tail -n 40 $(TOP)/place.log; exit 1; }
 	$(call check_flow_logs,$(TOP_LOGS))
@@ -266,9 +246,9 @@ equiv: $(CARRIER)/equiv.passed
 early-carrier: $(CARRIER)/placed.def
 	signoff run signoff/wola_carrier.toml -j $(THREADS) --early $<
 
-# The top is judged on its netlist, with the views of the placed partition.
-early-top: $(TOP)/synth/synth.v $(CARRIER)/views/wola_carrier.lef
-	signoff run signoff/wola_top.toml -j $(THREADS) --early $< -D carrier_views=views
+# The top is judged on its netlist, with the views of the routed partition.
+early-top: $(TOP)/synth/synth.v $(CARRIER_VIEWS)
+	signoff run signoff/wola_top.toml -j $(THREADS) --early $< -D carrier_views=$(notdir $(CARRIER_VIEW_DIR))
 
 early: early-carrier early-top
 
@@ -296,7 +276,7 @@ check-floorplan: $(CARRIER)/placed.def
 check-floorplan-top: $(TOP)/placed.def
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/placed.def \
 	  --config flow/wola_top/config.mk --lef $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(CARRIER)/views/wola_carrier.lef
+	  $(CARRIER_VIEW_DIR)/wola_carrier.lef
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -307,23 +287,71 @@ test: model-check bench-signoff place-carrier equiv early check-floorplan
 # Routing, sign-off and hand-off
 # -----------------------------------------------------------------------------
 # Both levels continue in their placement folders through the flow's last
-# stage and the GDS.
-$(CARRIER)/final.def: $(CARRIER)/placed.def
-	$(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
-	  $(call flow_keep_netlist,$(CARRIER_RESULTS)) \
-	  $(CARRIER_RESULTS)/6_final.gds > $(CARRIER)/route.log 2>&1 \
-	  || { tail -n 40 $(CARRIER)/route.log; exit 1; }
-	$(call export_layout,$(CARRIER_RESULTS)/6_final.odb,$@,$(CARRIER)/final.v)
+# stage and the GDS. The partition calls the flow's steps by name, one stage
+# to a call, so that the flow's own date checks redo no earlier step.
+CARRIER_ROUTE_STAGES := resize cts global_route route finish gds
+
+carrier_resize_steps       := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+carrier_cts_steps          := do-4_1_cts do-4_cts
+carrier_global_route_steps := do-5_1_grt
+carrier_route_steps        := do-5_2_route
+carrier_finish_steps       := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+                              do-6_final.sdc do-6_report
+carrier_gds_steps          := do-gds
+
+$(CARRIER)/final.def $(CARRIER)/final.v $(CARRIER)/final.sdc $(CARRIER)/final.gds &: $(CARRIER)/placed.def
+	rm -f $(CARRIER)/final.* $(CARRIER_RESULTS)/6_*
+	$(foreach stage,$(CARRIER_ROUTE_STAGES),$(call carrier_flow,$(CARRIER)/$(stage).log,$(carrier_$(stage)_steps))$(newline))
+	$(call check_flow_logs,$(CARRIER_LOGS))
+	cp $(CARRIER_RESULTS)/6_final.def $(CARRIER)/final.def
+	cp $(CARRIER_RESULTS)/6_final.v $(CARRIER)/final.v
+	cp $(CARRIER_RESULTS)/6_final.sdc $(CARRIER)/final.sdc
+	if [ -f $(CARRIER_RESULTS)/6_final.spef ]; then cp $(CARRIER_RESULTS)/6_final.spef $(CARRIER)/final.spef; fi
 	cp $(CARRIER_RESULTS)/6_final.gds $(CARRIER)/final.gds
 
-$(CARRIER)/final_views/wola_carrier.lef: $(CARRIER)/final.def
-	$(call partition_views,6_final,$(@D))
+route-carrier: $(CARRIER)/final.gds
 
-route-carrier: $(CARRIER)/final.def $(CARRIER)/final_views/wola_carrier.lef
+# Timing views of the routed partition, one corner to a session, then its LEF
+# abstract and netlist. Each result is removed first and must be there
+# afterwards.
+# $(call carrier_session,NAME,SCRIPT,RESULT,SETTINGS)
+define carrier_session
+	$(call carrier_flow,$(CARRIER_VIEW_DIR)/$(1).log,run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(1) $(4))
+	test -s $(CARRIER_RESULTS)/$(3) || { tail -n 20 $(CARRIER_VIEW_DIR)/$(1).log; echo "$(1) wrote no $(3)"; exit 1; }
+	cp $(CARRIER_RESULTS)/$(3) $(CARRIER_VIEW_DIR)/
+endef
 
-$(TOP)/final.def: $(TOP)/placed.def $(CARRIER)/final_views/wola_carrier.lef
+$(CARRIER_VIEWS) $(CARRIER_VIEW_DIR)/wola_carrier_netlist.v &: $(CARRIER)/final.gds
+	rm -rf $(CARRIER_VIEW_DIR)
+	mkdir -p $(CARRIER_VIEW_DIR)
+	rm -f $(CARRIER_RESULTS)/wola_carrier*
+	$(foreach corner,$(CARRIER_CORNERS),$(call carrier_session,view_$(corner),flow/wola_carrier/timing_view.tcl,wola_carrier_$(corner).lib,VIEW_CORNER=$(corner))$(newline))
+	$(call carrier_session,abstract,flow/wola_carrier/abstract.tcl,wola_carrier_netlist.v)
+	test -s $(CARRIER_RESULTS)/wola_carrier.lef || { echo "abstract wrote no wola_carrier.lef"; exit 1; }
+	cp $(CARRIER_RESULTS)/wola_carrier.lef $(CARRIER_VIEW_DIR)/
+	$(call check_flow_logs,$(CARRIER_LOGS))
+
+carrier-views: $(CARRIER_VIEWS)
+
+# Picture of the routed partition, at 0.6 um a pixel
+$(CARRIER)/routed.png: $(CARRIER)/final.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(TECH_LEF) \
+	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	LAYOUT_DEF=$< \
+	IMAGE=$@ \
+	IMAGE_RESOLUTION=0.6 \
+	$(LAYOUT_VIEWER) -exit flow/wola_carrier/picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+picture-carrier: $(CARRIER)/routed.png
+
+$(TOP)/final.def: $(TOP)/placed.def $(CARRIER_VIEWS)
 	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
-	  CARRIER_VIEWS=$(abspath $(CARRIER)/final_views) CARRIER_GDS=$(abspath $(CARRIER)/final.gds) \
+	  CARRIER_VIEWS=$(abspath $(CARRIER_VIEW_DIR)) CARRIER_GDS=$(abspath $(CARRIER)/final.gds) \
 	  $(call flow_keep_netlist,$(TOP_RESULTS)) \
 	  $(TOP_RESULTS)/6_final.gds > $(TOP)/route.log 2>&1 \
 	  || { tail -n 40 $(TOP)/route.log; exit 1; }
@@ -338,8 +366,10 @@ OWN_CHECKS         := check-floorplan check-floorplan-top check-scan check-fours
 MISSING_OWN_CHECKS := flat timing over both levels, drop at 1.25 times power, current density, \
                       idle against full-load power
 
-signoff: route-carrier route-top
+signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS)
+
+signoff: signoff-carrier route-top
 	signoff run signoff/wola_top.toml -j $(THREADS)
 	$(MAKE) -k $(OWN_CHECKS)
 	@echo "own sign-off checks not written yet: $(MISSING_OWN_CHECKS)"
@@ -347,12 +377,19 @@ signoff: route-carrier route-top
 
 HANDOFF := $(BUILD)/handoff
 
-handoff: route-carrier route-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/wola_carrier $(HANDOFF)/wola_top
-	cp $(CARRIER)/final.gds $(CARRIER)/final.v $(CARRIER_RESULTS)/6_final.sdc $(HANDOFF)/wola_carrier/
-	cp $(CARRIER_RESULTS)/6_final.spef $(HANDOFF)/wola_carrier/
-	cp $(CARRIER)/final_views/wola_carrier.lef $(CARRIER)/final_views/*.lib $(HANDOFF)/wola_carrier/
+# The partition's views under its own name
+handoff-carrier: $(CARRIER)/final.gds $(CARRIER_VIEWS) $(CARRIER_VIEW_DIR)/wola_carrier_netlist.v
+	rm -rf $(HANDOFF)/wola_carrier
+	mkdir -p $(HANDOFF)/wola_carrier
+	cp $(CARRIER)/final.gds $(HANDOFF)/wola_carrier/wola_carrier.gds
+	cp $(CARRIER_VIEWS) $(HANDOFF)/wola_carrier/
+	cp $(CARRIER_VIEW_DIR)/wola_carrier_netlist.v $(HANDOFF)/wola_carrier/wola_carrier.v
+	if [ -f $(CARRIER)/final.spef ]; then cp $(CARRIER)/final.spef $(HANDOFF)/wola_carrier/wola_carrier.spef; fi
+	cp $(CARRIER)/final.sdc $(HANDOFF)/wola_carrier/wola_carrier.sdc
+
+handoff: handoff-carrier route-top
+	rm -rf $(HANDOFF)/wola_top
+	mkdir -p $(HANDOFF)/wola_top
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wola_top/
 
 clean:
