@@ -86,8 +86,7 @@ endef
 # Layout
 # -----------------------------------------------------------------------------
 # The stock flow runs on the router with a given netlist in place of its own
-# synthesis. Each call runs in a fresh work folder, so the flow's own date
-# checks never skip a stage.
+# synthesis.
 # $(call flow_make,CONFIG,WORK_HOME,NAME,NETLIST) TARGETS
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) \
@@ -98,7 +97,9 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(4))
 
-# Later stages keep the copied netlist, whose rule the flow would redo.
+# Calls into a work folder that already holds the netlist and constraints as
+# synthesis results keep them. Without this the flow redoes its synthesis rule
+# and, by date, every stage after it.
 flow_keep_netlist = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
 # $(call export_layout,DATABASE,DEF,NETLIST)
