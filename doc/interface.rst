@@ -530,7 +530,8 @@ The fields are given in the following table.
      - [15:0]
      - ENTRY
      - ramp entry i = address - B - 0x100, which is entry n of numerology mu at
-       i = 128 mu + n, 0 to 32,768
+       i = 128 mu + n (32,768 stands for 1.0, larger values are used as
+       written)
 
 START values outside their ranges give a timing that is not specified. The ramp
 tables are SRAM and keep their contents through a core reset, except an entry

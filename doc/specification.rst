@@ -232,9 +232,10 @@ because its W_next equals W of symbol k. The input s is 0 in a muted symbol and
 wherever the carrier input substitutes zero after an underflow or a
 misalignment.
 
-A ramp entry is a 16-bit unsigned number in which 32,768 stands for 1.0. Entries
-must lie in 0 to 32,768. With such entries y is a weighted mean of s and t and
-sat16 never acts. The output for a larger entry is not specified. The table
+A ramp entry is a 16-bit unsigned number in which 32,768 stands for 1.0. With
+entries in 0 to 32,768, y is a weighted mean of s and t and sat16 never acts.
+A larger entry is used as written, 32,768 - r[n] is then negative, the sum is
+still exact and sat16 limits the result. The table
 holds 128 entries for each numerology and the block uses whatever is loaded. A
 raised cosine, r[n] = round(32768 x 0.5 x (1 - cos(pi (n + 0.5) / W))), is the
 usual content.
