@@ -16,7 +16,7 @@ from wola_model import (ACCESS_MAX, ACK_EARLIEST, ADDRESS_BIST, ADDRESS_ID, ADDR
                         CLOCKS_PER_SAMPLE, EVENT_CORE_RESET, EVENT_END, EVENT_MBIST,
                         EVENT_MBIST_EXPECT, EVENT_READ, EVENT_REG_RESET, EVENT_STROBE, EVENT_WRITE,
                         FRAME_CYCLES, HALF_SAMPLES, IFFT_FLAG_FIRST, IFFT_FLAG_RESYNC, OFFSET_CTRL, OFFSET_FCW,
-                        OFFSET_GAIN, OFFSET_RAMP, OFFSET_STATUS, REG_CYCLE, SETTLE_MARGIN, Event,
+                        OFFSET_GAIN, OFFSET_RAMP, OFFSET_STATUS, RAMP_UNITY, REG_CYCLE, SETTLE_MARGIN, Event,
                         IfftEntry, ModelError, TransmitModel, carrier_base, ctrl_value, merge_ranges,
                         pack_sample, timing_value, unpack_sample)
 
@@ -164,13 +164,13 @@ class Builder:
         self.streams[carrier].append(IfftEntry(0, False, 0, resync=True))
 
     def send(self, carrier, symbol, samples, previous=None, lead=LEAD, burst=BURST, floor=0,
-             earliest=None, first_flag=True, count=None, shift=0):
+             earliest=None, first_flag=True, count=None):
         in_phase, quadrature = samples
         length = symbol.length if count is None else count
         low = floor if previous is None else max(floor, previous.first_slot)
         offsets = numpy.arange(length)
         if earliest is None:
-            earliest = symbol.first_slot + CLOCKS_PER_SAMPLE * (offsets - offsets % burst) - lead - shift
+            earliest = symbol.first_slot + CLOCKS_PER_SAMPLE * (offsets - offsets % burst) - lead
             earliest = numpy.maximum(earliest, low)
         if min(earliest) < low:
             raise ModelError(f"{self.name}: carrier {carrier} symbol {symbol.index} sent before its allowed start")
@@ -487,7 +487,7 @@ def run_underflow(taps):
 
     # the same faults on every carrier
     late = 500
-    cut = 100
+    short = 200
     late_again = 300
     cut_again = 50
     cut_late_first = 120
@@ -505,27 +505,35 @@ def run_underflow(taps):
             elif symbol.index == 3:
                 builder.send(carrier, symbol, samples, previous, first_flag=False)
             elif symbol.index == 5:
-                builder.send(carrier, symbol, samples, previous, count=symbol.length - cut)
+                # The short s5 is in the buffer well before its first read slot.
+                early = numpy.full(short, symbol.first_slot - CLOCKS_PER_SAMPLE * short - LEAD)
+                builder.send(carrier, symbol, samples, previous, earliest=early, count=short)
             elif symbol.index == 6:
-                builder.send(carrier, symbol, samples, previous, shift=CLOCKS_PER_SAMPLE * cut)
+                # Sample 0 of s6 breaks the IFFT rule by three cycles. Its first flag is then written
+                # in the cycle in which the read of sample 0 of s5 takes the only flag held.
+                earliest[0] = previous.first_slot - 3
+                builder.send(carrier, symbol, samples, earliest=earliest)
             elif symbol.index == 7:
                 builder.send(carrier, symbol, samples, previous, earliest=late_first)
             elif symbol.index == 9:
                 earliest[late_again] = symbol.first_slot + CLOCKS_PER_SAMPLE * late_again - 2
                 builder.send(carrier, symbol, samples, previous, earliest=earliest, count=symbol.length - cut_again)
             elif symbol.index == 11:
-                builder.send(carrier, symbol, samples, previous, earliest=late_first,
+                # Sample 0 comes so late that the discard has waited several cycles for it.
+                very_late = numpy.maximum(earliest, symbol.first_slot + 1)
+                builder.send(carrier, symbol, samples, previous, earliest=very_late,
                              count=symbol.length - cut_late_first)
             else:
                 builder.send(carrier, symbol, samples, previous, floor=strobe + 1)
-    builder.cuts = {1: late, 3: 0, 5: fast[5].length - cut, 7: 0, 9: late_again, 11: 0}
+    builder.cuts = {1: late, 3: 0, 5: short, 7: 0, 9: late_again, 11: 0}
 
     late_edge = fast[1].first_slot + CLOCKS_PER_SAMPLE * late
     builder.notes.append(f"Every carrier meets the same faults. Sample {late} of s1 reaches the west port at edge "
                          f"{late_edge - 2}, one cycle after its deadline for the read at edge {late_edge} "
-                         f"(underflow). s3 has no first flag (misalignment for the whole symbol). s5 is {cut} "
-                         f"samples short, so the first flag of s6 meets read slot {fast[5].length - cut} of s5 "
-                         "(misalignment).")
+                         f"(underflow). s3 has no first flag (misalignment for the whole symbol). s5 holds only "
+                         f"{short} samples, and sample 0 of s6 reaches the west port at edge {fast[5].first_slot - 3}, "
+                         f"against the IFFT rule, so that its first flag is written in the cycle in which sample 0 of s5 "
+                         f"is read. The flag meets read slot {short} of s5 (misalignment).")
     builder.notes.append(f"Sample 0 of s7 reaches the west port at edge {fast[7].first_slot - 2}, one cycle late "
                          f"for the read at edge {fast[7].first_slot}. The whole of s7 is discarded and s8 is "
                          "read in place.")
@@ -533,9 +541,10 @@ def run_underflow(taps):
     builder.notes.append(f"Sample {late_again} of s9 is one cycle late for the read at edge {late_edge}, and s9 is "
                          f"{cut_again} samples short, so the first flag of s10 ends the discard early "
                          "(misalignment) and s10 is read in place.")
-    builder.notes.append(f"Sample 0 of s11 is one cycle late for the read at edge {fast[11].first_slot}, and s11 is "
-                         f"{cut_late_first} samples short. The discard takes sample 0 with its first flag, the first "
-                         "flag of s12 ends it early (misalignment) and s12 is read in place.")
+    builder.notes.append(f"Sample 0 of s11 reaches the west port at edge {fast[11].first_slot + 1}, four cycles after "
+                         f"its deadline for the read at edge {fast[11].first_slot}, and s11 is {cut_late_first} "
+                         "samples short. The discard takes sample 0 with its first flag, the first flag of s12 "
+                         "ends it early (misalignment) and s12 is read in place.")
     return builder, ("Late samples (two of them sample 0), a missing and an early first flag on every carrier, "
                      "discards ended by a first flag, realignment at the next symbol, STATUS read and cleared.")
 
@@ -715,12 +724,44 @@ def run_reg_reset(taps):
                      "reg_clk cycle after release, then writes that the register map ignores.")
 
 
+def above_unity_ramp(generator, window):
+    """Head entries from 1.0 up to 65,535, then values that no head of this length reads."""
+    head = generator.integers(RAMP_UNITY + 1, 1 << 16, window)
+    head[:4] = [RAMP_UNITY, RAMP_UNITY + 1, 0xFFFF, 0xC000]
+    unused = generator.integers(0, 1 << 16, 128 - window)
+    return [int(value) for value in numpy.concatenate([head, unused])]
+
+
+def window_saturation(builder, carrier, symbols, ramp):
+    """Head outputs above 32,767 and below -32,768 before sat16, over symbols with a tail."""
+    high = 0
+    low = 0
+    for symbol in symbols:
+        previous = previous_of(symbols, symbol)
+        words = builder.sent[carrier].get(symbol.first_slot)
+        if not symbol.tail_valid or words is None or previous is None:
+            continue
+        window = symbol.window
+        rising = numpy.asarray(ramp[:window], numpy.int64)
+        tails = builder.sent[carrier][previous.first_slot][previous.prefix:previous.prefix + window]
+        for part in (0, 1):
+            signal = numpy.array([unpack_sample(word)[part] for word in words[:window]], numpy.int64)
+            tail = numpy.array([unpack_sample(word)[part] for word in tails], numpy.int64)
+            shaped = (signal * rising + tail * (RAMP_UNITY - rising) + (1 << 14)) >> 15
+            high += int((shaped > 32767).sum())
+            low += int((shaped < -32768).sum())
+    return high, low
+
+
 def run_ramp_load(taps):
     builder = Builder("ramp_load", taps, 10)
+    above = above_unity_ramp(numpy.random.default_rng(12), 72)
     builder.load_ramp(0, 1, raised_cosine(72))
     builder.load_ramp(1, 0, raised_cosine(16))
+    builder.load_ramp(2, 1, above)
     builder.setup_carrier(0, True, 1, 72, fcw_for(-18e6), 0x3000)
     builder.setup_carrier(1, True, 0, 16, fcw_for(26e6), 0x3000)
+    builder.setup_carrier(2, True, 1, 72, fcw_for(-7e6), 0x8000)
 
     # the timing starts at an odd half, so the next subframe is half a millisecond later
     strobe = builder.start_timing(0)
@@ -737,6 +778,8 @@ def run_ramp_load(taps):
     builder.load_ramp(1, 1, raised_cosine(72))
     builder.read(carrier_base(0) + OFFSET_RAMP + 5)
     builder.read(carrier_base(1) + OFFSET_RAMP + 128 + 70)
+    for entry in (2, 3, 41, 100):
+        builder.read(carrier_base(2) + OFFSET_RAMP + 128 + entry)
     builder.ctrl(0, True, 0, 128)
     builder.ctrl(1, True, 1, 72)
     reload_end = builder.host
@@ -746,13 +789,23 @@ def run_ramp_load(taps):
     for carrier, before, after in ((0, 1, 0), (1, 0, 1)):
         for symbol in segment.symbols[carrier]:
             assert symbol.numerology == (before if symbol.position < boundary else after)
-    for carrier in (0, 1):
+    for carrier in (0, 1, 2):
         send_traffic(builder, carrier, segment.symbols[carrier], builder.end, strobe + 1,
                      lambda symbol: cyclic_symbol(builder.random, symbol))
+    high, low = window_saturation(builder, 2, segment.symbols[2], above)
+    if not high or not low:
+        raise ModelError(f"ramp_load: carrier 2's window saturates {high} times high and {low} times low")
     builder.notes.append(f"The other numerology's ramps are reloaded from edge {fast[0].latch_cycle + SETTLE_MARGIN + 8} "
-                         f"to about {reload_end} while both carriers transmit, and both switch at the subframe "
+                         f"to about {reload_end} while carriers 0 and 1 transmit, and both switch at the subframe "
                          f"boundary at edge {subframe}.")
-    return builder, "Ramp tables of the unused numerology reloaded (twice for carrier 0) and read back during traffic, then a switch to them at the next subframe."
+    builder.notes.append("Carrier 2 stays at 30 kHz with W = 72 and GAIN 1.0. Its head entries lie between 32,768 "
+                         "and 65,535, so the weight of the tail is negative and the window output saturates "
+                         f"{high} times high and {low} times low. Entries 72 to 127 of the same half hold random "
+                         "values that a head of the right length never reads. Entries of 65,535, 49,152 and "
+                         "another above 32,768 are read back, with one of the unused entries.")
+    return builder, ("Ramp tables of the unused numerology reloaded (twice for carrier 0) and read back during traffic, "
+                     "then a switch to them at the next subframe. Carrier 2 runs on ramp entries above 1.0, which "
+                     "saturate its window both ways.")
 
 
 def run_mbist(taps):
