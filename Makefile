@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tests/checks.mk
+include scripts/power/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
@@ -360,11 +361,9 @@ $(TOP)/final.def: $(TOP)/placed.def $(CARRIER_VIEWS)
 
 route-top: $(TOP)/final.def
 
-# Own checks beside the sign-off command. Those still missing make this
-# target fail after the others have run.
-OWN_CHECKS         := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist
-MISSING_OWN_CHECKS := flat timing over both levels, drop at 1.25 times power, current density, \
-                      idle against full-load power
+# Own checks beside the sign-off command
+OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
+              check-ir check-flat-ir check-em check-idle check-flat-timing
 
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS)
@@ -372,8 +371,6 @@ signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 signoff: signoff-carrier route-top
 	signoff run signoff/wola_top.toml -j $(THREADS)
 	$(MAKE) -k $(OWN_CHECKS)
-	@echo "own sign-off checks not written yet: $(MISSING_OWN_CHECKS)"
-	@exit 1
 
 HANDOFF := $(BUILD)/handoff
 
