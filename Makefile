@@ -137,7 +137,7 @@ model-check:
 	python3 model/test_model.py
 
 bench-signoff:
-	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,mutants
+	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # -----------------------------------------------------------------------------
 # Synthesis
