@@ -38,6 +38,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
+# Partition testbench
+# -----------------------------------------------------------------------------
+# The top ORs out_active into the partition's clock enable with terms of its
+# own, so most faults that change only out_active do not show at its ports.
+# This bench drives the partition directly and checks out_active, out_data
+# after the flush, credits, and the configuration and BIST ports at its pins.
+[[extra_bench]]
+top      = "wola_carrier_tb"
+files    = ["tb/wola_carrier_tb.sv"]
+plusargs = ["+test=credits", "+test=symbols", "+test=discard", "+test=config", "+test=bist"]
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
