@@ -650,6 +650,13 @@ following holds, and resets to 1:
   nonzero (the last sample of an unmuted symbol, or the last tail sample of a
   muted symbol with tail_valid = 1)
 
+In cycles, with R the first read slot of a symbol and L = R + 4 the edge at
+which the window output of the last sample read at slot R appears, ``out_active``
+rises at R - 2 for an unmuted symbol, one edge after ``cfg_valid`` or
+``bist_enable`` is sampled, and falls at L + 162 after the last window output
+that can be nonzero, five edges after ``bist_enable`` falls, and one edge after
+the last credit or ``cfg_ack``.
+
 The flush covers the filters' full response. The last sample that a nonzero
 window output x[n] affects is w[4n + 2T + 4], which reaches ``out_data``
 2T + 11 cycles after x[n] leaves the window, 49 cycles at T = 19 and 73 at
@@ -1070,6 +1077,27 @@ Run             Content                                                         
                 passes, ``mbist_done`` without ``mbist_fail``, BIST register
                 read, then ``rst_n``, ramp tables read as zeros, traffic again
 ==============  ================================================================  ==============
+
+A second testbench drives ``wola_carrier`` alone, because the top's own
+enable terms hide the partition's ``out_active`` from the top's testbench. Its
+runs are given in the following table.
+
+=============  ==============================================================
+Run            Content
+=============  ==============================================================
+``credits``    exactly 256 credit pulses after reset, resets while idle,
+               during the credit return and inside an unmuted symbol
+``symbols``    muted, unmuted and muted-with-tail symbols (W = 72 and 0), the
+               rise of ``out_active`` and its fall after the flush
+``discard``    a begun symbol discarded with its credits, an underflow, a
+               missing first flag, STATUS read and cleared
+``config``     every ramp entry written and read back, unused offsets,
+               reloads during traffic, ``cfg_ack`` within 12 edges
+``bist``       March C- in both passes without a fail, a planted mismatch,
+               then reset and ramp entries reading 0
+=============  ==============================================================
+
+In every run ``out_data`` must be 0 wherever ``out_active`` is 0.
 
 13.3 Assertions
 ---------------
