@@ -203,6 +203,12 @@ $(CARRIER)/placed.def: $(CARRIER)/place.sha256
 
 place-carrier: $(CARRIER)/placed.def
 
+# Legalized placement, which the floorplan check reads, since global placement
+# still lets repair buffers overlap the SRAMs' keep-outs
+$(CARRIER)/legal.def: $(CARRIER)/placed.def
+	$(call carrier_flow,$(CARRIER)/resize.log,$(carrier_resize_steps))
+	$(call export_layout,$(CARRIER_RESULTS)/3_place.odb,$@,$(CARRIER)/legal.v)
+
 # The top's flow reads the routed partition's views (carrier-views) from
 # CARRIER_VIEWS, and its GDS from CARRIER_GDS.
 CARRIER_CORNERS  := slow typ fast
@@ -263,14 +269,14 @@ FLOORPLAN_LEFS := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 
 # The planted faults first, so that a failing design still shows the check
 # failing on them
-check-floorplan: $(CARRIER)/placed.def
+check-floorplan: $(CARRIER)/legal.def
 	python3 $(FLOORPLAN_BAD)/make_bad_def.py --check $(FLOORPLAN_BAD)/bad.def
 	python3 scripts/check_floorplan.py --level partition --def $(FLOORPLAN_BAD)/bad.def \
 	  --config $(FLOORPLAN_BAD)/config.mk --lef $(FLOORPLAN_LEFS) > $(BUILD)/floorplan_bad.log; \
 	  status=$$?; cat $(BUILD)/floorplan_bad.log; \
 	  test $$status -eq 1 || { echo "the check did not fail on the planted faults (exit $$status)"; exit 1; }
 	python3 $(FLOORPLAN_BAD)/make_bad_def.py --expect $(BUILD)/floorplan_bad.log
-	python3 scripts/check_floorplan.py --level partition --def $(CARRIER)/placed.def \
+	python3 scripts/check_floorplan.py --level partition --def $(CARRIER)/legal.def \
 	  --config flow/wola_carrier/config.mk --lef $(FLOORPLAN_LEFS)
 
 # The top, by side per interface, with the partitions' own chains
@@ -290,7 +296,7 @@ test: model-check bench-signoff place-carrier equiv early check-floorplan
 # Both levels continue in their placement folders through the flow's last
 # stage and the GDS. The partition calls the flow's steps by name, one stage
 # to a call, so that the flow's own date checks redo no earlier step.
-CARRIER_ROUTE_STAGES := resize cts global_route route finish gds
+CARRIER_ROUTE_STAGES := cts global_route route finish gds
 
 carrier_resize_steps       := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 carrier_cts_steps          := do-4_1_cts do-4_cts
@@ -300,7 +306,7 @@ carrier_finish_steps       := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_f
                               do-6_final.sdc do-6_report
 carrier_gds_steps          := do-gds
 
-$(CARRIER)/final.def $(CARRIER)/final.v $(CARRIER)/final.sdc $(CARRIER)/final.gds &: $(CARRIER)/placed.def
+$(CARRIER)/final.def $(CARRIER)/final.v $(CARRIER)/final.sdc $(CARRIER)/final.gds &: $(CARRIER)/legal.def
 	rm -f $(CARRIER)/final.* $(CARRIER_RESULTS)/6_*
 	$(foreach stage,$(CARRIER_ROUTE_STAGES),$(call carrier_flow,$(CARRIER)/$(stage).log,$(carrier_$(stage)_steps))$(newline))
 	$(call check_flow_logs,$(CARRIER_LOGS))
