@@ -16,13 +16,20 @@ export PLATFORM        = ihp-sg13g2
 export SYNTH_NETLIST_FILES ?= $(project_root)/build/wola_top/synth/synth.v
 export SDC_FILE            = $(project_root)/constraints/wola_top.sdc
 
+# SDC_FILE is gone by the clock tree step, so the hook reads this one.
+export TOP_SDC_FILE        = $(SDC_FILE)
+
 # Partition views: abstract LEF and Liberty at the slow and fast corners
 export CARRIER_VIEWS    ?= $(project_root)/build/wola_carrier/views
 export CARRIER_LEF      = $(CARRIER_VIEWS)/wola_carrier.lef
 export CARRIER_SLOW_LIB = $(CARRIER_VIEWS)/wola_carrier_slow.lib
 export CARRIER_FAST_LIB = $(CARRIER_VIEWS)/wola_carrier_fast.lib
 
+# The routed partition's GDS replaces its abstract in the stream.
+export CARRIER_GDS     ?= $(project_root)/build/wola_carrier/final.gds
+
 export ADDITIONAL_LEFS      = $(CARRIER_LEF)
+export ADDITIONAL_GDS       = $(CARRIER_GDS)
 export ADDITIONAL_SLOW_LIBS = $(CARRIER_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(CARRIER_FAST_LIB)
 export CORNERS              = slow fast
@@ -58,6 +65,8 @@ export CORE_AREA = $(WOLA_CORE_MARGIN) $(WOLA_CORE_MARGIN) \
 export REMOVE_ABC_BUFFERS = 1
 
 export MAKE_TRACKS         = $(design_dir)/tracks.tcl
+export FASTROUTE_TCL       = $(design_dir)/routing_layers.tcl
+export POST_FLOORPLAN_TCL  = $(design_dir)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(design_dir)/macros.tcl
 export TAPCELL_TCL         = $(design_dir)/rows.tcl
 export IO_CONSTRAINTS      = $(design_dir)/pins.tcl
@@ -67,9 +76,36 @@ export POST_PDN_TCL        = $(design_dir)/taps.tcl
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.50
+# The combiner's datapath fills the east band, whose vertical tracks it
+# overflowed at 50% density. The bands hold a quarter of their rows in cells,
+# so a lower target spreads it along the band.
+export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(design_dir)/placement.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock tree too. The skew bound keeps
+# the port registers near the mean arrival that their budgets count from: at
+# 0.25 ns the DAC registers behind the combiner's gate came 0.2 ns early and
+# missed output hold at the fast corner.
+export CTS_ARGS               = -sink_clustering_size 8 \
+                                -sink_clustering_max_diameter 50 \
+                                -max_skew 0.1
+
+# Repair after the tree runs in the hook, once the SDC has been read again with
+# the port budgets on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(design_dir)/clock_tree.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's
+# nominal rules, which long top wires feel most. Repair keeps that in hand.
+export SETUP_SLACK_MARGIN     = 0.4
+export CAP_MARGIN             = 15
+export SLEW_MARGIN            = 15
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -77,3 +113,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Signals up to TopMetal1; TopMetal2 carries the supply only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Feedthroughs for the nets between the bands and diodes at the partitions'
+# pins go in ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL  = $(design_dir)/global_route.tcl
+
+# The last overflow lies in single gcells along the array's edges, which
+# further rounds shrink and detailed routing clears.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# The antenna repair on the global routes runs in the hook, with a margin.
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(design_dir)/antennas.tcl
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Decap cells break the kit's Metal1 spacing rule (M1.b) once wires stand
+# beside them, so the fill has none.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -29,6 +29,52 @@ proc net_shapes {net layer} {
     return $shapes
 }
 
+# -----------------------------------------------------------------------------
+# TopMetal1 off the partitions
+# -----------------------------------------------------------------------------
+# pdngen runs some of the top's TopMetal1 straps on over the array, wherever
+# the partitions' own straps leave room. Over a partition that layer is the
+# only one left to the top's signals, and the partition's straps already join
+# the TopMetal2 straps, so each such strap is cut back to the bands, together
+# with its TopVia2 cuts over the array.
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        set cut {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $topmetal1} continue
+            set left   [ord::dbu_to_microns [$box xMin]]
+            set right  [ord::dbu_to_microns [$box xMax]]
+            set bottom [ord::dbu_to_microns [$box yMin]]
+            set top    [ord::dbu_to_microns [$box yMax]]
+            if {$right <= $array_left || $left >= $array_right || $top <= $array_bottom || $bottom >= $array_top} continue
+            if {$left > $channel_middle - 15.0 && $right < $channel_middle + 15.0} continue
+            lappend cut [list $box $left $right $bottom $top]
+        }
+        foreach item $cut {
+            lassign $item box left right bottom top
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            if {$bottom < $array_bottom} {
+                odb::dbSBox_create $swire $topmetal1 [dbu $left] [dbu $bottom] [dbu $right] [dbu $array_bottom] $type
+            }
+            if {$top > $array_top} {
+                odb::dbSBox_create $swire $topmetal1 [dbu $left] [dbu $array_top] [dbu $right] [dbu $top] $type
+            }
+            foreach via [$swire getWires] {
+                if {![$via isVia]} continue
+                set x [ord::dbu_to_microns [expr {([$via xMin] + [$via xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$via yMin] + [$via yMax]) / 2}]]
+                if {$x > $left && $x < $right && $y > $array_bottom && $y < $array_top} {
+                    odb::dbSBox_destroy $via
+                }
+            }
+        }
+        if {[llength $cut]} {
+            utl::info FLW 6 "$name: [llength $cut] TopMetal1 straps cut back to the bands."
+        }
+    }
+}
+
 proc add_tap {bterm layer x1 y1 x2 y2} {
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]

@@ -1,0 +1,13 @@
+# =============================================================================
+# antennas.tcl : antenna repair on the global routes
+# =============================================================================
+
+# The flow's own repair keeps no margin, while detailed routes run longer
+# than global ones. Diodes go in here with a 20% margin, and detailed routing
+# bridges what it still breaks with jumpers at its end.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# The flow wrote the guides before this hook.
+write_guides $::env(RESULTS_DIR)/route.guide
