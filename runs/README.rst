@@ -1,0 +1,32 @@
+Runs
+====
+
+Every run that reached a stage worth recording is listed in the following
+table, newest last. Slack is in ns at the slow corner (hold at the fast
+corner), with 5% derates and 250 ps (setup) and 50 ps (hold) of uncertainty.
+Sign-off figures come from the sign-off command's report of that run. A dash
+means that the stage did not measure the item.
+
+=====  ============  ====================  =======  =====  ======  ========  =====  ============
+Run    Level         Stage reached         WNS      TNS    Hold    Overflow  DRC    Area (um2)
+=====  ============  ====================  =======  =====  ======  ========  =====  ============
+r01    wola_carrier  synthesis, T = 19     +0.02    0      -       -         -      -
+r01    wola_top      synthesis             +0.17    0      -       -         -      -
+r02    wola_carrier  placement (T = 23)    +0.787   0      -0.381  -         -      476,626
+r03    wola_top      placement             -0.41    -3.86  +0.01   -         -      -
+r03    wola_top      placement, repaired   +0.77    0      +0.01   -         -      -
+r04    wola_carrier  placement (T = 19)    +0.502   0      -0.210  -         -      460,628
+r04    wola_carrier  clock tree            +0.685   0      +0.149  -         -      466,768
+r04    wola_carrier  global route          +0.700   0      +0.151  0         -      472,010
+r04    wola_carrier  sign-off              +0.678   0      +0.087  -         0      472,015
+=====  ============  ====================  =======  =====  ======  ========  =====  ============
+
+The records are:
+
+* r01_first_synthesis.rst: cell counts at every allowed ``HB1_TAPS``, and the
+  choice of 19
+* r02_partition_placement.rst: the outline recomputed from the first placed
+  area
+* r03_top_placement.rst: the core reset's recovery at the top
+* r04_partition_route.rst: the reset chain, scan outputs, SRAM hold and the
+  first whole sign-off of the partition
