@@ -53,13 +53,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_bridge.port_req", "u_register_bridge.core_ack", "u_register_reset.rst_n_out"]
-reason = "the request and the register port's reset state cross into clk and the acknowledge level back into reg_clk, each through a two-flop synchronizer"
+from   = ["u_register_bridge.port_req", "u_register_bridge.core_ack", "u_register_bridge.port_ready"]
+reason = "the request and the register port's out-of-reset state cross into clk and the acknowledge level back into reg_clk, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["mbist_en"]
-reason = "an outside pin with no clock relation to the core, synchronized before the memory BIST controller"
+scheme = "reset"
+from   = ["u_core_reset.rst_n_out"]
+reason = "the core's reset clears the reg_clk side's copy of the core state at once and is released through that copy's two-flop synchronizer, so no acknowledge from before a core reset reaches reg_ack"
 
 [[crossing]]
 scheme = "qualified"
