@@ -2,7 +2,8 @@
 # wola_top.toml : sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/wola_top.limits.toml"
+include  = "signoff/wola_top.limits.toml"
+patience = 3                        # four partitions flat: every tool gets three times its time-out
 design  = "designs/wola_top.json"
 
 # The partition's views: those of its routed layout, or for an early run
