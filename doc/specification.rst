@@ -81,6 +81,10 @@ in the README's results table and in runs/.
 The cell ceilings of the sign-off limits are 32,000 for ``wola_carrier`` and
 28,000 for the top's own logic, twice the estimated counts.
 
+The RTL is frozen at this size and with the partition outline of section 9.1.
+Any later change of the RTL needs a reason from a report, a review finding or
+a failing test, and is recorded in runs/.
+
 
 2 Numerologies and frame timing
 ===============================
