@@ -137,7 +137,15 @@ $(ACTIVITY_DIR)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
 
-$(ACTIVITY_DIR)/obj/bench: $(ACTIVITY_DIR)/cells.v $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) \
+# The netlists are followed by their checksums rather than named as
+# prerequisites. Named, they would let make rebuild a final layout whose
+# inputs have moved on, deleting the signed-off one.
+$(ACTIVITY_DIR)/netlists.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) > $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ACTIVITY_DIR)/obj/bench: $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/netlists.sha256 \
                            tb/wola_tb.sv $(POWER_SCRIPTS)/activity_trace.sv $(POWER_SCRIPTS)/clock_gate_cells.v
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
 	  --trace --trace-underscore --x-initial unique --x-assign unique \

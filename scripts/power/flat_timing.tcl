@@ -64,6 +64,13 @@ if {$::env(FLAT_CLOCKS) eq "partitions"} {
         }
     }
 }
+# With both trees built, the constraints' port budgets count from the mean
+# clock arrival at the registers. The clock tree flag must be set before the
+# SDC is read, else every budget counts from the ideal edge and each input
+# loses a whole clock latency of hold slack.
+if {$::env(FLAT_CLOCKS) eq "all"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 
 switch $::env(FLAT_CLOCKS) {

@@ -7,7 +7,9 @@ workload run, from their activity on the final netlists of both levels, held
 to the idle limit. SRAMs and other macros are left out.
 
 A VCD of the idle run is cut to the window that the run prints as FIGURE
-idle_start_ns and idle_end_ns. Exit 0 when the ratio holds, 1 when it does
+idle_start_ns and idle_end_ns. Real-valued changes are dropped from both VCDs,
+because the timer's reader takes a change whose code starts with '#' for a
+time, and the testbench's reals can get such codes. Exit 0 when the ratio holds, 1 when it does
 not, 2 when the check cannot run.
 """
 
@@ -69,9 +71,9 @@ def cut_vcd(source, target, start_ns, end_ns):
                     out.write(f"#{written}\n")
                 continue
             words = line.split()
-            if not words or words[0].startswith("$"):
+            if not words or words[0].startswith("$") or words[0][0] in "rR":
                 continue
-            if words[0][0] in "bBrR":
+            if words[0][0] in "bB":
                 values[words[1]] = words[0]
                 change = f"{words[0]} {words[1]}\n"
             else:
@@ -83,6 +85,19 @@ def cut_vcd(source, target, start_ns, end_ns):
             raise CannotRun(f"{source} ends at {0 if now is None else now * scale:.1f} ns, before the window's {end_ns} ns")
         if written < end - start:
             out.write(f"#{end - start}\n")
+
+
+def without_reals(source, target):
+    """Copies a VCD without its real-valued changes, which only the testbench has."""
+    with open(source) as stream, open(target, "w") as out:
+        for line in stream:
+            if "$enddefinitions" in line:
+                out.write(line)
+                break
+            out.write(line)
+        for line in stream:
+            if line[:1] not in "rR" or not line.strip():
+                out.write(line)
 
 
 def measure(args, activity, label):
@@ -124,13 +139,19 @@ def main():
         idle = args.idle
         if idle.endswith(".vcd") and not args.idle_log:
             print(f"{idle} is taken whole, as dumped over the idle window only")
+            idle = os.path.join(args.out, "idle_window.vcd")
+            without_reals(args.idle, idle)
         elif idle.endswith(".vcd"):
             start_ns, end_ns = window(args.idle_log)
             idle = os.path.join(args.out, "idle_window.vcd")
             cut_vcd(args.idle, idle, start_ns, end_ns)
             print(f"idle window {start_ns:g} ns to {end_ns:g} ns of {args.idle}")
         idle_w, idle_macro_w, pins, idle_guessed = measure(args, idle, "idle")
-        full_w, full_macro_w, _, full_guessed = measure(args, args.full, "full")
+        full = args.full
+        if full.endswith(".vcd"):
+            full = os.path.join(args.out, "full.vcd")
+            without_reals(args.full, full)
+        full_w, full_macro_w, _, full_guessed = measure(args, full, "full")
     except (CannotRun, OSError, ValueError) as error:
         print(f"FAIL idle power cannot be checked: {error}")
         return 2
