@@ -19,6 +19,8 @@ r04    wola_carrier  placement (T = 19)    +0.502   0      -0.210  -         -  
 r04    wola_carrier  clock tree            +0.685   0      +0.149  -         -      466,768
 r04    wola_carrier  global route          +0.700   0      +0.151  0         -      472,010
 r04    wola_carrier  sign-off              +0.678   0      +0.087  -         0      472,015
+r05    wola_carrier  sign-off, no decks    +0.678   0      +0.087  -         -      472,015
+r06    wola_top      sign-off              +1.966   0      +0.063  -         -      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -30,3 +32,6 @@ The records are:
 * r03_top_placement.rst: the core reset's recovery at the top
 * r04_partition_route.rst: the reset chain, scan outputs, SRAM hold and the
   first whole sign-off of the partition
+* r05_partition_signoff.rst: the power window and the partition testbench
+* r06_top_signoff.rst: the first whole sign-off of the top with the four
+  partitions in place
