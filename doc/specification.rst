@@ -782,28 +782,29 @@ South  200 um  scheduler of carriers 2 and 3, IFFT ports and band
 East   160 um  combiner and DAC output registers
 =====  ======  =======================================================
 
-The outline follows from these figures and a 10 um margin at every edge for pins
-and supply taps, as the following table gives.
+The outline follows from these figures, the partition die of section 9.1 and a
+30 um strip along the west edge that holds only the supply spines, as the
+following table gives.
 
-========================================  =====================
-Quantity                                  Value
-========================================  =====================
-Array                                     2,343.6 x 1,572.24 um
-Top width (margin, array, east band)      2,523.6 um
-Top height (margin, south, array, north)  2,052.24 um
-Aspect ratio                              1.23:1
-========================================  =====================
+=========================================  =======================
+Quantity                                   Value
+=========================================  =======================
+Array (two dies and a 30 um channel each)  2,355.12 x 1,587.36 um
+Top width (west strip, array, east band)   2,545.12 um
+Top height (south band, array, north)      2,047.36 um
+Aspect ratio                               1.24:1
+=========================================  =======================
 
 The partition origins (lower-left corners of their outlines) are given in the
-following table. They move with the partition outline when it is recomputed.
+following table.
 
 ==============  ===========  ========  ========
 Instance        Orientation  x (um)    y (um)
 ==============  ===========  ========  ========
-``u_carrier2``  MX           10.00     210.00
-``u_carrier3``  MX           1,196.80  210.00
-``u_carrier0``  R0           10.00     1,011.12
-``u_carrier1``  R0           1,196.80  1,011.12
+``u_carrier2``  MX           30.00     200.00
+``u_carrier3``  MX           1,222.56  200.00
+``u_carrier0``  R0           30.00     1,008.68
+``u_carrier1``  R0           1,222.56  1,008.68
 ==============  ===========  ========  ========
 
 The IFFT ports of carriers 0 and 1 enter at the west end of the north band and
