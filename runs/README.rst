@@ -20,7 +20,7 @@ r04    wola_carrier  clock tree            +0.685   0      +0.149  -         -  
 r04    wola_carrier  global route          +0.700   0      +0.151  0         -      472,010
 r04    wola_carrier  sign-off              +0.678   0      +0.087  -         0      472,015
 r05    wola_carrier  sign-off, no decks    +0.678   0      +0.087  -         -      472,015
-r06    wola_top      sign-off              +1.966   0      +0.063  -         -      -
+r06    wola_top      sign-off              +0.104   0      +0.062  44        0      383,160
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:

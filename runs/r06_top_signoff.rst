@@ -28,9 +28,9 @@ leave out the inside of the partitions.
 ======  ====================  ====================
 Mode    Setup, slow (ns)      Hold, fast (ns)
 ======  ====================  ====================
-func    +4.085                +0.367
+func    +0.104                +0.062
 shift   +1.966                +0.063
-mbist   +4.085                +0.367
+mbist   +0.104                +0.062
 ======  ====================  ====================
 
 The static drop at 1.0 x power was 1.32 mV on VDD and 1.36 mV on VSS (0.11%,
@@ -43,5 +43,8 @@ port's ready level were not listed. Both are listed now, and the crossings
 check alone passes 9 of 9 on the same netlist. The entry for ``mbist_en`` was
 removed, since case analysis holds that pin in every mode.
 
-The DRC of this run had not finished after more than two hours, so DRC and the
-record of the top's figures are open.
+The DRC passed 3 of 3 after 204 minutes, with the partitions as black boxes
+and metal density left out. The run ended SIGNOFF FAIL on crossings, levels
+(the partition's report it read was a FAIL) and record. Detailed routing was
+started with 44 tracks of global-route overflow along the array edges, against
+the rule of starting with none; it finished with 0 violations.
