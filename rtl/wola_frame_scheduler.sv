@@ -32,7 +32,10 @@ module wola_frame_scheduler (
   output logic [3:0][31:0] sym_fcw,
 
   output logic [3:0]       clock_request,
-  output logic             output_valid
+  output logic             output_valid,
+
+  // scan shift opens the symbol schedulers' clock gates
+  input  logic             scan_en
 );
 
   // ---------------------------------------------------------------------------
@@ -172,7 +175,8 @@ module wola_frame_scheduler (
     .sym_window_next (sym_window_next[0]),
     .sym_phase       (sym_phase[0]),
     .sym_fcw         (sym_fcw[0]),
-    .clock_request   (clock_request[0])
+    .clock_request   (clock_request[0]),
+    .scan_en         (scan_en)
   );
 
   wola_symbol_scheduler u_symbol1 (
@@ -196,7 +200,8 @@ module wola_frame_scheduler (
     .sym_window_next (sym_window_next[1]),
     .sym_phase       (sym_phase[1]),
     .sym_fcw         (sym_fcw[1]),
-    .clock_request   (clock_request[1])
+    .clock_request   (clock_request[1]),
+    .scan_en         (scan_en)
   );
 
   wola_symbol_scheduler u_symbol2 (
@@ -220,7 +225,8 @@ module wola_frame_scheduler (
     .sym_window_next (sym_window_next[2]),
     .sym_phase       (sym_phase[2]),
     .sym_fcw         (sym_fcw[2]),
-    .clock_request   (clock_request[2])
+    .clock_request   (clock_request[2]),
+    .scan_en         (scan_en)
   );
 
   wola_symbol_scheduler u_symbol3 (
@@ -244,7 +250,8 @@ module wola_frame_scheduler (
     .sym_window_next (sym_window_next[3]),
     .sym_phase       (sym_phase[3]),
     .sym_fcw         (sym_fcw[3]),
-    .clock_request   (clock_request[3])
+    .clock_request   (clock_request[3]),
+    .scan_en         (scan_en)
   );
 
 endmodule

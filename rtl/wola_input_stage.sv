@@ -23,7 +23,10 @@ module wola_input_stage (
   output logic [31:0] in_data,
   input  logic        in_credit,
 
-  output logic        busy
+  output logic        busy,
+
+  // scan shift opens the FIFO's clock gate
+  input  logic        scan_en
 );
 
   logic        port_valid;
@@ -40,6 +43,7 @@ module wola_input_stage (
   logic        forward_port;
   logic        forward_entry;
   logic        push;
+  logic        fifo_clk;
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -71,17 +75,32 @@ module wola_input_stage (
   assign forward_port  = partition_running & empty & port_valid;
   assign push          = port_valid & ~forward_port;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The entries change only on a push, so their clock runs only then. This
+  // keeps the FIFO's clock still while the carrier is muted (idle power).
+  wola_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         entry[i] <= '0;
       end
+    end else if (push) begin
+      entry[write_pointer[1:0]] <= {port_first, port_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
       if (push) begin
-        entry[write_pointer[1:0]] <= {port_first, port_data};
-        write_pointer             <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
 
       if (forward_entry) begin

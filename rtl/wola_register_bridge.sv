@@ -44,7 +44,10 @@ module wola_register_bridge (
   input  logic [3:0][15:0] cfg_rdata,
   input  logic [3:0]       partition_running,
   input  logic [3:0]       partition_clocked,
-  output logic [3:0]       cfg_pending
+  output logic [3:0]       cfg_pending,
+
+  // scan shift opens the register file's clock gate
+  input  logic             scan_en
 );
 
   localparam logic [31:0] ID_VALUE   = 32'h574F4C41;
@@ -297,20 +300,32 @@ module wola_register_bridge (
   // ---------------------------------------------------------------------------
 
   logic local_write;
+  logic carrier_write;
+  logic register_file_clk;
 
   assign local_write   = (state == EXECUTE) & command_write;
+  assign carrier_write = local_write & carrier_group;
   assign timing_write  = local_write & top_group & (offset == 9'h001);
   assign timing_half   = command_wdata[20:16];
   assign timing_sample = command_wdata[13:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The carrier registers change only on a write to them, so their clock runs
+  // only then (idle power).
+  wola_clock_gate u_register_file_gate (
+    .clk         (clk),
+    .enable      (carrier_write),
+    .test_enable (scan_en),
+    .gated_clk   (register_file_clk)
+  );
+
+  always_ff @(posedge register_file_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable     <= '0;
       ctrl_numerology <= '0;
       ctrl_window     <= '0;
       nco_fcw         <= '0;
       gain            <= {4{GAIN_UNITY}};
-    end else if (local_write & carrier_group) begin
+    end else if (carrier_write) begin
       case (offset)
         9'h000: begin
           ctrl_enable[carrier]     <= command_wdata[0];

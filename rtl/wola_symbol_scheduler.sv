@@ -31,7 +31,10 @@ module wola_symbol_scheduler (
   output logic [31:0] sym_phase,
   output logic [31:0] sym_fcw,
 
-  output logic        clock_request
+  output logic        clock_request,
+
+  // scan shift opens the symbol registers' clock gate
+  input  logic        scan_en
 );
 
   // ---------------------------------------------------------------------------
@@ -79,6 +82,8 @@ module wola_symbol_scheduler (
 
   logic [7:0]  pending_window;
   logic        defer;
+  logic        load_symbol;
+  logic        symbol_clk;
   logic        decided_mute;
   logic        decided_numerology;
   logic [7:0]  decided_window;
@@ -153,9 +158,20 @@ module wola_symbol_scheduler (
   // Symbol registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The settings registers change only at a restart or a symbol start, so
+  // their clock runs only then (idle power). sym_start and the symbol length
+  // count stay on the free clock.
+  assign load_symbol = restart | start;
+
+  wola_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (load_symbol),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_start       <= 1'b0;
       sym_mute        <= 1'b1;
       sym_numerology  <= 1'b0;
       sym_tail_valid  <= 1'b0;
@@ -168,28 +184,36 @@ module wola_symbol_scheduler (
       next_numerology <= 1'b0;
       next_fcw        <= '0;
       started         <= 1'b0;
-      remaining       <= '0;
+    end else if (restart) begin
+      started   <= 1'b0;
+      next_mute <= 1'b1;
+    end else if (start) begin
+      started         <= 1'b1;
+      sym_mute        <= symbol_mute;
+      sym_numerology  <= symbol_numerology;
+      sym_tail_valid  <= started & ~sym_mute;
+      sym_prefix      <= symbol_prefix;
+      sym_window      <= symbol_window;
+      sym_fcw         <= symbol_fcw;
+      sym_phase       <= first_start ? 32'd0 : phase_sum;
+      sym_window_next <= decided_window;
+      next_mute       <= decided_mute;
+      next_numerology <= decided_numerology;
+      next_fcw        <= nco_fcw;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_start <= 1'b0;
+      remaining <= '0;
     end else begin
       sym_start <= start;
 
-      if (restart) begin
-        started   <= 1'b0;
-        next_mute <= 1'b1;
-      end else if (start) begin
-        started         <= 1'b1;
-        remaining       <= symbol_last;
-        sym_mute        <= symbol_mute;
-        sym_numerology  <= symbol_numerology;
-        sym_tail_valid  <= started & ~sym_mute;
-        sym_prefix      <= symbol_prefix;
-        sym_window      <= symbol_window;
-        sym_fcw         <= symbol_fcw;
-        sym_phase       <= first_start ? 32'd0 : phase_sum;
-        sym_window_next <= decided_window;
-        next_mute       <= decided_mute;
-        next_numerology <= decided_numerology;
-        next_fcw        <= nco_fcw;
-      end else if (tick & started) begin
+      // start already excludes a restart, which holds the count
+      if (start) begin
+        remaining <= symbol_last;
+      end else if (tick & started & ~restart) begin
         remaining <= remaining - 12'd1;
       end
     end

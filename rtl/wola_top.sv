@@ -215,7 +215,8 @@ module wola_top (
     .sym_phase       (sym_phase),
     .sym_fcw         (sym_fcw),
     .clock_request   (schedule_request),
-    .output_valid    (output_valid)
+    .output_valid    (output_valid),
+    .scan_en         (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -252,7 +253,8 @@ module wola_top (
     .cfg_rdata         (cfg_rdata),
     .partition_running (partition_running),
     .partition_clocked (partition_clocked),
-    .cfg_pending       (cfg_pending)
+    .cfg_pending       (cfg_pending),
+    .scan_en           (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -272,7 +274,8 @@ module wola_top (
     .in_first          (in_first[0]),
     .in_data           (in_data[0]),
     .in_credit         (in_credit[0]),
-    .busy              (input_busy[0])
+    .busy              (input_busy[0]),
+    .scan_en           (scan_en)
   );
 
   wola_input_stage u_input1 (
@@ -288,7 +291,8 @@ module wola_top (
     .in_first          (in_first[1]),
     .in_data           (in_data[1]),
     .in_credit         (in_credit[1]),
-    .busy              (input_busy[1])
+    .busy              (input_busy[1]),
+    .scan_en           (scan_en)
   );
 
   wola_input_stage u_input2 (
@@ -304,7 +308,8 @@ module wola_top (
     .in_first          (in_first[2]),
     .in_data           (in_data[2]),
     .in_credit         (in_credit[2]),
-    .busy              (input_busy[2])
+    .busy              (input_busy[2]),
+    .scan_en           (scan_en)
   );
 
   wola_input_stage u_input3 (
@@ -320,7 +325,8 @@ module wola_top (
     .in_first          (in_first[3]),
     .in_data           (in_data[3]),
     .in_credit         (in_credit[3]),
-    .busy              (input_busy[3])
+    .busy              (input_busy[3]),
+    .scan_en           (scan_en)
   );
 
   // ---------------------------------------------------------------------------
