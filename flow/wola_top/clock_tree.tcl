@@ -15,10 +15,13 @@ set block [ord::get_db_block]
 # it, so that the enable path stays short at every corner.
 
 # Synthesis builds these registers, which reset to 1, as cleared ones between
-# inverters, so the search passes through inverters and buffers.
+# inverters, so the search passes through inverters and buffers. The local
+# gates of the register file, the symbol registers and the input FIFOs take
+# their enables straight from logic and stay as built.
 set root_gates {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+        && [regexp {u_(combiner|bist)_gate} [$inst getName]]} {
         lappend root_gates $inst
     }
 }

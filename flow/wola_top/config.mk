@@ -118,8 +118,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # pins go in ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL  = $(design_dir)/global_route.tcl
 
-# The last overflow lies in single gcells along the array's edges, which
-# further rounds shrink and detailed routing clears.
+# Congestion is reported every ten rounds, so that a run that does not end
+# with zero overflow shows where it stays.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # The antenna repair on the global routes runs in the hook, with a margin.

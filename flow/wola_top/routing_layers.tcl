@@ -4,14 +4,15 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Crowding Metal2 slows detailed routing most, so global routing keeps more of
-# it free than of the layers above. The bands hold cells at about a third of
-# their rows, and the west strip and the channel hold none, where Metal2 is a
-# main way between the bands, so its reserve is far smaller than in a full
-# core. The same holds for Metal3, which carries the partitions' buses along
-# the bands.
-set_global_routing_layer_adjustment Metal2    0.2
-set_global_routing_layer_adjustment Metal3    0.3
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
+# Global routing keeps no reserve of tracks for detailed routing. The top is
+# sparse (about a fifth of each layer's tracks in use), but with reserves of
+# 10 to 30% the global router still ended with one-track overflows in single
+# gcells above the upper partitions, along the east band and beside the
+# supply taps, where the reserve alone made the capacity short; every one of
+# them had free tracks. Without the reserve it ends with no overflow, and
+# detailed routing finishes with no violation in seconds.
+set_global_routing_layer_adjustment Metal2    0.0
+set_global_routing_layer_adjustment Metal3    0.0
+set_global_routing_layer_adjustment Metal4    0.0
+set_global_routing_layer_adjustment Metal5    0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
