@@ -118,6 +118,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 # pins go in ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL  = $(design_dir)/global_route.tcl
 
+# Timing is repaired once more on the extracted detailed routes (the
+# router's own repair, in the tools folder), with the kit's extraction rules,
+# which sign-off also takes, and the vias at the technology LEF's resistance
+# (layer_rc.tcl) in every estimate.
+export POST_DETAIL_ROUTE_TCL = $(project_root)/tools/routed_repair.tcl
+export RCX_RULES             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export LAYER_PARASITICS_FILE = $(design_dir)/layer_rc.tcl
+
 # Congestion is reported every ten rounds, so that a run that does not end
 # with zero overflow shows where it stays.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
