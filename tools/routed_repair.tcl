@@ -12,10 +12,25 @@
 # round that makes things worse.
 #
 # The margins stand for what sign-off reads beyond the flow: 12% more wire
-# capacitance at the slow corner and its own extraction.
-set setup_margin 0.15
+# capacitance at the slow corner and its own extraction. With a setup margin
+# of 0.15 ns the repair ended at +0.45 ns by its own reading, and sign-off
+# read +0.04 ns on the same layout, on the configuration bus to the
+# partitions, so the setup margin covers that gap.
+set setup_margin 0.5
 set hold_margin  0.06
+
+# The design's configuration may name other extraction rules than the
+# platform's (ROUTED_RCX_RULES).
+if {[info exists ::env(ROUTED_RCX_RULES)] && $::env(ROUTED_RCX_RULES) ne ""} {
+    set rules $::env(ROUTED_RCX_RULES)
+} else {
+    set rules $::env(RCX_RULES)
+}
+if {![file readable $rules]} {
+    error "routed_repair.tcl: no extraction rules at $rules"
+}
+puts "routed_repair.tcl: extraction rules $rules"
 
 repair_routed_timing -rounds 4 \
     -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    -extract_args [list -ext_model_file $rules]
