@@ -696,12 +696,34 @@ The combiner has its own gate, enabled while any carrier's ``clk_en`` is 1 and
 for 16 cycles after the last, which covers its 5-cycle depth. The BIST
 controller's gate is enabled while ``mbist_en`` is 1 or BIST is busy.
 
-8.4 Idle
+8.4 Local gates in the top
+--------------------------
+
+Three groups of the top's registers load seldom and run on gates of their own
+(``wola_clock_gate``, SCE from ``scan_en``), whose enable is the group's load
+condition in the same cycle, not retimed:
+
+==========================  =================================  =====  ========
+Group                       Enable                             Gates  Bits
+==========================  =================================  =====  ========
+Input FIFO entries          a push into the FIFO               4      4 x 132
+Symbol settings registers   a restart or a symbol start        4      4 x 126
+Carrier register file       a write to a carrier register      1      232
+==========================  =================================  =====  ========
+
+Each register of a group changes only when its group's enable is 1, so the
+gates change no function. The input stages' port registers, the FIFO
+pointers, ``sym_start``, the symbol length counts and the phase accumulators
+stay on the free clock. These gates were added after the first measurement on
+the final netlists, which gave 15.4% of full load (over the limit of section
+8.5), with the top's ungated registers taking 10.6 of the 16.4 mW in idle.
+
+8.5 Idle
 --------
 
 The block is idle when every carrier is muted and flushed. The frame scheduler,
 the register bridge, the phase accumulators and the clock tree up to the gates
-keep running. Every partition gate, the combiner gate and the BIST gate are
+keep running, but for the local gates of section 8.4. Every partition gate, the combiner gate and the BIST gate are
 closed, except that each partition gate opens for about 30 cycles around every
 symbol boundary, under 1% of the time. Idle standard-cell power must be at most 15% of full-load standard-cell
 power, where full load is the workload run (four carriers, full-scale random

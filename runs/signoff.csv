@@ -14,7 +14,7 @@ wola_carrier,exceptions,6
 wola_carrier,hold_slack_ns,0.086694
 wola_carrier,max_delays_ns,8
 wola_carrier,period_ns,8.138
-wola_carrier,power_mw,24.3774
+wola_carrier,power_mw,24.3775
 wola_carrier,setup_slack_ns,0.67809
 wola_carrier,synth_cells,18054
 wola_carrier,timed_endpoints,17603

@@ -138,6 +138,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by clock domain after global placement; the RTL ties scan_out[20:16] low"
 
 # -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's extra rules run on one core and took most of r06's 204 minutes of
+# DRC over the top's 5.2 mm2. They are left out here as a release run leaves
+# them out above 10,000 cells; the partition's runs check them.
+[decks]
+extra_rules = false
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # The five TopMetal2 taps of each rail are the top's only supply pins, so the

@@ -123,7 +123,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(design_dir)/global_route.tcl
 # which sign-off also takes, and the vias at the technology LEF's resistance
 # (layer_rc.tcl) in every estimate.
 export POST_DETAIL_ROUTE_TCL = $(project_root)/tools/routed_repair.tcl
-export RCX_RULES             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The platform's configuration sets RCX_RULES after this file, so the kit's
+# rules go under a name of their own.
+export ROUTED_RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export LAYER_PARASITICS_FILE = $(design_dir)/layer_rc.tcl
 
 # Congestion is reported every ten rounds, so that a run that does not end

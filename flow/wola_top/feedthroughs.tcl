@@ -243,9 +243,18 @@ for {set i [expr {$net_count - 1}]} {$i >= 0} {incr i -1} {
 # The far buffer takes the loads on the far side, and the near buffer drives
 # it. Both and the run between them are held, so that repair neither moves
 # the run nor takes the buffers out again. The nets in the bands stay free.
+#
+# A run in the east band crosses the combiner's logic, where detailed routing
+# leads it over the lower layers through some two hundred vias; at the kit's
+# 20 ohm a cut two such runs of 1.6 mm came to 4 to 7 ns of slew, over the
+# limit. Runs there get a third buffer at their middle, beside the array's
+# horizontal channel, which quarters the run's RC delay. Over the partitions
+# and in the empty west strip and channel the runs stay straight on the upper
+# layers and need none.
 set feed_cells {}
 set feed_nets  {}
 set index 0
+set repeated 0
 foreach item $crossing column $assigned {
     lassign $item middle net driver_side far_loads
     set north_y [expr {$array_top + $feed_inset}]
@@ -255,13 +264,24 @@ foreach item $crossing column $assigned {
 
     set far [insert_buffer -buffer_cell $feed_buffer -load_pins $far_loads -location [list $column $far_y] \
         -buffer_name feed_far_$index -net_name feed_far_$index]
-    set far_input "[get_full_name $far]/A"
-    set near [insert_buffer -buffer_cell $feed_buffer -load_pins [list $far_input] -location [list $column $near_y] \
+    set near_loads [list "[get_full_name $far]/A"]
+    lappend feed_cells [get_full_name $far]
+    if {$column > $array_right} {
+        set middle_y [expr {($north_y + $south_y) / 2.0}]
+        set repeater [insert_buffer -buffer_cell $feed_buffer -load_pins $near_loads -location [list $column $middle_y] \
+            -buffer_name feed_middle_$index -net_name feed_half_$index]
+        set near_loads [list "[get_full_name $repeater]/A"]
+        lappend feed_cells [get_full_name $repeater]
+        lappend feed_nets [[[$block findInst [get_full_name $repeater]] findITerm X] getNet]
+        incr repeated
+    }
+    set near [insert_buffer -buffer_cell $feed_buffer -load_pins $near_loads -location [list $column $near_y] \
         -buffer_name feed_near_$index -net_name feed_run_$index]
-    lappend feed_cells [get_full_name $far] [get_full_name $near]
+    lappend feed_cells [get_full_name $near]
     lappend feed_nets [[[$block findInst [get_full_name $near]] findITerm X] getNet]
     incr index
 }
+utl::info FLW 992 "$repeated runs in the east band have a repeater at their middle."
 
 set_dont_touch $feed_cells
 foreach net $feed_nets {
