@@ -10,7 +10,7 @@ include scripts/power/checks.mk
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
-        route-carrier route-top picture-carrier signoff-carrier signoff \
+        route-carrier route-top picture-carrier picture-top signoff-carrier signoff \
         handoff-carrier handoff clean
 
 all: test
@@ -366,6 +366,22 @@ $(TOP)/final.def: $(TOP)/placed.def $(CARRIER_VIEWS)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 
 route-top: $(TOP)/final.def
+
+# Picture of the routed top, at 2 um a pixel
+$(TOP)/routed.png: $(TOP)/final.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(TECH_LEF) \
+	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	CARRIER_LEF=$(CARRIER_VIEW_DIR)/wola_carrier.lef \
+	LAYOUT_DEF=$< \
+	IMAGE=$@ \
+	IMAGE_RESOLUTION=2.0 \
+	$(LAYOUT_VIEWER) -exit flow/wola_top/picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+picture-top: $(TOP)/routed.png
 
 # Own checks beside the sign-off command
 OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
