@@ -94,7 +94,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_NICKNAME=$(3) \
 	FLOW_VARIANT=base \
 	OPENROAD_EXE=$(ROUTER_PATH) \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(4))
 
 # Calls into a work folder that already holds the netlist and constraints as
