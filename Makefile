@@ -20,6 +20,9 @@ all: test
 # -----------------------------------------------------------------------------
 HB1_TAPS      ?= 19
 THREADS       ?= 2
+# The layout flows run at one fixed thread count, whatever THREADS is, since
+# their results repeat exactly only at a fixed count.
+LAYOUT_THREADS := 4
 CORE_PERIOD   := 8.138
 EQUIV_SECONDS ?= 1800
 
@@ -190,7 +193,7 @@ carrier_flow = $(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola
 	|| { tail -n 40 $(1); exit 1; }
 
 $(CARRIER)/place.sha256: $(CARRIER_PLACE_INPUTS) FORCE
-	$(call stamp,$(CARRIER_PLACE_INPUTS),$(THREADS))
+	$(call stamp,$(CARRIER_PLACE_INPUTS),$(LAYOUT_THREADS))
 
 $(CARRIER)/placed.def: $(CARRIER)/place.sha256
 	rm -rf $(CARRIER)/flow
@@ -220,7 +223,7 @@ TOP_PLACE_INPUTS = $(TOP)/synth/synth.v tools/tools.mk tools/export_layout.tcl $
                    $(wildcard constraints/wola_top*.sdc) $(CARRIER_VIEW_DIR)/wola_carrier.lef
 
 $(TOP)/place.sha256: $(TOP_PLACE_INPUTS) FORCE
-	$(call stamp,$(TOP_PLACE_INPUTS) $(CARRIER_VIEWS),$(THREADS))
+	$(call stamp,$(TOP_PLACE_INPUTS) $(CARRIER_VIEWS),$(LAYOUT_THREADS))
 
 $(TOP)/placed.def: $(TOP)/place.sha256
 	rm -rf $(TOP)/flow
