@@ -184,17 +184,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # The resets are asserted asynchronously and released through synchronizers,
 # so only the route to the synchronizers and the flops that they clear needs a
-# bound. One core period keeps assertion within a cycle of every register. In
-# shift mode scan_mode leads each reset around its synchronizers straight to
-# the flops of both levels, and the tester changes it at the shift clock, so
-# the bound there is one shift period: flat timing over both levels found
-# 8.8 ns from rst_n to the partitions' far flops on that path.
-if {$::sdc_mode eq "shift"} {
-    set reset_bound $core_period
-} else {
-    set reset_bound 8.138
-}
-set_max_delay $reset_bound -ignore_clock_latency -from $resets
+# bound. One core period keeps assertion within a cycle of every register.
+set_max_delay 8.138 -ignore_clock_latency -from $resets
 # The outside release has no clock relation to check hold against.
 set_false_path -hold -from $resets
 

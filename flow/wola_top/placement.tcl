@@ -72,4 +72,108 @@ foreach mux $reset_muxes {
     hold_tree $reset_buffers
     utl::info FLW 963 "Reset net [$reset_net getName]: [llength $chain] buffers taken out, [llength $reset_buffers] in its tree."
 }
+
+# -----------------------------------------------------------------------------
+# Partition reset branch
+# -----------------------------------------------------------------------------
+
+# In shift mode the core reset runs from its pin through the multiplexer and
+# the top's tree to each partition's rst_n, and on through the partition's own
+# bypass and tree to its farthest flop. Flat timing over both levels found that
+# path 0.715 ns over the reset's one-period bound with the partition pins at
+# the leaves of the top's tree, four levels and 2.4 ns down. The four pins
+# are therefore taken off the tree and driven by a branch of their own: a
+# strong buffer beside the multiplexer and one buffer beside each pin.
+proc new_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm rst_n]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        utl::error FLW 964 "Partition [$inst getName] has no connected rst_n."
+    }
+    lappend partition_pins $pin
+}
+
+# The multiplexer that feeds the pins, back through the tree's buffers
+set driver [lindex $partition_pins 0]
+set core_mux ""
+for {set depth 0} {$depth < 12 && $core_mux eq ""} {incr depth} {
+    set net [$driver getNet]
+    set source ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    if {$source eq ""} break
+    if {[lsearch -exact $reset_muxes $source] >= 0} {
+        set core_mux $source
+    } else {
+        set driver [$source findITerm A]
+        if {$driver eq "NULL"} break
+    }
+}
+if {$core_mux eq ""} {
+    utl::error FLW 965 "No reset multiplexer found behind the partitions' rst_n."
+}
+
+set mux_box [$core_mux getBBox]
+set dbu     [$block getDbUnitsPerMicron]
+set trunk_x [expr {[$mux_box xMin] / double($dbu)}]
+set trunk_y [expr {[$mux_box yMin] / double($dbu)}]
+set trunk   [new_buffer sg13g2_buf_16 reset_partition_trunk $trunk_x $trunk_y]
+set trunk_net [new_net reset_partition_trunk]
+[$trunk findITerm A] connect [[$core_mux findITerm X] getNet]
+[$trunk findITerm X] connect $trunk_net
+set branch [list [$trunk getName]]
+foreach pin $partition_pins {
+    set name  [[$pin getInst] getName]
+    set box   [$pin getBBox]
+    lassign [into_band [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+    set leaf     [new_buffer sg13g2_buf_8 reset_partition_$name $x $y]
+    set leaf_net [new_net reset_partition_$name]
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm X] connect $leaf_net
+    set old_net [$pin getNet]
+    $old_net setDoNotTouch 0
+    $pin disconnect
+    $pin connect $leaf_net
+    lappend branch [$leaf getName]
+    # A tree buffer left without loads goes, with its net.
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set unloaded [$iterm getInst]
+                utl::info FLW 967 "Tree buffer [$unloaded getName] lost its last load and goes."
+                $unloaded setDoNotTouch 0
+                odb::dbInst_destroy $unloaded
+            }
+        }
+        odb::dbNet_destroy $old_net
+    } else {
+        $old_net setDoNotTouch 1
+    }
+}
+hold_tree $branch
+utl::info FLW 966 "The partitions' rst_n pins hang on a branch of their own off [$core_mux getName]."
 global_connect
