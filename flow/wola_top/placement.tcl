@@ -135,7 +135,7 @@ set dbu     [$block getDbUnitsPerMicron]
 set trunk_x [expr {[$mux_box xMin] / double($dbu)}]
 set trunk_y [expr {[$mux_box yMin] / double($dbu)}]
 set trunk   [new_buffer sg13g2_buf_16 reset_partition_trunk $trunk_x $trunk_y]
-set trunk_net [new_net reset_partition_trunk]
+set trunk_net [new_net reset_partition_trunk_out]
 [$trunk findITerm A] connect [[$core_mux findITerm X] getNet]
 [$trunk findITerm X] connect $trunk_net
 set branch [list [$trunk getName]]
@@ -145,7 +145,7 @@ foreach pin $partition_pins {
     lassign [into_band [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
     set leaf     [new_buffer sg13g2_buf_8 reset_partition_$name $x $y]
-    set leaf_net [new_net reset_partition_$name]
+    set leaf_net [new_net reset_partition_${name}_out]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm X] connect $leaf_net
     set old_net [$pin getNet]
