@@ -59,6 +59,7 @@
       "+test=fullscale",
       "+test=underflow",
       "+test=core_reset",
+      "+test=core_reset_scan",
       "+test=reg_reset",
       "+test=ramp_load",
       "+test=mbist"

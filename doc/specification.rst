@@ -1062,69 +1062,78 @@ The testbench has the runs in the following table, selected with
 ``+test=NAME``. Together they must take less than 40 s in Verilator, and each
 has a watchdog.
 
-==============  ================================================================  ==============
-Run             Content                                                           Covers
-==============  ================================================================  ==============
-``workload``    four carriers, two at 30 kHz (W = 72) and two at 15 kHz           throughput,
-                (W = 128), full-scale random QAM, NCOs near -45, -15, +15 and     activity for
-                +45 MHz, several symbols each. Prints ``FIGURE                    power, DR-6
-                output_samples_per_cycle``, which must be at least 1.0
-``latency``     one carrier, W = 0, FCW = 0, an impulse as each symbol's first    DR-1
-                sample, sent at R - 3, R - 4, R - 5 and R - 6 in four symbols.
-                Prints ``FIGURE latency_cycles`` (the largest), at most 60
-``idle``        all carriers muted for a long stretch, register writes and        DR-5, R2-3,
-                reads to every partition (ramp and status), IFFT samples of the   idle power
-                next unmuted symbol sent while the gate is closed, nothing lost.
-                Prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
-``mute``        mute and unmute in mid-traffic with W = 0, 72 and 128, a symbol   DR-4, R2-1,
-                already begun when the mute applies, ``dac_data`` zero while all  R2-3, R2-6
-                are muted, a carrier with nonzero FCW muted for eight symbols
-                and unmuted, then every carrier muted for most of a frame and
-                unmuted across the expected strobe one frame after the first
-``numerology``  30 to 15 kHz and 15 to 30 kHz at a subframe start with the        DR-2, R2-4
-                widest windows, a numerology write late in the last symbol
-                before a boundary (deferred), WINDOW = 200 clamped
-``fullscale``   I = Q = 30,000 (DC) with FCW = 2^29, so outputs fall on           DR-6
-                45-degree steps and saturate, the negative case at 135 degrees,
-                halfband worst-case patterns and combiner saturation
-``underflow``   late samples (two of them sample 0), a missing and an early       DR-7
-                first flag on every carrier, discards ended by a first flag,
-                realignment at the next symbol, STATUS read and cleared
-``core_reset``  ``rst_n`` alone, twice in mid-traffic and once idle, with a read   DR-10, R2-2
-                and a write in flight at assertion (both carried out on the
-                reset state), an access issued during the reset, exactly 256
-                credits after it, traffic again after reconfiguration
-``reg_reset``   ``reg_rst_n`` alone in mid-traffic, traffic unchanged, a write    reset of one
-                issued during it and carried out in the first ``reg_clk`` cycle   domain alone
-                after release, writes that the register map ignores
-``ramp_load``   reloads of the other numerology's ramp half during traffic, read  ramp port
-                back, then a switch to it at the next subframe                    against window
-                                                                                  reads
-``mbist``       ``mbist_en`` raised during traffic and dropped early, then both   DR-10, BIST
-                passes, ``mbist_done`` without ``mbist_fail``, BIST register
-                read, then ``rst_n``, ramp tables read as zeros, traffic again
-==============  ================================================================  ==============
+===================  ================================================================  ==============
+Run                  Content                                                           Covers
+===================  ================================================================  ==============
+``workload``         four carriers, two at 30 kHz (W = 72) and two at 15 kHz           throughput,
+                     (W = 128), full-scale random QAM, NCOs near -45, -15, +15 and     activity for
+                     +45 MHz, several symbols each. Prints ``FIGURE                    power, DR-6
+                     output_samples_per_cycle``, which must be at least 1.0
+``latency``          one carrier, W = 0, FCW = 0, an impulse as each symbol's first    DR-1
+                     sample, sent at R - 3, R - 4, R - 5 and R - 6 in four symbols.
+                     Prints ``FIGURE latency_cycles`` (the largest), at most 60
+``idle``             all carriers muted for a long stretch, register writes and        DR-5, R2-3,
+                     reads to every partition (ramp and status), IFFT samples of the   idle power
+                     next unmuted symbol sent while the gate is closed, nothing lost.
+                     Prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
+``mute``             mute and unmute in mid-traffic with W = 0, 72 and 128, a symbol   DR-4, R2-1,
+                     already begun when the mute applies, ``dac_data`` zero while all  R2-3, R2-6
+                     are muted, a carrier with nonzero FCW muted for eight symbols
+                     and unmuted, then every carrier muted for most of a frame and
+                     unmuted across the expected strobe one frame after the first
+``numerology``       30 to 15 kHz and 15 to 30 kHz at a subframe start with the        DR-2, R2-4
+                     widest windows, a numerology write late in the last symbol
+                     before a boundary (deferred), WINDOW = 200 clamped
+``fullscale``        I = Q = 30,000 (DC) with FCW = 2^29, so outputs fall on           DR-6
+                     45-degree steps and saturate, the negative case at 135 degrees,
+                     halfband worst-case patterns and combiner saturation
+``underflow``        late samples (two of them sample 0), a missing and an early       DR-7
+                     first flag on every carrier, discards ended by a first flag,
+                     realignment at the next symbol, STATUS read and cleared
+``core_reset``       ``rst_n`` alone, twice in mid-traffic and once idle, with a read   DR-10, R2-2
+                     and a write in flight at assertion (both carried out on the
+                     reset state), an access issued during the reset, exactly 256
+                     credits after it, traffic again after reconfiguration
+``core_reset_scan``  the ``core_reset`` case with ``scan_mode`` raised (``scan_en`` =  scan reset
+                     0) while the first core reset is held. After each release in      bypass
+                     scan mode ``ifft_ready`` and every carrier's first credit must
+                     come two edges earlier than after the functional release at
+                     the start
+``reg_reset``        ``reg_rst_n`` alone in mid-traffic, traffic unchanged, a write    reset of one
+                     issued during it and carried out in the first ``reg_clk`` cycle   domain alone
+                     after release, writes that the register map ignores
+``ramp_load``        reloads of the other numerology's ramp half during traffic, read  ramp port
+                     back, then a switch to it at the next subframe                    against window
+                                                                                       reads
+``mbist``            ``mbist_en`` raised during traffic and dropped early, then both   DR-10, BIST
+                     passes, ``mbist_done`` without ``mbist_fail``, BIST register
+                     read, then ``rst_n``, ramp tables read as zeros, traffic again
+===================  ================================================================  ==============
 
 A second testbench drives ``wola_carrier`` alone, because the top's own
 enable terms hide the partition's ``out_active`` from the top's testbench. Its
 runs are given in the following table.
 
-=============  ==============================================================
-Run            Content
-=============  ==============================================================
-``credits``    exactly 256 credit pulses after reset, resets while idle,
-               during the credit return and inside an unmuted symbol
-``symbols``    muted, unmuted and muted-with-tail symbols (W = 72 and 0), the
-               rise of ``out_active`` and its fall after the flush
-``discard``    a begun symbol discarded with its credits, an underflow, a
-               missing first flag, STATUS read and cleared
-``config``     every ramp entry written and read back, unused offsets,
-               reloads during traffic, ``cfg_ack`` within 12 edges
-``bist``       March C- in both passes without a fail, a planted mismatch,
-               then reset and ramp entries reading 0
-=============  ==============================================================
+==============  ==============================================================
+Run             Content
+==============  ==============================================================
+``credits``     exactly 256 credit pulses after reset, resets while idle,
+                during the credit return and inside an unmuted symbol
+``symbols``     muted, unmuted and muted-with-tail symbols (W = 72 and 0), the
+                rise of ``out_active`` and its fall after the flush
+``discard``     a begun symbol discarded with its credits, an underflow, a
+                missing first flag, STATUS read and cleared
+``config``      every ramp entry written and read back, unused offsets,
+                reloads during traffic, ``cfg_ack`` within 12 edges
+``bist``        March C- in both passes without a fail, a planted mismatch,
+                then reset and ramp entries reading 0
+``scan_reset``  reset releases in functional and scan mode, the first credit
+                exactly two edges earlier in scan mode
+==============  ==============================================================
 
-In every run ``out_data`` must be 0 wherever ``out_active`` is 0.
+In every run ``out_data`` must be 0 wherever ``out_active`` is 0. The ``sym_``
+fields carry noise in every cycle without ``sym_start``, since only that pulse
+qualifies them.
 
 13.3 Assertions
 ---------------

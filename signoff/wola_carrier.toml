@@ -43,11 +43,12 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # The top ORs out_active into the partition's clock enable with terms of its
 # own, so most faults that change only out_active do not show at its ports.
 # This bench drives the partition directly and checks out_active, out_data
-# after the flush, credits, and the configuration and BIST ports at its pins.
+# after the flush, credits, the reset bypass of scan mode, and the
+# configuration and BIST ports at its pins.
 [[extra_bench]]
 top      = "wola_carrier_tb"
 files    = ["tb/wola_carrier_tb.sv"]
-plusargs = ["+test=credits", "+test=symbols", "+test=discard", "+test=config", "+test=bist"]
+plusargs = ["+test=credits", "+test=symbols", "+test=discard", "+test=config", "+test=bist", "+test=scan_reset"]
 
 # -----------------------------------------------------------------------------
 # Crossings

@@ -49,6 +49,9 @@ module wola_carrier_tb;
   localparam int BIST_ENTRY     = 8;
   localparam int BIST_DRAIN     = 16;
 
+  // Flops of the partition's reset synchronizer
+  localparam int SYNC_STAGES    = 2;
+
   localparam logic [8:0] STATUS_ADDRESS = 9'h003;
   localparam logic [8:0] RAMP_ADDRESS   = 9'h100;
 
@@ -374,11 +377,15 @@ module wola_carrier_tb;
   // Symbol control
   // ===========================================================================
 
-  // The sym_ inputs change after edge R - 5 and are sampled at R - 4. The
-  // fields hold until the next symbol start.
+  // The sym_ inputs change after edge R - 5 and are sampled at R - 4. Only
+  // sym_start qualifies the fields, so they carry noise in every other cycle.
   always @(posedge clk) begin
     #(drive_ns);
     sym_start = 1'b0;
+    {sym_mute, sym_numerology, sym_tail_valid, sym_prefix} = 11'(next_noise());
+    {sym_window, sym_window_next}                          = 16'(next_noise());
+    sym_phase                                              = next_noise();
+    sym_fcw                                                = next_noise();
     if (schedule_next < schedule_count) begin
       if (edge_count > schedule_read[schedule_next] - 5)
         bench_fail("symbol scheduled too late");
@@ -910,6 +917,40 @@ module wola_carrier_tb;
     expect_idle_after_access(SETTLE_EDGES + 2, "ramp read after BIST");
   endtask
 
+  // Reset releases in functional and scan mode. scan_mode = 1 passes rst_n
+  // around the partition's synchronizer, so the first credit after a release
+  // comes exactly SYNC_STAGES edges earlier than in functional mode.
+  task automatic run_scan_reset();
+    int functional_delay;
+    int scan_delay;
+
+    reset_and_credits("functional reset");
+    functional_delay = first_credit_edge - release_edge;
+
+    // Entered while rst_n is low, then a reset asserted in scan mode as well
+    for (int round = 0; round < 2; round++) begin
+      assert_reset("scan mode");
+      scan_mode = 1'b1;
+      release_reset(RESET_HOLD);
+      expect_reset_credits("reset in scan mode");
+      scan_delay = first_credit_edge - release_edge;
+      if (scan_delay != functional_delay - SYNC_STAGES)
+        bench_fail($sformatf("first credit %0d edges after a release in scan mode, %0d expected (%0d in functional mode)",
+                             scan_delay, functional_delay - SYNC_STAGES, functional_delay));
+    end
+
+    // Back to functional mode, again switched while rst_n is low
+    assert_reset("functional mode again");
+    scan_mode = 1'b0;
+    release_reset(RESET_HOLD);
+    expect_reset_credits("functional reset after scan mode");
+    if (first_credit_edge - release_edge != functional_delay)
+      bench_fail($sformatf("first credit %0d edges after a functional release, %0d before scan mode",
+                           first_credit_edge - release_edge, functional_delay));
+    $display("first credit %0d edges after a release in functional mode, %0d in scan mode",
+             functional_delay, scan_delay);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -948,12 +989,13 @@ module wola_carrier_tb;
 
     tick();
     case (test_name)
-      "credits": run_credits();
-      "symbols": run_symbols();
-      "discard": run_discard();
-      "config":  run_config();
-      "bist":    run_bist();
-      default:   bench_fail($sformatf("unknown test '%s'", test_name));
+      "credits":    run_credits();
+      "symbols":    run_symbols();
+      "discard":    run_discard();
+      "config":     run_config();
+      "bist":       run_bist();
+      "scan_reset": run_scan_reset();
+      default:      bench_fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     if (config_open || ack_count != access_count)

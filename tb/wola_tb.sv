@@ -29,6 +29,9 @@ module wola_tb;
   localparam int BIST_DONE_MIN   = 5120;
   localparam int BIST_DONE_FALL  = 8;
 
+  // Flops of each reset synchronizer, all passed straight through in scan mode
+  localparam int SYNC_STAGES     = 2;
+
   // Idle window trims. The gates close after the flush of the last unmuted
   // symbol, and may reopen one symbol (at most a 15 kHz long-prefix symbol)
   // before the unmute, or briefly after a register access or an IFFT sample.
@@ -219,6 +222,17 @@ module wola_tb;
   int  credit_error_count   = 0;
   int  protocol_error_count = 0;
   int  mbist_error_count    = 0;
+  int  release_error_count  = 0;
+
+  // Reset release in scan mode
+  bit  scan_resets                  = 1'b0;
+  bit  release_scan                 = 1'b0;
+  int  release_cycle                = -1;
+  int  ready_edge                   = -1;
+  int  credit_edge [4]              = '{default: -1};
+  int  ready_delay_functional       = -1;
+  int  credit_gap_functional [4]    = '{default: -1};
+  int  scan_release_count           = 0;
 
   // ===========================================================================
   // Clocks
@@ -480,6 +494,12 @@ module wola_tb;
     if (!$value$plusargs("cases=%s", folder))
       folder = "tests/cases";
     case_folder = {folder, "/", test_name};
+
+    // The core_reset case again, with its resets released in scan mode
+    if (test_name == "core_reset_scan") begin
+      scan_resets = 1'b1;
+      case_folder = {folder, "/core_reset"};
+    end
     load_case();
 
     // Both resets held, then released together after an edge
@@ -488,6 +508,7 @@ module wola_tb;
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     started   = 1'b1;
+    open_release(0);
     tick(0);
 
     forever begin
@@ -554,6 +575,7 @@ module wola_tb;
       protocol_error("ifft_ready high while rst_n is asserted");
     if (reg_rst_n === 1'b0 && reg_ack !== 1'b0)
       protocol_error("reg_ack high while reg_rst_n is asserted");
+    observe_release(cycle);
 
     // Expected east samples
     while (expect_pointer <= expect_count && expect_words[expect_pointer][63])
@@ -665,9 +687,15 @@ module wola_tb;
   task automatic drive_events(input int cycle);
     frame_strobe = 1'b0;
 
+    // Scan mode is entered while rst_n is low, so the bypass switches between
+    // two asserted resets and cannot glitch.
+    if (scan_resets && rst_n === 1'b0)
+      scan_mode = 1'b1;
+
     if (core_release_cycle == cycle) begin
       rst_n = 1'b1;
       core_release_cycle = -1;
+      open_release(cycle);
     end
 
     while (drive_pointer <= event_count && int'(event_words[drive_pointer][127:96]) <= cycle + 1) begin
@@ -689,6 +717,10 @@ module wola_tb;
         end
         KIND_CORE_RESET: begin
           east_strobe = -1;
+          if (release_cycle >= 0)
+            release_error($sformatf("core reset at cycle %0d before ifft_ready and every credit returned after the release at cycle %0d",
+                                    cycle + 1, release_cycle));
+          release_cycle = -1;
           if (length < 1)
             bench_fail($sformatf("core reset of %0d cycles at cycle %0d", length, cycle + 1));
           rst_n = 1'b0;
@@ -711,6 +743,75 @@ module wola_tb;
         default: ;
       endcase
     end
+  endtask
+
+  // ===========================================================================
+  // Reset release
+  // ===========================================================================
+
+  // rst_n rises after edge `cycle`. The first release, in functional mode,
+  // gives the reference. In scan mode the top's synchronizer no longer delays
+  // ifft_ready, and the partitions' own synchronizers no longer delay their
+  // first credits, so both delays must be SYNC_STAGES edges shorter.
+  task automatic open_release(input int cycle);
+    release_cycle = cycle;
+    release_scan  = (scan_mode === 1'b1);
+    ready_edge    = -1;
+    credit_edge   = '{default: -1};
+  endtask
+
+  task automatic release_error(input string message);
+    if (release_error_count < REPORT_LIMIT)
+      $display("reset release error at cycle %0d: %s", edge_count, message);
+    release_error_count++;
+  endtask
+
+  task automatic observe_release(input int cycle);
+    int ready_delay;
+    int credit_gap;
+    bit complete;
+
+    if (release_cycle < 0)
+      return;
+    if (ready_edge < 0 && ifft_ready === 1'b1)
+      ready_edge = cycle;
+    complete = (ready_edge >= 0);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      if (credit_edge[carrier] < 0 && credit_pin(carrier) === 1'b1)
+        credit_edge[carrier] = cycle;
+      if (credit_edge[carrier] < 0)
+        complete = 1'b0;
+    end
+    if (!complete)
+      return;
+
+    ready_delay = ready_edge - release_cycle;
+    if (!release_scan) begin
+      if (ready_delay_functional < 0) begin
+        ready_delay_functional = ready_delay;
+        for (int carrier = 0; carrier < 4; carrier++)
+          credit_gap_functional[carrier] = credit_edge[carrier] - ready_edge;
+      end
+    end
+    else begin
+      scan_release_count++;
+      $display("scan-mode release at cycle %0d: ifft_ready after %0d edges (%0d in functional mode), first credits %0d %0d %0d %0d edges later (%0d %0d %0d %0d)",
+               release_cycle, ready_delay, ready_delay_functional,
+               credit_edge[0] - ready_edge, credit_edge[1] - ready_edge,
+               credit_edge[2] - ready_edge, credit_edge[3] - ready_edge,
+               credit_gap_functional[0], credit_gap_functional[1],
+               credit_gap_functional[2], credit_gap_functional[3]);
+      if (ready_delay != ready_delay_functional - SYNC_STAGES)
+        release_error($sformatf("ifft_ready rose %0d edges after the release in scan mode, %0d expected",
+                                ready_delay, ready_delay_functional - SYNC_STAGES));
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        credit_gap = credit_edge[carrier] - ready_edge;
+        if (credit_gap != credit_gap_functional[carrier] - SYNC_STAGES)
+          release_error($sformatf("first ifft%0d_credit %0d edges after ifft_ready in scan mode, %0d expected",
+                                  carrier, credit_gap, credit_gap_functional[carrier] - SYNC_STAGES));
+      end
+    end
+    release_cycle = -1;
   endtask
 
   // ===========================================================================
@@ -1061,6 +1162,8 @@ module wola_tb;
     close_credit_count();
     while (expect_pointer <= expect_count && expect_words[expect_pointer][63])
       expect_pointer++;
+    if (scan_resets && scan_release_count == 0)
+      release_error("no core reset was released in scan mode");
 
     if (mismatch_count > 0)
       reason = $sformatf("%0d of %0d east samples mismatched", mismatch_count, samples_checked);
@@ -1076,6 +1179,8 @@ module wola_tb;
       reason = $sformatf("%0d protocol errors, first: %s", protocol_error_count, first_protocol_error);
     else if (mbist_error_count > 0)
       reason = $sformatf("%0d BIST status checks failed", mbist_error_count);
+    else if (release_error_count > 0)
+      reason = $sformatf("%0d reset release checks failed", release_error_count);
     else
       reason = figure_reason;
 
