@@ -21,6 +21,10 @@ r04    wola_carrier  global route          +0.700   0      +0.151  0         -  
 r04    wola_carrier  sign-off              +0.678   0      +0.087  -         0      472,015
 r05    wola_carrier  sign-off, no decks    +0.678   0      +0.087  -         -      472,015
 r06    wola_top      sign-off              +0.104   0      +0.062  44        0      383,160
+r07    wola_carrier  sign-off, PASS        +0.678   0      +0.087  0         0      472,015
+r08    wola_top      sign-off, PASS        +0.116   0      +0.107  0         0      384,177
+r09    wola_carrier  sign-off, PASS        +0.678   0      +0.087  0         0      472,015
+r09    wola_top      sign-off, PASS        +0.233   0      +0.103  0         0      389,615
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -35,3 +39,10 @@ The records are:
 * r05_partition_signoff.rst: the power window and the partition testbench
 * r06_top_signoff.rst: the first whole sign-off of the top with the four
   partitions in place
+* r07_partition_signoff.rst: the partition's first whole sign-off that
+  passes
+* r08_top_signoff.rst: local clock gates, the via resistance, repair after
+  routing and the east-band repeaters; the top's first passing sign-off and
+  the flat-timing miss in shift mode
+* r09_signoff.rst: the partitions' reset branch, both levels rebuilt and
+  signed off on the final layout, and the own checks on it

@@ -19,3 +19,23 @@ wola_carrier,setup_slack_ns,0.67809
 wola_carrier,synth_cells,18054
 wola_carrier,timed_endpoints,17603
 wola_carrier,wire_length_um,826512
+wola_top,bench_cycles,92319
+wola_top,bench_idle_end_ns,386234
+wola_top,bench_idle_start_ns,176037
+wola_top,bench_latency_cycles,43
+wola_top,bench_output_samples_per_cycle,1
+wola_top,bench_workload_end_ns,751540
+wola_top,bench_workload_start_ns,524596
+wola_top,cell_area_um2,389615
+wola_top,core_area_um2,5.15894e+06
+wola_top,die_area_um2,5.21078e+06
+wola_top,excepted_endpoints,5762
+wola_top,exceptions,21
+wola_top,hold_slack_ns,0.10286
+wola_top,max_delays_ns,8.138
+wola_top,period_ns,8.138
+wola_top,power_mw,117.105
+wola_top,setup_slack_ns,0.233204
+wola_top,synth_cells,18802
+wola_top,timed_endpoints,25622
+wola_top,wire_length_um,2.51128e+06
