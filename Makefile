@@ -387,8 +387,10 @@ $(TOP)/routed.png: $(TOP)/final.def
 picture-top: $(TOP)/routed.png
 
 # Own checks beside the sign-off command
+# The idle check reads the activity of the final netlists, whose idle window
+# the testbench's run on the RTL gives.
 OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
-              check-ir check-flat-ir check-em check-idle check-flat-timing
+              check-ir check-flat-ir check-em sim-verilator activity check-idle check-flat-timing
 
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS)
