@@ -414,7 +414,10 @@ handoff-carrier: $(CARRIER)/final.gds $(CARRIER_VIEWS) $(CARRIER_VIEW_DIR)/wola_
 handoff: handoff-carrier route-top
 	rm -rf $(HANDOFF)/wola_top
 	mkdir -p $(HANDOFF)/wola_top
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wola_top/
+	cp $(TOP)/final.gds $(HANDOFF)/wola_top/wola_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/wola_top/wola_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wola_top/wola_top.spef
+	cp $(wildcard constraints/wola_top*.sdc) $(HANDOFF)/wola_top/
 
 clean:
 	rm -rf $(CARRIER) $(TOP) $(SIM) $(BUILD)/signoff $(BUILD)/handoff
