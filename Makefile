@@ -10,7 +10,7 @@ include scripts/power/checks.mk
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
-        route-carrier route-top picture-carrier picture-top signoff-carrier signoff \
+        route-carrier route-top picture-carrier picture-top top-views signoff-carrier signoff \
         handoff-carrier handoff clean
 
 all: test
@@ -73,7 +73,9 @@ CASE_FILES     = $(shell find tests/cases -type f 2>/dev/null | sort)
 CARRIER_SDC   := constraints/wola_carrier.sdc
 TOP_SDC       := constraints/wola_top.sdc
 CARRIER_FLOW_FILES = $(shell find flow/wola_carrier -type f 2>/dev/null | sort)
-TOP_FLOW_FILES     = $(shell find flow/wola_top -type f 2>/dev/null | sort)
+# The top's view scripts run on the finished layout and are no input of it.
+TOP_VIEW_SCRIPTS   := flow/wola_top/timing_view.tcl flow/wola_top/abstract.tcl
+TOP_FLOW_FILES     = $(filter-out $(TOP_VIEW_SCRIPTS),$(shell find flow/wola_top -type f 2>/dev/null | sort))
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -386,6 +388,35 @@ $(TOP)/routed.png: $(TOP)/final.def
 
 picture-top: $(TOP)/routed.png
 
+# Timing views of the routed top at the slow and fast corners, one corner to a
+# session, and its LEF abstract
+TOP_CORNERS  := slow fast
+TOP_VIEW_DIR := $(TOP)/final_views
+TOP_VIEWS    := $(TOP_VIEW_DIR)/wola_top.lef \
+                $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/wola_top_$(corner).lib)
+
+# $(call top_session,NAME,SCRIPT,RESULT,SETTINGS)
+define top_session
+	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
+	  CARRIER_VIEWS=$(abspath $(CARRIER_VIEW_DIR)) CARRIER_GDS=$(abspath $(CARRIER)/final.gds) \
+	  $(call flow_keep_netlist,$(TOP_RESULTS)) \
+	  run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(1) $(4) > $(TOP_VIEW_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(TOP_VIEW_DIR)/$(1).log; exit 1; }
+	test -s $(TOP_RESULTS)/$(3) || { tail -n 20 $(TOP_VIEW_DIR)/$(1).log; echo "$(1) wrote no $(3)"; exit 1; }
+	cp $(TOP_RESULTS)/$(3) $(TOP_VIEW_DIR)/
+endef
+
+$(TOP_VIEWS) &: $(TOP)/final.def $(TOP_VIEW_SCRIPTS)
+	rm -rf $(TOP_VIEW_DIR)
+	mkdir -p $(TOP_VIEW_DIR)
+	rm -f $(TOP_RESULTS)/wola_top.lef $(TOP_RESULTS)/wola_top_*.lib
+	$(foreach corner,$(TOP_CORNERS),$(call top_session,view_$(corner),flow/wola_top/timing_view.tcl,wola_top_$(corner).lib,VIEW_CORNER=$(corner))$(newline))
+	$(call top_session,abstract,flow/wola_top/abstract.tcl,wola_top.lef)
+	! grep -EH '$(FLOW_LOG_FAULTS)' $(TOP_VIEW_DIR)/*.log \
+	  || { echo "constraint faults in the view logs (above)"; exit 1; }
+
+top-views: $(TOP_VIEWS)
+
 # Own checks beside the sign-off command
 # The idle check reads the activity of the final netlists, whose idle window
 # the testbench's run on the RTL gives.
@@ -411,9 +442,10 @@ handoff-carrier: $(CARRIER)/final.gds $(CARRIER_VIEWS) $(CARRIER_VIEW_DIR)/wola_
 	if [ -f $(CARRIER)/final.spef ]; then cp $(CARRIER)/final.spef $(HANDOFF)/wola_carrier/wola_carrier.spef; fi
 	cp $(CARRIER)/final.sdc $(HANDOFF)/wola_carrier/wola_carrier.sdc
 
-handoff: handoff-carrier route-top
+handoff: handoff-carrier route-top $(TOP_VIEWS)
 	rm -rf $(HANDOFF)/wola_top
 	mkdir -p $(HANDOFF)/wola_top
+	cp $(TOP_VIEWS) $(HANDOFF)/wola_top/
 	cp $(TOP)/final.gds $(HANDOFF)/wola_top/wola_top.gds
 	cp $(TOP)/final.v $(HANDOFF)/wola_top/wola_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wola_top/wola_top.spef

@@ -136,17 +136,23 @@ chip ties ``scan_mode`` and ``scan_en`` to 0.
 writes them under build/handoff/, one folder per level. The views are listed in
 the following table.
 
-==============================  ================  ==================
-View                            ``wola_carrier``  ``wola_top``
-==============================  ================  ==================
-GDS                             yes               yes, with the four
-                                                  partitions merged
-LEF abstract                    yes               yes
-Liberty, slow and fast corners  yes               yes
-Netlist                         yes               yes
-SPEF                            yes               yes
-SDC                             yes               yes
-==============================  ================  ==================
+==============================  ========================  ==========================
+View                            ``wola_carrier``          ``wola_top``
+==============================  ========================  ==========================
+GDS                             yes                       yes, with the four
+                                                          partitions merged
+LEF abstract                    yes                       yes
+Liberty                         slow, typical and fast    slow and fast, ``func``
+                                corners                   mode
+Netlist                         yes                       yes
+SPEF                            yes                       yes
+SDC                             yes                       one file for each mode
+==============================  ========================  ==========================
+
+Each Liberty view is written in a session of its own, from the constraints
+without their driving cell. The top's view leaves out the path exceptions
+that name ``-through`` or ``-to`` points, so its arcs err on the tight side,
+and holds ``scan_mode``, ``scan_en`` and ``mbist_en`` at 0.
 
 The drop and current-density maps at 1.25 times peak power, the idle and
 full-load power figures and the memory BIST simulation of the final netlist
