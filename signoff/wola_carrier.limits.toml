@@ -24,3 +24,8 @@ ir_drop_pct = 0.6                  # 0.75% at 1.25 x peak power; the top has 1.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline frozen at RTL freeze: 1,162.56 x 778.68 um, 1.5:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 905300

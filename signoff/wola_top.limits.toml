@@ -87,3 +87,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 60
+
+# Outline frozen at RTL freeze: 2,545.12 x 2,047.36 um around the 2 x 2 array and the bands
+[[goal]]
+figure = "die_area_um2"
+max = 5211000
