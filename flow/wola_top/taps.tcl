@@ -9,7 +9,6 @@ set block      [ord::get_db_block]
 set tech       [ord::get_db_tech]
 set topmetal1  [$tech findLayer TopMetal1]
 set topmetal2  [$tech findLayer TopMetal2]
-set topvia2    [$tech findVia TopVia2EWNS]
 set die        [ord::get_die_area]
 set die_width  [lindex $die 2]
 set die_height [lindex $die 3]
@@ -145,11 +144,32 @@ foreach {name type} {VDD POWER VSS GROUND} {
     set pad_bottom [expr {$die_height - $pad_height}]
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $topmetal2 [dbu $left] [dbu $pad_bottom] [dbu $right] [dbu $die_height] STRIPE
-    # cuts on the TopVia2 pitch, clear of the pad's edges by the via's own pad
-    for {set y [expr {$pad_bottom + 1.0}]} {$y <= $die_height - 1.0} {set y [expr {$y + 1.96}]} {
-        for {set x [expr {$left + 1.0}]} {$x <= $right - 1.0} {set x [expr {$x + 1.96}]} {
-            odb::dbSBox_create $swire $topvia2 [dbu $x] [dbu $y] STRIPE
-        }
+
+    # The landing is one via array over the whole overlap. Drawn as single
+    # cuts, each cut was a via of its own, and the grid analysis put a solver
+    # node's current, which many cuts share, on one of them.
+    set cut_size    0.9
+    set cut_pitch   1.96
+    set enclosure   0.5
+    set columns [expr {int(($right - $left - 2 * $enclosure - $cut_size) / $cut_pitch) + 1}]
+    set rows    [expr {int(($die_height - $pad_bottom - 2 * $enclosure - $cut_size) / $cut_pitch) + 1}]
+    set via [odb::dbVia_create $block "tap_${name}_TopVia2_${rows}x${columns}"]
+    set params [odb::new_dbViaParams]
+    $params setCutLayer     [$tech findLayer TopVia2]
+    $params setBottomLayer  $topmetal1
+    $params setTopLayer     $topmetal2
+    $params setXCutSize     [dbu $cut_size]
+    $params setYCutSize     [dbu $cut_size]
+    $params setXCutSpacing  [dbu [expr {$cut_pitch - $cut_size}]]
+    $params setYCutSpacing  [dbu [expr {$cut_pitch - $cut_size}]]
+    foreach setting {setXBottomEnclosure setYBottomEnclosure setXTopEnclosure setYTopEnclosure} {
+        $params $setting [dbu $enclosure]
     }
+    $params setNumCutRows   $rows
+    $params setNumCutCols   $columns
+    $via setViaGenerateRule [$tech findViaGenerateRule viagen67]
+    $via setViaParams $params
+    odb::dbSBox_create $swire $via [dbu [expr {($left + $right) / 2}]] [dbu [expr {($pad_bottom + $die_height) / 2}]] STRIPE
+    utl::info FLW 7 "$name: north tap landed by [expr {$rows * $columns}] TopVia2 cuts in one array."
     add_tap $bterm $topmetal2 $left $pad_bottom $right $die_height
 }
