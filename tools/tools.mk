@@ -87,8 +87,14 @@ endef
 # -----------------------------------------------------------------------------
 # The stock flow runs on the router with a given netlist in place of its own
 # synthesis.
+#
+# The flow's own make runs serially (-j1), because some of its results have no
+# rule of their own (2_1_floorplan.sdc, 5_1_grt.sdc) and the do- steps named in
+# one call have no order between them. Under the jobserver of a parallel make a
+# step then starts before its inputs exist. NUM_CORES sets the layout's threads.
+# Under a parallel make each call's log notes that the jobserver was reset.
 # $(call flow_make,CONFIG,WORK_HOME,NAME,NETLIST) TARGETS
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) \
 	WORK_HOME=$(abspath $(2)) \
 	DESIGN_NICKNAME=$(3) \
