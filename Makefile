@@ -197,22 +197,22 @@ carrier_flow = $(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola
 $(CARRIER)/place.sha256: $(CARRIER_PLACE_INPUTS) FORCE
 	$(call stamp,$(CARRIER_PLACE_INPUTS),$(LAYOUT_THREADS))
 
-$(CARRIER)/placed.def: $(CARRIER)/place.sha256
+$(CARRIER)/placed.def $(CARRIER)/placed.v &: $(CARRIER)/place.sha256
 	rm -rf $(CARRIER)/flow
 	mkdir -p $(CARRIER_RESULTS)
 	cp $(CARRIER)/synth/synth.v $(CARRIER_RESULTS)/1_2_yosys.v
 	cp $(CARRIER_SDC) $(CARRIER_RESULTS)/1_2_yosys.sdc
 	$(call carrier_flow,$(CARRIER)/place.log,$(CARRIER_RESULTS)/3_3_place_gp.odb)
 	$(call check_flow_logs,$(CARRIER_LOGS))
-	$(call export_layout,$(CARRIER_RESULTS)/3_3_place_gp.odb,$@,$(CARRIER)/placed.v)
+	$(call export_layout,$(CARRIER_RESULTS)/3_3_place_gp.odb,$(CARRIER)/placed.def,$(CARRIER)/placed.v)
 
 place-carrier: $(CARRIER)/placed.def
 
 # Legalized placement, which the floorplan check reads, since global placement
 # still lets repair buffers overlap the SRAMs' keep-outs
-$(CARRIER)/legal.def: $(CARRIER)/placed.def
+$(CARRIER)/legal.def $(CARRIER)/legal.v &: $(CARRIER)/placed.def
 	$(call carrier_flow,$(CARRIER)/resize.log,$(carrier_resize_steps))
-	$(call export_layout,$(CARRIER_RESULTS)/3_place.odb,$@,$(CARRIER)/legal.v)
+	$(call export_layout,$(CARRIER_RESULTS)/3_place.odb,$(CARRIER)/legal.def,$(CARRIER)/legal.v)
 
 # The top's flow reads the routed partition's views (carrier-views) from
 # CARRIER_VIEWS, and its GDS from CARRIER_GDS.
@@ -221,27 +221,30 @@ CARRIER_VIEW_DIR := $(CARRIER)/final_views
 CARRIER_VIEWS    := $(CARRIER_VIEW_DIR)/wola_carrier.lef \
                     $(foreach corner,$(CARRIER_CORNERS),$(CARRIER_VIEW_DIR)/wola_carrier_$(corner).lib)
 
-TOP_PLACE_INPUTS = $(TOP)/synth/synth.v tools/tools.mk tools/export_layout.tcl $(TOP_FLOW_FILES) \
-                   $(wildcard constraints/wola_top*.sdc) $(CARRIER_VIEW_DIR)/wola_carrier.lef
+# The top's route goes on in the placement folder under the flow's date
+# checks, which don't see hook scripts. So every file that the top's flow
+# reads, the repair after routing included, is an input of its placement.
+TOP_PLACE_INPUTS = $(TOP)/synth/synth.v tools/tools.mk tools/export_layout.tcl tools/routed_repair.tcl \
+                   $(TOP_FLOW_FILES) $(wildcard constraints/wola_top*.sdc) $(CARRIER_VIEWS)
 
 $(TOP)/place.sha256: $(TOP_PLACE_INPUTS) FORCE
-	$(call stamp,$(TOP_PLACE_INPUTS) $(CARRIER_VIEWS),$(LAYOUT_THREADS))
+	$(call stamp,$(TOP_PLACE_INPUTS),$(LAYOUT_THREADS))
 
-$(TOP)/placed.def: $(TOP)/place.sha256
+$(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/place.sha256
 	rm -rf $(TOP)/flow
 	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
 	  CARRIER_VIEWS=$(abspath $(CARRIER_VIEW_DIR)) \
 	  $(TOP_RESULTS)/3_3_place_gp.odb > $(TOP)/place.log 2>&1 \
 	  || { tail -n 40 $(TOP)/place.log; exit 1; }
 	$(call check_flow_logs,$(TOP_LOGS))
-	$(call export_layout,$(TOP_RESULTS)/3_3_place_gp.odb,$@,$(TOP)/placed.v)
+	$(call export_layout,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP)/placed.def,$(TOP)/placed.v)
 
 place-top: $(TOP)/placed.def
 
 # -----------------------------------------------------------------------------
 # Equivalence of the partition's placed netlist with its RTL
 # -----------------------------------------------------------------------------
-EQUIV_INPUTS = $(CARRIER)/placed.v $(CARRIER_RTL) tools/tools.mk tools/drop_output.py
+EQUIV_INPUTS = $(CARRIER)/placed.v $(CARRIER)/synth/synth.v $(CARRIER_RTL) tools/tools.mk tools/drop_output.py
 
 $(CARRIER)/equiv.sha256: $(EQUIV_INPUTS) FORCE
 	$(call stamp,$(EQUIV_INPUTS),$(SRAM_SLOW_LIBS))
@@ -285,7 +288,7 @@ check-floorplan: $(CARRIER)/legal.def
 	  --config flow/wola_carrier/config.mk --lef $(FLOORPLAN_LEFS)
 
 # The top, by side per interface, with the partitions' own chains
-check-floorplan-top: $(TOP)/placed.def
+check-floorplan-top: $(TOP)/placed.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/placed.def \
 	  --config flow/wola_top/config.mk --lef $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(CARRIER_VIEW_DIR)/wola_carrier.lef
@@ -346,7 +349,7 @@ $(CARRIER_VIEWS) $(CARRIER_VIEW_DIR)/wola_carrier_netlist.v &: $(CARRIER)/final.
 carrier-views: $(CARRIER_VIEWS)
 
 # Picture of the routed partition, at 0.6 um a pixel
-$(CARRIER)/routed.png: $(CARRIER)/final.def
+$(CARRIER)/routed.png: $(CARRIER)/final.def flow/wola_carrier/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen \
 	TECH_LEF=$(TECH_LEF) \
@@ -361,19 +364,19 @@ $(CARRIER)/routed.png: $(CARRIER)/final.def
 
 picture-carrier: $(CARRIER)/routed.png
 
-$(TOP)/final.def: $(TOP)/placed.def $(CARRIER_VIEWS)
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds &: $(TOP)/placed.def $(CARRIER_VIEWS) $(CARRIER)/final.gds
 	$(call flow_make,flow/wola_top/config.mk,$(TOP)/flow,wola_top,$(TOP)/synth/synth.v) \
 	  CARRIER_VIEWS=$(abspath $(CARRIER_VIEW_DIR)) CARRIER_GDS=$(abspath $(CARRIER)/final.gds) \
 	  $(call flow_keep_netlist,$(TOP_RESULTS)) \
 	  $(TOP_RESULTS)/6_final.gds > $(TOP)/route.log 2>&1 \
 	  || { tail -n 40 $(TOP)/route.log; exit 1; }
-	$(call export_layout,$(TOP_RESULTS)/6_final.odb,$@,$(TOP)/final.v)
+	$(call export_layout,$(TOP_RESULTS)/6_final.odb,$(TOP)/final.def,$(TOP)/final.v)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 
 route-top: $(TOP)/final.def
 
 # Picture of the routed top, at 2 um a pixel
-$(TOP)/routed.png: $(TOP)/final.def
+$(TOP)/routed.png: $(TOP)/final.def $(CARRIER_VIEW_DIR)/wola_carrier.lef flow/wola_top/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen \
 	TECH_LEF=$(TECH_LEF) \
@@ -406,7 +409,7 @@ define top_session
 	cp $(TOP_RESULTS)/$(3) $(TOP_VIEW_DIR)/
 endef
 
-$(TOP_VIEWS) &: $(TOP)/final.def $(TOP_VIEW_SCRIPTS)
+$(TOP_VIEWS) &: $(TOP)/final.def $(TOP_VIEW_SCRIPTS) $(CARRIER_VIEWS)
 	rm -rf $(TOP_VIEW_DIR)
 	mkdir -p $(TOP_VIEW_DIR)
 	rm -f $(TOP_RESULTS)/wola_top.lef $(TOP_RESULTS)/wola_top_*.lib
@@ -419,7 +422,9 @@ top-views: $(TOP_VIEWS)
 
 # Own checks beside the sign-off command
 # The idle check reads the activity of the final netlists, whose idle window
-# the testbench's run on the RTL gives.
+# the testbench's run on the RTL gives. The checks run one at a time in this
+# order, because activity and check-idle read the results of the targets
+# before them without naming them.
 OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
               check-ir check-flat-ir check-em sim-verilator activity check-idle check-flat-timing
 
@@ -428,7 +433,7 @@ signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 
 signoff: signoff-carrier route-top
 	signoff run signoff/wola_top.toml -j $(THREADS)
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k -j1 $(OWN_CHECKS)
 
 HANDOFF := $(BUILD)/handoff
 
