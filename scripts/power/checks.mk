@@ -2,7 +2,7 @@
 # checks.mk : power grid, idle power and flat timing checks
 # =============================================================================
 
-.PHONY: check-ir check-flat-ir check-em check-idle check-flat-timing \
+.PHONY: check-ir check-flat-ir check-taps check-em check-idle check-flat-timing \
         power-tables activity power-checks-fail
 
 # -----------------------------------------------------------------------------
@@ -69,6 +69,16 @@ check-flat-ir:
 	  --scale $(POWER_SCALE) --supply $(SUPPLY_V) --limit-pct $(DROP_LIMIT_PCT) \
 	  --share $(CURRENT_SHARE) --taps $(SUPPLY_TAPS) --basis "$(POWER_BASIS)" \
 	  --out $(POWER_DIR)/flat_ir
+
+# Current of each tap in the flat analysis, which the chip's core ring must
+# deliver
+tap_currents = python3 $(POWER_SCRIPTS)/tap_currents.py --def $(1)/flat.def \
+	--current VDD=$(1)/VDD.current.csv --current VSS=$(1)/VSS.current.csv \
+	--power $(1)/flat_power.tsv --supply $(SUPPLY_V)
+
+check-taps:
+	$(call tap_currents,$(POWER_DIR)/flat_ir) > $(POWER_DIR)/flat_ir/taps.txt; \
+	  status=$$?; cat $(POWER_DIR)/flat_ir/taps.txt; exit $$status
 
 # -----------------------------------------------------------------------------
 # Current density of each level's sign-off analysis
@@ -255,6 +265,11 @@ power-checks-fail:
 	  --libs $(LIBS_typ) --netlists $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) --top wola_top \
 	  --idle $(FULL_ACTIVITY) --full $(FULL_ACTIVITY) --scope $(ACTIVITY_SCOPE) \
 	  --limit-pct $(IDLE_LIMIT_PCT) --out $(BAD_DIR)/idle)
+	mkdir -p $(BAD_DIR)/taps
+	cp $(POWER_DIR)/flat_ir/flat.def $(POWER_DIR)/flat_ir/flat_power.tsv $(POWER_DIR)/flat_ir/VSS.vsrc $(BAD_DIR)/taps/
+	ln -sf $(abspath $(POWER_DIR)/flat_ir/VDD.current.csv) $(abspath $(POWER_DIR)/flat_ir/VSS.current.csv) $(BAD_DIR)/taps/
+	head -n -1 $(POWER_DIR)/flat_ir/VDD.vsrc > $(BAD_DIR)/taps/VDD.vsrc
+	$(call expect_fail,check-taps,$(call tap_currents,$(BAD_DIR)/taps))
 	python3 $(POWER_SCRIPTS)/bad_inputs.py sdc constraints/wola_top_func.sdc $(BAD_DIR)/constraints/wola_top_func.sdc
 	$(MAKE) --no-print-directory -f $(CHECKS_MK) $(BAD_DIR)/timing/func_slow.result \
 	  POWER_DIR=$(BAD_DIR) FLAT_SDC_DIR=$(BAD_DIR)/constraints
