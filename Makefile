@@ -10,7 +10,7 @@ include scripts/power/checks.mk
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
-        route-carrier route-top picture-carrier picture-top top-views signoff-carrier signoff \
+        route-carrier route-top picture-carrier picture-top top-views signoff-carrier signoff drc-top-extra \
         handoff-carrier handoff clean
 
 all: test
@@ -426,35 +426,41 @@ top-views: $(TOP_VIEWS)
 # order, because activity and check-idle read the results of the targets
 # before them without naming them.
 OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
-              check-ir check-flat-ir check-em sim-verilator activity check-idle check-flat-timing
+              check-ir check-flat-ir check-taps check-em sim-verilator activity check-idle check-flat-timing
+
+# Both levels run at the release bars and renew runs/signoff.csv, which is
+# then committed with the run's record.
+SIGNOFF_FLAGS ?= --release --record
 
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
-	signoff run signoff/wola_carrier.toml -j $(THREADS)
+	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-carrier route-top
-	signoff run signoff/wola_top.toml -j $(THREADS)
-	$(MAKE) -k -j1 $(OWN_CHECKS)
+# Every level and own check runs even where one before it fails, so that one
+# run shows every miss.
+signoff: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v route-top
+	status=0; \
+	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wola_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j1 $(OWN_CHECKS) || status=1; \
+	exit $$status
 
-HANDOFF := $(BUILD)/handoff
+# The kit's extra DRC rules on the final top, which the top's configuration
+# leaves out as a release does above 10,000 cells. The run takes hours on one
+# core, so it has a target and an output folder of its own.
+DRC_EXTRA := $(BUILD)/drc_extra
 
-# The partition's views under its own name
-handoff-carrier: $(CARRIER)/final.gds $(CARRIER_VIEWS) $(CARRIER_VIEW_DIR)/wola_carrier_netlist.v
-	rm -rf $(HANDOFF)/wola_carrier
-	mkdir -p $(HANDOFF)/wola_carrier
-	cp $(CARRIER)/final.gds $(HANDOFF)/wola_carrier/wola_carrier.gds
-	cp $(CARRIER_VIEWS) $(HANDOFF)/wola_carrier/
-	cp $(CARRIER_VIEW_DIR)/wola_carrier_netlist.v $(HANDOFF)/wola_carrier/wola_carrier.v
-	if [ -f $(CARRIER)/final.spef ]; then cp $(CARRIER)/final.spef $(HANDOFF)/wola_carrier/wola_carrier.spef; fi
-	cp $(CARRIER)/final.sdc $(HANDOFF)/wola_carrier/wola_carrier.sdc
+drc-top-extra: route-top
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top.toml > $(DRC_EXTRA)/wola_top.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/wola_top.toml \
+	  || { echo "signoff/wola_top.toml sets no extra_rules = false to turn"; exit 1; }
+	signoff run $(DRC_EXTRA)/wola_top.toml -j $(THREADS) --only drc --out $(DRC_EXTRA)/run
 
-handoff: handoff-carrier route-top $(TOP_VIEWS)
-	rm -rf $(HANDOFF)/wola_top
-	mkdir -p $(HANDOFF)/wola_top
-	cp $(TOP_VIEWS) $(HANDOFF)/wola_top/
-	cp $(TOP)/final.gds $(HANDOFF)/wola_top/wola_top.gds
-	cp $(TOP)/final.v $(HANDOFF)/wola_top/wola_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/wola_top/wola_top.spef
-	cp $(wildcard constraints/wola_top*.sdc) $(HANDOFF)/wola_top/
+# Views of both levels from the final layouts and the sign-off runs, then the
+# power, BIST and scan reports beside them
+include scripts/handoff/handoff.mk
+
+handoff: handoff-carrier handoff-top handoff-reports
 
 clean:
-	rm -rf $(CARRIER) $(TOP) $(SIM) $(BUILD)/signoff $(BUILD)/handoff
+	rm -rf $(CARRIER) $(TOP) $(SIM) $(BUILD)/signoff $(BUILD)/handoff $(DRC_EXTRA)

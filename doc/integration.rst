@@ -132,29 +132,80 @@ chip ties ``scan_mode`` and ``scan_en`` to 0.
 7 Hand-off views
 ================
 
-``make handoff`` builds the views from the routed databases of both levels and
-writes them under build/handoff/, one folder per level. The views are listed in
-the following table.
+``make handoff`` writes the views of both levels under build/handoff/, one
+folder for each level, from the routed layouts and the sign-off runs. It
+rebuilds neither, and it stops when an input or a view is missing. The views
+are listed in the following table.
 
-==============================  ========================  ==========================
-View                            ``wola_carrier``          ``wola_top``
-==============================  ========================  ==========================
-GDS                             yes                       yes, with the four
-                                                          partitions merged
-LEF abstract                    yes                       yes
-Liberty                         slow, typical and fast    slow and fast, ``func``
-                                corners                   mode
-Netlist                         yes                       yes
-SPEF                            yes                       yes
-SDC                             yes                       one file for each mode
-==============================  ========================  ==========================
+==============  ==============================  ==============================
+View            ``wola_carrier``                ``wola_top``
+==============  ==============================  ==============================
+GDS             yes                             yes, with the four partitions
+                                                merged
+LEF abstract    yes                             yes
+Liberty         slow, typical and fast          slow and fast, ``func`` mode
+                corners
+Netlist         as timed by sign-off            as timed by sign-off
+SPEF            slow_1p08V_125C, typ_1p20V_25C  the same three corners
+                and fast_1p32V_m40C
+SDC             ``func``, ``shift``, ``mbist``  ``func``, ``shift``, ``mbist``
+MANIFEST        yes                             yes
+==============  ==============================  ==============================
+
+The netlist and the SPEF files are those that the level's sign-off run
+exported and extracted. The step checks that the run ended in SIGNOFF PASS
+and that the GDS is the one it judged. At the top it also checks that the
+partition's GDS, LEF and Liberty in the partition's folder are those that the
+top's run used.
 
 Each Liberty view is written in a session of its own, from the constraints
 without their driving cell. The top's view leaves out the path exceptions
 that name ``-through`` or ``-to`` points, so its arcs err on the tight side,
 and holds ``scan_mode``, ``scan_en`` and ``mbist_en`` at 0.
 
-The drop and current-density maps at 1.25 times peak power, the idle and
-full-load power figures and the memory BIST simulation of the final netlist
-come from the sign-off run. Their figures are given in the README's results
-table and runs/.
+Each SDC is the mode's constraint file of the repository, sourced by the
+timer on the folder's netlist with the SPEF of all three corners, and written
+out again. The port budgets are thereby resolved to a fixed reference pin, so
+the file sources nothing. That pin is the clock pin of the register nearest
+the mean clock arrival at all three corners together. Sign-off picks the pin
+at each corner alone, so a budget can differ from sign-off's by the distance
+of the two registers' clock arrivals. The written file keeps no comments, and
+the reason for each exception stands in the repository's constraint file.
+
+At the end of each level's step every SDC is read once, with the folder's
+netlist and SPEF files and the kit's Liberty. The top's netlist takes the
+partition's Liberty from the partition's folder, which must therefore stay
+beside it. The step fails on any timer warning (among them every name that
+matches nothing), a missing file or a read error. It also fails when the
+worst paths of each group, and those from the inputs and to the outputs, at
+any corner differ from those of the repository's constraint file.
+``make handoff-checks-fail`` shows the read-back failing on a misspelled port.
+
+MANIFEST gives the sha256 and size of every file in its folder, the commit
+that the step ran from, the files that differed from it when the tree was
+dirty, and the sign-off run.
+
+The reports beside the views are in build/handoff/reports, which holds its
+own README.rst. They are the drop and current-density maps at 1.25 times
+peak power with each power check's worst items, the idle and full-load power
+figures with the runs, corner and windows that they come from, the memory
+BIST simulation on the final netlists, and the 21 scan chains with their
+ports, clock, length and flop order. The figures are given in the README's
+results table and runs/.
+
+The inputs are taken from make variables, so that the step can be pointed at
+another build folder. They are given in the following table.
+
+===========================  ==============================================
+Variable                     Default
+===========================  ==============================================
+``HANDOFF_DIR``              build/handoff
+``HANDOFF_CARRIER_BUILD``    build/wola_carrier (GDS, final_views/)
+``HANDOFF_TOP_BUILD``        build/wola_top (GDS, final_views/)
+``HANDOFF_CARRIER_SIGNOFF``  build/signoff/wola_carrier
+``HANDOFF_TOP_SIGNOFF``      build/signoff/wola_top
+``HANDOFF_POWER_DIR``        build/power
+``HANDOFF_BIST_DIR``         build/checks/bist_netlist
+``HANDOFF_SCAN_LOG``         build/checks/scan/run0.log
+``HANDOFF_SDC_DIR``          constraints
+===========================  ==============================================

@@ -1,0 +1,227 @@
+# =============================================================================
+# handoff.mk : hand-off views and reports of both levels
+# =============================================================================
+
+.PHONY: handoff-carrier handoff-top handoff-reports handoff-checks-fail
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        ?= RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Liberty by corner: cells first, then the SRAMs
+handoff_kit = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(2).lib)
+HANDOFF_KIT_slow := $(call handoff_kit,slow_1p08V_125C,slow_1p08V_125C)
+HANDOFF_KIT_typ  := $(call handoff_kit,typ_1p20V_25C,typ_1p20V_25C)
+HANDOFF_KIT_fast := $(call handoff_kit,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Extraction corner of each Liberty corner, as sign-off names them
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_RC_slow := slow_1p08V_125C
+HANDOFF_RC_typ  := typ_1p20V_25C
+HANDOFF_RC_fast := fast_1p32V_m40C
+HANDOFF_MODES   := func shift mbist
+
+# -----------------------------------------------------------------------------
+# Inputs, by default the final layouts and the sign-off runs of both levels
+# -----------------------------------------------------------------------------
+# Nothing here is a prerequisite, so that no layout is rebuilt. A missing
+# input stops the step.
+HANDOFF_DIR             ?= build/handoff
+HANDOFF_WORK            ?= build/handoff_work
+HANDOFF_SDC_DIR         ?= constraints
+HANDOFF_CARRIER_BUILD   ?= build/wola_carrier
+HANDOFF_TOP_BUILD       ?= build/wola_top
+HANDOFF_CARRIER_SIGNOFF ?= build/signoff/wola_carrier
+HANDOFF_TOP_SIGNOFF     ?= build/signoff/wola_top
+HANDOFF_POWER_DIR       ?= build/power
+HANDOFF_BIST_DIR        ?= build/checks/bist_netlist
+
+HANDOFF_CARRIER_VIEWS = $(HANDOFF_CARRIER_BUILD)/final_views
+HANDOFF_TOP_VIEWS     = $(HANDOFF_TOP_BUILD)/final_views
+
+# Names under which the sign-off runs record the files that they judged
+HANDOFF_JUDGED_CARRIER_GDS   ?= build/wola_carrier/final.gds
+HANDOFF_JUDGED_CARRIER_VIEWS ?= build/wola_carrier/final_views
+HANDOFF_JUDGED_TOP_GDS       ?= build/wola_top/final.gds
+
+# -----------------------------------------------------------------------------
+# Timer sessions on a hand-off folder
+# -----------------------------------------------------------------------------
+# The top's netlist takes the partition's Liberty view from the partition's
+# own hand-off folder.
+handoff_libs = $(HANDOFF_KIT_$(3)) $(if $(filter wola_top,$(1)),$(dir $(2))wola_carrier/wola_carrier_$(3).lib)
+
+# $(call handoff_env,NAME,FOLDER)
+handoff_env = HANDOFF_DESIGN=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_NETLIST=$(2)/$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(2),$(corner))" \
+	  HANDOFF_SPEF_$(corner)=$(2)/$(1)_$(HANDOFF_RC_$(corner)).spef)
+
+# The timer reports a name that matches nothing only as a warning, so any
+# warning fails a session.
+# $(call handoff_session,LOG,WHAT)
+handoff_session = > $(1) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -qE '^(Warning|Error)' $(1); then \
+	  grep -E '^(Warning|Error|FAIL|differs)' $(1) | head -n 20; \
+	  echo "FAIL $(2) (exit $$status), see $(1)"; exit 1; fi
+
+# $(call handoff_write_sdc,NAME,MODE)
+handoff_write_sdc = $(call handoff_env,$(1),$(HANDOFF_DIR)/$(1)) \
+	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+	HANDOFF_TIMING=$(HANDOFF_WORK)/$(1)_$(2).paths \
+	sta -no_init -exit scripts/handoff/write_sdc.tcl \
+	$(call handoff_session,$(HANDOFF_WORK)/$(1)_$(2).write.log,$(1) $(2) constraints not written)
+
+# $(call handoff_check_sdc,NAME,MODE,FOLDER,LOG)
+handoff_check_sdc = $(call handoff_env,$(1),$(3)) \
+	HANDOFF_SDC=$(3)/$(1)_$(2).sdc HANDOFF_TIMING=$(HANDOFF_WORK)/$(1)_$(2).paths HANDOFF_TIMING_FOUND=$(4).paths \
+	sta -no_init -exit scripts/handoff/check_views.tcl \
+	$(call handoff_session,$(4),$(1) $(2) constraints do not read back); \
+	grep -q '^READ ' $(4) || { echo "FAIL $(1) $(2): the session gave no result, see $(4)"; exit 1; }; \
+	grep '^READ ' $(4)
+
+# $(call handoff_inputs,FILES)
+handoff_inputs = missing=0; for file in $(1); do \
+	  test -s $$file || { echo "FAIL handoff: $$file is missing or empty"; missing=1; }; done; \
+	test $$missing -eq 0
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+HANDOFF_CARRIER      = $(HANDOFF_DIR)/wola_carrier
+HANDOFF_CARRIER_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef)
+HANDOFF_CARRIER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_VIEWS)/wola_carrier_$(corner).lib)
+HANDOFF_CARRIER_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_carrier_$(mode).sdc)
+HANDOFF_CARRIER_VIEW_NAMES = wola_carrier.gds wola_carrier.lef wola_carrier.v \
+	$(foreach corner,$(HANDOFF_CORNERS),wola_carrier_$(corner).lib wola_carrier_$(HANDOFF_RC_$(corner)).spef) \
+	$(foreach mode,$(HANDOFF_MODES),wola_carrier_$(mode).sdc)
+
+# The netlist and the parasitics are those that the sign-off run timed.
+handoff-carrier:
+	$(call handoff_inputs,$(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef \
+	  $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER_SIGNOFF)/layout/final.v $(HANDOFF_CARRIER_SPEF) \
+	  $(HANDOFF_CARRIER_SDC) $(HANDOFF_CARRIER_SIGNOFF)/report.json)
+	rm -rf $(HANDOFF_CARRIER) $(HANDOFF_WORK)/wola_carrier_*
+	mkdir -p $(HANDOFF_CARRIER) $(HANDOFF_WORK)
+	cp $(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER)/wola_carrier.gds
+	cp $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER)/
+	cp $(HANDOFF_CARRIER_SIGNOFF)/layout/final.v $(HANDOFF_CARRIER)/wola_carrier.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_CARRIER_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef \
+	  $(HANDOFF_CARRIER)/wola_carrier_$(HANDOFF_RC_$(corner)).spef$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_carrier,$(mode))$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_check_sdc,wola_carrier,$(mode),$(HANDOFF_CARRIER),$(HANDOFF_WORK)/wola_carrier_$(mode).check.log)$(newline))
+	python3 scripts/handoff/manifest.py --folder $(HANDOFF_CARRIER) --signoff $(HANDOFF_CARRIER_SIGNOFF) \
+	  --expect $(HANDOFF_CARRIER_VIEW_NAMES) --judged wola_carrier.gds=$(HANDOFF_JUDGED_CARRIER_GDS)
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+HANDOFF_TOP      = $(HANDOFF_DIR)/wola_top
+HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef)
+HANDOFF_TOP_LIBS = $(foreach corner,slow fast,$(HANDOFF_TOP_VIEWS)/wola_top_$(corner).lib)
+HANDOFF_TOP_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_top_$(mode).sdc)
+HANDOFF_TOP_VIEW_NAMES = wola_top.gds wola_top.lef wola_top.v wola_top_slow.lib wola_top_fast.lib \
+	$(foreach corner,$(HANDOFF_CORNERS),wola_top_$(HANDOFF_RC_$(corner)).spef) \
+	$(foreach mode,$(HANDOFF_MODES),wola_top_$(mode).sdc)
+
+# The top's sign-off run must have judged the same partition views and the
+# same merged GDS as are handed off.
+HANDOFF_TOP_JUDGED = wola_top.gds=$(HANDOFF_JUDGED_TOP_GDS) \
+	../wola_carrier/wola_carrier.gds=$(HANDOFF_JUDGED_CARRIER_GDS) \
+	../wola_carrier/wola_carrier.lef=$(HANDOFF_JUDGED_CARRIER_VIEWS)/wola_carrier.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),../wola_carrier/wola_carrier_$(corner).lib=$(HANDOFF_JUDGED_CARRIER_VIEWS)/wola_carrier_$(corner).lib)
+
+handoff-top: handoff-carrier
+	$(call handoff_inputs,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP_LIBS) \
+	  $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_SIGNOFF)/report.json)
+	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/wola_top_*
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
+	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP)/wola_top.gds
+	cp $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP)/
+	cp $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP)/wola_top.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef \
+	  $(HANDOFF_TOP)/wola_top_$(HANDOFF_RC_$(corner)).spef$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_top,$(mode))$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_check_sdc,wola_top,$(mode),$(HANDOFF_TOP),$(HANDOFF_WORK)/wola_top_$(mode).check.log)$(newline))
+	python3 scripts/handoff/manifest.py --folder $(HANDOFF_TOP) --signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --expect $(HANDOFF_TOP_VIEW_NAMES) --judged $(HANDOFF_TOP_JUDGED)
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+HANDOFF_REPORTS      = $(HANDOFF_DIR)/reports
+HANDOFF_SCAN_LOG     ?= build/checks/scan/run0.log
+HANDOFF_POWER_CHECKS := check-ir check-flat-ir check-em check-idle
+HANDOFF_POWER_LOGS    = $(foreach check,$(HANDOFF_POWER_CHECKS),$(HANDOFF_POWER_DIR)/logs/$(check).log)
+HANDOFF_REPORT_NAMES := README.rst scan_chains.tsv scan_order.tsv drop_vdd_levels.png drop_vss_levels.png \
+                        drop_vdd_flat.png drop_vss_flat.png current_density_partition.png \
+                        current_density_top.png current_density_flat.png
+
+# The power checks print their worst items only, so each runs again with its
+# output kept whenever a sign-off run is newer than its log.
+$(HANDOFF_POWER_DIR)/logs/%.log: $(HANDOFF_CARRIER_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory $* POWER_DIR=$(HANDOFF_POWER_DIR) \
+	  PARTITION_SIGNOFF=$(HANDOFF_CARRIER_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) > $@.new 2>&1 \
+	  || { tail -n 20 $@.new; echo "FAIL $*, see $@.new"; exit 1; }
+	mv $@.new $@
+
+# The scan chains are traced on the handed-off netlists. To write the reports
+# alone, hold the views with make -o handoff-carrier -o handoff-top.
+handoff-reports: handoff-top $(HANDOFF_POWER_LOGS)
+	$(call handoff_inputs,$(HANDOFF_TOP)/wola_top.v $(HANDOFF_CARRIER)/wola_carrier.v $(HANDOFF_SCAN_LOG))
+	rm -rf $(HANDOFF_REPORTS)
+	mkdir -p $(HANDOFF_REPORTS)
+	python3 scripts/handoff/scan_chains.py --top-netlist $(HANDOFF_TOP)/wola_top.v \
+	  --partition-netlist $(HANDOFF_CARRIER)/wola_carrier.v --shift-log $(HANDOFF_SCAN_LOG) --out $(HANDOFF_REPORTS)
+	python3 scripts/handoff/reports.py --power-dir $(HANDOFF_POWER_DIR) \
+	  --partition-signoff $(HANDOFF_CARRIER_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --bist-dir $(HANDOFF_BIST_DIR) --netlists $(HANDOFF_TOP)/wola_top.v $(HANDOFF_CARRIER)/wola_carrier.v \
+	  --out $(HANDOFF_REPORTS)
+	python3 scripts/handoff/manifest.py --folder $(HANDOFF_REPORTS) \
+	  --signoff $(HANDOFF_CARRIER_SIGNOFF) $(HANDOFF_TOP_SIGNOFF) --expect $(HANDOFF_REPORT_NAMES)
+
+# -----------------------------------------------------------------------------
+# Checks on bad inputs
+# -----------------------------------------------------------------------------
+# Each check runs on a faulty copy of the hand-off and must end in FAIL with a
+# nonzero exit, naming the fault.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+# $(call handoff_expect_fail,NAME,COMMAND,TEXT)
+handoff_expect_fail = ( $(2) ) > $(HANDOFF_BAD)/$(1).out 2>&1; status=$$?; cat $(HANDOFF_BAD)/$(1).out; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL' $(HANDOFF_BAD)/$(1).out || ! grep -q '$(3)' $(HANDOFF_BAD)/$(1).out; then \
+	  echo "$(1) did not fail on its bad input (exit $$status)"; exit 1; fi
+
+# The partition's views with one port of the functional constraints
+# misspelled, a partition netlist with one scan input tied off, and a
+# current-density log whose top verdict is FAIL
+handoff-checks-fail:
+	$(call handoff_inputs,$(foreach name,$(HANDOFF_CARRIER_VIEW_NAMES),$(HANDOFF_CARRIER)/$(name)) \
+	  $(HANDOFF_TOP)/wola_top.v $(HANDOFF_POWER_LOGS))
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/wola_carrier $(HANDOFF_BAD)/power/logs $(HANDOFF_BAD)/reports
+
+	for name in $(HANDOFF_CARRIER_VIEW_NAMES); do ln -s $(abspath $(HANDOFF_CARRIER))/$$name $(HANDOFF_BAD)/wola_carrier/$$name; done
+	rm $(HANDOFF_BAD)/wola_carrier/wola_carrier_func.sdc
+	sed '0,/get_ports {clk_en}/s//get_ports {clk_enable}/' $(HANDOFF_CARRIER)/wola_carrier_func.sdc \
+	  > $(HANDOFF_BAD)/wola_carrier/wola_carrier_func.sdc
+	! cmp -s $(HANDOFF_CARRIER)/wola_carrier_func.sdc $(HANDOFF_BAD)/wola_carrier/wola_carrier_func.sdc
+	$(call handoff_expect_fail,read-back,$(call handoff_check_sdc,wola_carrier,func,$(HANDOFF_BAD)/wola_carrier,$(HANDOFF_BAD)/read-back.log),clk_enable)
+
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(HANDOFF_CARRIER)/wola_carrier.v > $(HANDOFF_BAD)/wola_carrier.v
+	! cmp -s $(HANDOFF_CARRIER)/wola_carrier.v $(HANDOFF_BAD)/wola_carrier.v
+	$(call handoff_expect_fail,scan-chains,python3 scripts/handoff/scan_chains.py --top-netlist $(HANDOFF_TOP)/wola_top.v \
+	  --partition-netlist $(HANDOFF_BAD)/wola_carrier.v --out $(HANDOFF_BAD)/reports,FAIL scan chains)
+
+	for entry in ir flat_ir em activity; do ln -s $(abspath $(HANDOFF_POWER_DIR))/$$entry $(HANDOFF_BAD)/power/$$entry; done
+	cp $(HANDOFF_POWER_LOGS) $(HANDOFF_BAD)/power/logs/
+	sed -i 's/^PASS top: current density/FAIL top: current density/' $(HANDOFF_BAD)/power/logs/check-em.log
+	grep -q '^FAIL top: current density' $(HANDOFF_BAD)/power/logs/check-em.log
+	$(call handoff_expect_fail,reports,python3 scripts/handoff/reports.py --power-dir $(HANDOFF_BAD)/power \
+	  --partition-signoff $(HANDOFF_CARRIER_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --bist-dir $(HANDOFF_BIST_DIR) --out $(HANDOFF_BAD)/reports,FAIL top: current density)
