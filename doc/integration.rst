@@ -153,8 +153,10 @@ MANIFEST        yes                             yes
 ==============  ==============================  ==============================
 
 The netlist and the SPEF files are those that the level's sign-off run
-exported and extracted. The step checks that the run ended in SIGNOFF PASS
-and that the GDS is the one it judged. At the top it also checks that the
+exported and extracted. The step checks that the GDS is the one that the run
+judged, and writes the run's verdict into the manifest. A level that is not
+signed off is still handed off from its final database, and its manifest then
+names the checks that did not pass. At the top it also checks that the
 partition's GDS, LEF and Liberty in the partition's folder are those that the
 top's run used.
 

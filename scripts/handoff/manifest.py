@@ -51,8 +51,13 @@ def main():
         except (OSError, ValueError) as error:
             print(f"FAIL manifest {args.folder}: cannot read {report_path}: {error}")
             return 1
+        # A level that is not signed off is still handed off, from its best
+        # database, and its manifest says so.
         if report.get("verdict") != "PASS":
-            faults.append(f"{report_path} gives {report.get('verdict')}, not PASS")
+            failed = sorted(name for name, check in report.get("checks", {}).items()
+                            if check.get("status") not in ("pass", "n/a", "not run"))
+            print(f"NOTE manifest {args.folder}: {report_path} gives {report.get('verdict')}, "
+                  f"not signed off (checks {', '.join(failed) or 'none listed'})")
         runs.append((run, report))
         judged = {**report.get("inputs", {}), **judged}
     for pair in args.judged:
@@ -82,6 +87,10 @@ def main():
     for run, report in runs:
         lines.append(f"signoff  {run} ({report.get('top')}, {report.get('verdict')}, "
                      f"release {str(report.get('release')).lower()})")
+        if report.get("verdict") != "PASS":
+            failed = sorted(name for name, check in report.get("checks", {}).items()
+                            if check.get("status") not in ("pass", "n/a", "not run"))
+            lines.append(f"         NOT SIGNED OFF: {', '.join(failed) or 'no failed check listed'} did not pass")
     lines += [
         "",
         "sha256                                                            bytes       file",
