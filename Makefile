@@ -428,9 +428,10 @@ top-views: $(TOP_VIEWS)
 OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
               check-ir check-flat-ir check-taps check-em sim-verilator activity check-idle check-flat-timing
 
-# Both levels run at the release bars and renew runs/signoff.csv, which is
-# then committed with the run's record.
-SIGNOFF_FLAGS ?= --release --record
+# Both levels run at the release bars, which also compare the main figures
+# with runs/signoff.csv. A change that moves them is recorded in a run of its
+# own (SIGNOFF_FLAGS=--record) and committed first.
+SIGNOFF_FLAGS ?= --release
 
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
