@@ -113,6 +113,7 @@ tables:
 
 cases:
 	python3 model/gen_cases.py --hb1-taps $(HB1_TAPS) --out tests/cases
+	python3 model/gen_carrier_cases.py --hb1-taps $(HB1_TAPS) --out tests/cases/carrier
 
 # -----------------------------------------------------------------------------
 # Simulation

@@ -32,37 +32,28 @@
     "sync": false
   },
   "bench": {
-    "top": "wola_tb",
-    "instance": "dut.u_carrier0",
+    "top": "wola_carrier_tb",
     "files": [
-      "rtl/wola_sync.sv",
-      "rtl/wola_frame_scheduler.sv",
-      "rtl/wola_symbol_scheduler.sv",
-      "rtl/wola_input_stage.sv",
-      "rtl/wola_combiner.sv",
-      "rtl/wola_register_bridge.sv",
-      "rtl/wola_mbist_controller.sv",
-      "rtl/wola_top.sv",
-      "tb/wola_tb.sv"
+      "tb/wola_carrier_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/carrier"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=idle",
-      "+test=mute",
-      "+test=numerology",
       "+test=fullscale",
+      "+test=numerology",
+      "+test=mute",
       "+test=underflow",
-      "+test=core_reset",
-      "+test=core_reset_scan",
-      "+test=reg_reset",
-      "+test=ramp_load",
-      "+test=mbist"
+      "+test=restart",
+      "+test=credits",
+      "+test=symbols",
+      "+test=discard",
+      "+test=config",
+      "+test=bist",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/specification.rst",

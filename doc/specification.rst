@@ -158,8 +158,9 @@ strobe restarts the timing as described above, from its own edge. Every carrier
 is then muted until the next half boundary, its tail is dropped and its phase
 reference is reset. ``dac_valid`` falls at a restart and rises again 48 cycles
 after the new strobe. Output samples that still carry data from before a
-restart are not specified. Testbench runs use one strobe, or strobes exactly
-10 ms apart.
+restart are not specified. The top's testbench runs use one strobe, or
+strobes exactly 10 ms apart, and the partition testbench's ``restart`` run
+moves the timing by a restart (section 13.3).
 
 2.3 Symbol settings and when they apply
 ---------------------------------------
@@ -1110,13 +1111,90 @@ Run                  Content                                                    
                      read, then ``rst_n``, ramp tables read as zeros, traffic again
 ===================  ================================================================  ==============
 
-A second testbench drives ``wola_carrier`` alone, because the top's own
-enable terms hide the partition's ``out_active`` from the top's testbench. Its
-runs are given in the following table.
+13.3 Partition testbench
+------------------------
+
+The partition's coverage and mutants are counted with a testbench of its own,
+which drives ``wola_carrier`` at its pins. The top's enable terms hide
+``out_active`` from the top's ports, and most of the partition's other outputs
+reach them only through the combiner. The testbench drives the ``sym_``,
+``cfg_`` and ``bist_`` buses and an IFFT model as the interface description
+gives them, and compares ``out_data`` at every edge with cases of the reference
+model. The cases are written by model/gen_carrier_cases.py into
+tests/cases/carrier/<run>/. Most of them are one carrier of a run of the top's
+cases, taken at the partition's pins. The files are listed in the following
+table, in the conventions of section 13.1.
+
+===========  ====================================================================
+File         Words
+===========  ====================================================================
+symbols.hex  128 bits: {read[31:0], flags[7:0], prefix[7:0], window[7:0],
+             window_next[7:0], phase[31:0], fcw[31:0]}, flags bit 0 mute,
+             bit 1 numerology, bit 2 tail_valid
+ifft.hex     64 bits: {flags[7:0], earliest[23:0], data[31:0]}, flags bit 0
+             first sample
+ramp.hex     16 bits: the 256 ramp entries, loaded before the case starts
+expect.hex   64 bits: {edge[31:0], data[31:0]}, ``out_data`` right after every
+             edge of one contiguous range
+run.hex      32 bits: last edge, read slot of the last window output that can
+             be nonzero (ffffffff for none), STATUS at the end, first and last
+             edge of the workload window
+===========  ====================================================================
+
+Edges count from the case's zero, which stands for the strobe of the top's run
+and is placed after the reset, the credit return and the ramp load. The
+``sym_`` fields of a symbol are driven after edge read - 5. An IFFT entry is
+offered at the first edge after its earliest edge at which the IFFT holds a
+credit, one edge later than at the top's west port, because the top's port
+register adds that edge. Output j of the model is expected in ``out_data`` at
+edge 43 + j, five edges ahead of ``dac_data`` (section 6.1). A case that ends
+after some symbol sends no ``sym_start`` after it, and the model's window
+output is zero from there on.
+
+A model run checks the items in the following table in addition to the checks
+that every run makes.
+
+=====================  ======================================================
+Output                 Check
+=====================  ======================================================
+``out_data``           equal to the model at every edge from the case's zero
+                       to the end of the run, and 0 outside the case's outputs
+``out_active``         1 from R - 2 of every unmuted symbol to L + 160 after its
+                       last read, first 0 between L + 161 and L + 164 after the
+                       last window output that can be nonzero, then 0
+``in_credit``          256 pulses after reset, every credit back at the end
+``cfg_ack``,           within 12 edges, the ramp table written through the bus,
+``cfg_rdata``          STATUS read at the end against the model's flags
+``bist_fail``          0
+=====================  ======================================================
+
+The runs are given in the following table, selected with ``+test=NAME``.
+Together they must take less than 40 s in Verilator.
 
 ==============  ==============================================================
 Run             Content
 ==============  ==============================================================
+``workload``    carrier 3 of the top's workload (15 kHz, W = 128, full-scale
+                QAM, NCO at +45 MHz). Prints ``FIGURE workload_start_ns`` and
+                ``FIGURE workload_end_ns`` at its first and last aligned
+                output, the window of the partition's power
+``fullscale``   30 kHz, ramp entries above 1.0 (W = 72), I and Q at +-30,000 of
+                alternating sign at 45 and 135 degree NCO steps, so the window
+                and the mixer saturate both ways, and halfband worst-case
+                patterns
+``numerology``  carrier 1 of the top's numerology run, 30 kHz with WINDOW =
+                200 clamped to 72, then 15 kHz with W = 128 from the subframe
+                boundary
+``mute``        carrier 0 of the top's mute run up to its twelfth symbol,
+                bursts at W = 72, muted symbols with the falling ramp, a begun
+                symbol discarded
+``underflow``   carrier 3 of the top's underflow run, late samples, a missing
+                and an early first flag, discards ended by a first flag,
+                realignment, STATUS = 3 at the end
+``restart``     a timing restart as the partition sees it: three symbols, a
+                gap of about 600 edges without ``sym_start``, then three
+                symbols on a grid one edge off the first, with phase 0 and no
+                tail
 ``credits``     exactly 256 credit pulses after reset, resets while idle,
                 during the credit return and inside an unmuted symbol
 ``symbols``     muted, unmuted and muted-with-tail symbols (W = 72 and 0), the
@@ -1131,11 +1209,19 @@ Run             Content
                 exactly two edges earlier in scan mode
 ==============  ==============================================================
 
+The restart run joins two timings of the model. The second strobe falls 1,001
+edges after the first read slot of the last symbol of the first timing, which
+is not a whole number of frames after the first strobe and moves the sample
+grid by one edge. Its first half boundary lies after that symbol, and the
+model's output in the gap is zero, because the first timing's output has
+flushed and the second sends zeros as its first samples.
+
 In every run ``out_data`` must be 0 wherever ``out_active`` is 0. The ``sym_``
 fields carry noise in every cycle without ``sym_start``, since only that pulse
-qualifies them.
+qualifies them. The last six runs drive symbols of their own and check
+``out_data`` only against ``out_active``.
 
-13.3 Assertions
+13.4 Assertions
 ---------------
 
 The RTL and the testbench hold the assertions in the following table.
@@ -1159,7 +1245,7 @@ testbench     ``mbist_done`` only after 5,120 cycles of ``mbist_en``, never
               while it is low, and ``mbist_fail`` 0 on a sound SRAM
 ============  =========================================================
 
-13.4 Own checks
+13.5 Own checks
 ---------------
 
 Beside the sign-off command, which runs the testbench on RTL and netlists,

@@ -38,19 +38,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
-# Partition testbench
-# -----------------------------------------------------------------------------
-# The top ORs out_active into the partition's clock enable with terms of its
-# own, so most faults that change only out_active do not show at its ports.
-# This bench drives the partition directly and checks out_active, out_data
-# after the flush, credits, the reset bypass of scan mode, and the
-# configuration and BIST ports at its pins.
-[[extra_bench]]
-top      = "wola_carrier_tb"
-files    = ["tb/wola_carrier_tb.sv"]
-plusargs = ["+test=credits", "+test=symbols", "+test=discard", "+test=config", "+test=bist", "+test=scan_reset"]
-
-# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
@@ -126,10 +113,11 @@ reason = "the root clock gate's enable is retimed on the ungated root branch, ab
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# The partition is tested where it stands, so its activity is that of the
-# top's sustained workload at u_carrier0. Its supply pins are the TopMetal1
-# straps, which feed the drop analysis without further sources.
+# The partition's own workload run carries one carrier of the top's sustained
+# workload (15 kHz, W = 128, NCO at +45 MHz). Its window runs from the first
+# to the last aligned output of that carrier's symbols. The supply pins are
+# the TopMetal1 straps, which feed the drop analysis without further sources.
 [power]
 workload = "test=workload"
-from_ns  = "workload_start_ns"    # all four carriers active
+from_ns  = "workload_start_ns"    # first aligned output of the carrier
 to_ns    = "workload_end_ns"

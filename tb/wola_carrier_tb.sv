@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // wola_carrier_tb.sv
-// Partition testbench, activity and control ports
+// Partition testbench against the reference model
 // -----------------------------------------------------------------------------
 
 module wola_carrier_tb;
@@ -17,10 +17,16 @@ module wola_carrier_tb;
   localparam int RESET_HOLD     = 6;
   localparam int RELEASE_LIMIT  = 8;
   localparam int QUIET_CYCLES   = 64;
-  localparam int LOG_DEPTH      = 131072;
-  localparam int QUEUE_DEPTH    = 16384;
-  localparam int SCHEDULE_DEPTH = 16;
+  localparam int LOG_DEPTH      = 262144;
+  localparam int QUEUE_DEPTH    = 65536;
+  localparam int SCHEDULE_DEPTH = 64;
   localparam int WATCHDOG_EDGES = 100000;
+
+  // Case files
+  localparam int EXPECT_DEPTH   = 200000;
+  localparam int RUN_WORDS      = 5;
+  localparam int CASE_LEAD      = 16;
+  localparam int CASE_TAIL      = 400;
 
   localparam int ACK_LIMIT      = 12;
   localparam int SAMPLE_CYCLES  = 4;
@@ -41,6 +47,7 @@ module wola_carrier_tb;
   localparam int WINDOW_DELAY   = 4;
   localparam int FLUSH_CYCLES   = 160;
   localparam int FALL_MARGIN    = 3;
+  localparam int RISE_LEAD      = 2;
 
   // A credit return, discard or configuration access ends with its last
   // credit pulse or its cfg_ack, and out_active must be 0 within one sample
@@ -171,10 +178,13 @@ module wola_carrier_tb;
   // Symbol schedule
   int          schedule_read        [SCHEDULE_DEPTH];
   bit          schedule_mute        [SCHEDULE_DEPTH];
+  bit          schedule_numerology  [SCHEDULE_DEPTH];
   bit          schedule_tail_valid  [SCHEDULE_DEPTH];
   logic [7:0]  schedule_prefix      [SCHEDULE_DEPTH];
   logic [7:0]  schedule_window      [SCHEDULE_DEPTH];
   logic [7:0]  schedule_window_next [SCHEDULE_DEPTH];
+  logic [31:0] schedule_phase       [SCHEDULE_DEPTH];
+  logic [31:0] schedule_fcw         [SCHEDULE_DEPTH];
   int          schedule_count = 0;
   int          schedule_next  = 0;
   int          next_read      = 0;
@@ -195,6 +205,28 @@ module wola_carrier_tb;
   bit          checking       = 1'b0;
   bit          bist_sound     = 1'b1;
   int          data_edges     = 0;
+  int          watchdog_edges = WATCHDOG_EDGES;
+
+  // Model case
+  string        case_folder;
+  logic [127:0] symbol_words [SCHEDULE_DEPTH + 1];
+  logic [63:0]  entry_words  [QUEUE_DEPTH + 1];
+  logic [15:0]  ramp_words   [257];
+  logic [63:0]  expect_words [EXPECT_DEPTH + 1];
+  logic [31:0]  run_words    [RUN_WORDS + 1];
+  int           symbol_count     = 0;
+  int           entry_count      = 0;
+  int           expect_count     = 0;
+  bit           comparing        = 1'b0;
+  int           case_zero        = 0;
+  int           expect_first     = 0;
+  int           expect_last      = 0;
+  int           compared         = 0;
+  int           compared_nonzero = 0;
+  int           measure_start    = -1;
+  int           measure_end      = -1;
+  real          measure_start_ns = 0.0;
+  real          measure_end_ns   = 0.0;
 
   // ===========================================================================
   // Clock
@@ -293,6 +325,8 @@ module wola_carrier_tb;
       bench_fail($sformatf("out_data %08h while out_active is 0", out_data));
     if (out_data != 32'd0)
       data_edges++;
+    if (comparing)
+      compare_output();
 
     // Credits
     if (in_credit) begin
@@ -326,8 +360,36 @@ module wola_carrier_tb;
     monitor_edge();
   end
 
+  // out_data against the model, zero before and after the case's range
+  task automatic compare_output();
+    int          offset;
+    logic [63:0] word;
+    logic [31:0] expected;
+
+    offset = edge_count - case_zero;
+    if (offset == measure_start)
+      measure_start_ns = $realtime - sample_ns;
+    if (offset == measure_end)
+      measure_end_ns = $realtime - sample_ns;
+
+    expected = 32'd0;
+    if (offset >= expect_first && offset <= expect_last) begin
+      word = expect_words[offset - expect_first + 1];
+      if (int'(word[63:32]) != offset)
+        bench_fail($sformatf("expect.hex entry for edge %0d holds edge %0d", offset, int'(word[63:32])));
+      expected = word[31:0];
+    end
+    if (out_data !== expected)
+      bench_fail($sformatf("out_data %08h at case edge %0d, model %08h (I %0d Q %0d, model I %0d Q %0d)",
+                           out_data, offset, expected, $signed(out_data[31:16]), $signed(out_data[15:0]),
+                           $signed(expected[31:16]), $signed(expected[15:0])));
+    compared++;
+    if (expected != 32'd0)
+      compared_nonzero++;
+  endtask
+
   initial begin
-    wait (edge_count > WATCHDOG_EDGES);
+    wait (edge_count > watchdog_edges);
     bench_fail("watchdog");
   end
 
@@ -392,13 +454,13 @@ module wola_carrier_tb;
       if (edge_count == schedule_read[schedule_next] - 5) begin
         sym_start       = 1'b1;
         sym_mute        = schedule_mute[schedule_next];
-        sym_numerology  = 1'b1;
+        sym_numerology  = schedule_numerology[schedule_next];
         sym_tail_valid  = schedule_tail_valid[schedule_next];
         sym_prefix      = schedule_prefix[schedule_next];
         sym_window      = schedule_window[schedule_next];
         sym_window_next = schedule_window_next[schedule_next];
-        sym_phase       = 32'h1000_0000 * 32'(schedule_next);
-        sym_fcw         = 32'h0123_4567;
+        sym_phase       = schedule_phase[schedule_next];
+        sym_fcw         = schedule_fcw[schedule_next];
         schedule_next++;
       end
     end
@@ -412,10 +474,13 @@ module wola_carrier_tb;
     read_slot = next_read;
     schedule_read[schedule_count]        = read_slot;
     schedule_mute[schedule_count]        = mute;
+    schedule_numerology[schedule_count]  = 1'b1;
     schedule_tail_valid[schedule_count]  = tail_valid;
     schedule_prefix[schedule_count]      = 8'(prefix);
     schedule_window[schedule_count]      = 8'(window);
     schedule_window_next[schedule_count] = 8'(window_next);
+    schedule_phase[schedule_count]       = 32'h1000_0000 * 32'(schedule_count);
+    schedule_fcw[schedule_count]         = 32'h0123_4567;
     schedule_count++;
     next_read = read_slot + SAMPLE_CYCLES * (prefix + BODY_30KHZ);
   endtask
@@ -952,6 +1017,184 @@ module wola_carrier_tb;
   endtask
 
   // ===========================================================================
+  // Model cases
+  // ===========================================================================
+
+  function automatic bit data_line(input string line);
+    for (int position = 0; position < line.len(); position++) begin
+      if (line[position] == "/")
+        return 1'b0;
+      if (line[position] != " " && line[position] != "\t" &&
+          line[position] != "\n" && line[position] != "\r")
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Data lines of a file, so that a file shorter than its count word fails
+  // instead of leaving stale array entries.
+  function automatic int data_lines(input string path);
+    int    handle;
+    int    lines;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return -1;
+    lines = 0;
+    while (!$feof(handle)) begin
+      if ($fgets(line, handle) == 0)
+        break;
+      if (data_line(line))
+        lines++;
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic check_file(input string path, input int count, input int depth);
+    int lines;
+    lines = data_lines(path);
+    if (lines < 0)
+      bench_fail($sformatf("missing file %s", path));
+    if (count < 0 || count >= depth)
+      bench_fail($sformatf("count %0d out of range in %s", count, path));
+    if (lines != count + 1)
+      bench_fail($sformatf("%s holds %0d entries but its count word says %0d", path, lines - 1, count));
+  endtask
+
+  task automatic load_case();
+    string path;
+
+    path = {case_folder, "/symbols.hex"};
+    $readmemh(path, symbol_words);
+    symbol_count = int'(symbol_words[0][31:0]);
+    check_file(path, symbol_count, SCHEDULE_DEPTH + 1);
+
+    path = {case_folder, "/ifft.hex"};
+    $readmemh(path, entry_words);
+    entry_count = int'(entry_words[0][31:0]);
+    check_file(path, entry_count, QUEUE_DEPTH + 1);
+
+    path = {case_folder, "/ramp.hex"};
+    $readmemh(path, ramp_words);
+    check_file(path, int'(ramp_words[0]), 257);
+    if (ramp_words[0] != 16'd256)
+      bench_fail($sformatf("%s holds %0d ramp entries", path, ramp_words[0]));
+
+    path = {case_folder, "/expect.hex"};
+    $readmemh(path, expect_words);
+    expect_count = int'(expect_words[0][31:0]);
+    check_file(path, expect_count, EXPECT_DEPTH + 1);
+    if (expect_count == 0)
+      bench_fail("no expected output in the case");
+    expect_first = int'(expect_words[1][63:32]);
+    expect_last  = int'(expect_words[expect_count][63:32]);
+    if (expect_last - expect_first + 1 != expect_count)
+      bench_fail("expect.hex does not cover one contiguous range of edges");
+
+    path = {case_folder, "/run.hex"};
+    $readmemh(path, run_words);
+    check_file(path, int'(run_words[0]), RUN_WORDS + 1);
+    if (run_words[0] != RUN_WORDS)
+      bench_fail($sformatf("%s holds %0d words, %0d expected", path, run_words[0], RUN_WORDS));
+  endtask
+
+  // Symbols and IFFT entries of the case, from case_zero on
+  task automatic schedule_case();
+    logic [127:0] word;
+    logic [63:0]  entry;
+
+    if (symbol_count > SCHEDULE_DEPTH - schedule_count)
+      bench_fail("symbol schedule full");
+    for (int index = 1; index <= symbol_count; index++) begin
+      word = symbol_words[index];
+      schedule_read[schedule_count]        = case_zero + int'(word[127:96]);
+      schedule_mute[schedule_count]        = word[88];
+      schedule_numerology[schedule_count]  = word[89];
+      schedule_tail_valid[schedule_count]  = word[90];
+      schedule_prefix[schedule_count]      = word[87:80];
+      schedule_window[schedule_count]      = word[79:72];
+      schedule_window_next[schedule_count] = word[71:64];
+      schedule_phase[schedule_count]       = word[63:32];
+      schedule_fcw[schedule_count]         = word[31:0];
+      schedule_count++;
+    end
+
+    // Released one edge after the top's west port would take the entry
+    if (entry_count > QUEUE_DEPTH - queue_tail)
+      bench_fail("IFFT queue full");
+    for (int index = 1; index <= entry_count; index++) begin
+      entry = entry_words[index];
+      queue_data[queue_tail]    = entry[31:0];
+      queue_first[queue_tail]   = entry[56];
+      queue_release[queue_tail] = case_zero + int'(entry[55:32]);
+      queue_tail++;
+    end
+  endtask
+
+  // A case of the model at the partition's pins
+  task automatic run_case();
+    int first_symbol;
+    int read_slot;
+    int last_read;
+    int last_output;
+
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases/carrier";
+    case_folder = {case_folder, "/", test_name};
+    load_case();
+    reset_and_credits("first reset");
+
+    for (int address = 0; address < 256; address++)
+      config_write(RAMP_ADDRESS + 9'(address), ramp_words[address + 1]);
+    expect_idle_after_access(SETTLE_EDGES + 2, "ramp load");
+
+    case_zero      = edge_count + CASE_LEAD;
+    watchdog_edges = case_zero + expect_last + CASE_TAIL + 2000;
+    measure_start  = int'(run_words[4]);
+    measure_end    = int'(run_words[5]);
+    first_symbol   = schedule_count;
+    schedule_case();
+    comparing = 1'b1;
+
+    wait_edge(case_zero + expect_last + CASE_TAIL);
+
+    // out_active through every unmuted symbol and its flush
+    for (int index = first_symbol; index < schedule_count; index++) begin
+      if (schedule_mute[index])
+        continue;
+      read_slot = schedule_read[index];
+      last_read = read_slot + SAMPLE_CYCLES * (int'(schedule_prefix[index]) - 1 +
+                                               (schedule_numerology[index] ? BODY_30KHZ : 2 * BODY_30KHZ));
+      expect_high(read_slot - RISE_LEAD, last_read + WINDOW_DELAY + FLUSH_CYCLES,
+                  $sformatf("unmuted symbol read from case edge %0d", read_slot - case_zero));
+      if (!active_log[read_slot - RISE_LEAD - 2])
+        expect_low(read_slot - RISE_LEAD - 1, read_slot - RISE_LEAD - 1,
+                   $sformatf("rise for the symbol read from case edge %0d", read_slot - case_zero));
+    end
+    if (run_words[2] != 32'hffff_ffff) begin
+      last_output = case_zero + int'(run_words[2]);
+      expect_flush(last_output, last_output, edge_count - 1, "end of the case");
+    end
+    if (queue_head != queue_tail || credits_held != CREDITS)
+      bench_fail($sformatf("%0d samples unsent, %0d credits held at the end of the case",
+                           queue_tail - queue_head, credits_held));
+
+    config_expect(STATUS_ADDRESS, run_words[3][15:0]);
+    expect_idle_after_access(SETTLE_EDGES + 2, "STATUS read");
+    if (compared_nonzero == 0)
+      bench_fail("the case compared no nonzero output");
+    $display("out_data matched the model at %0d edges, %0d of them nonzero", compared, compared_nonzero);
+
+    if (test_name == "workload") begin
+      if (measure_end <= measure_start || measure_end_ns <= measure_start_ns)
+        bench_fail("empty workload window");
+      $display("FIGURE workload_start_ns %0.1f", measure_start_ns);
+      $display("FIGURE workload_end_ns %0.1f", measure_end_ns);
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -995,6 +1238,8 @@ module wola_carrier_tb;
       "config":     run_config();
       "bist":       run_bist();
       "scan_reset": run_scan_reset();
+      "workload", "fullscale", "numerology", "mute", "underflow", "restart":
+                    run_case();
       default:      bench_fail($sformatf("unknown test '%s'", test_name));
     endcase
 
@@ -1002,6 +1247,7 @@ module wola_carrier_tb;
       bench_fail($sformatf("%0d cfg_ack pulses for %0d accesses", ack_count, access_count));
     $display("run %s: %0d edges, %0d samples sent, %0d accesses", test_name, edge_count,
              samples_sent, access_count);
+    $display("FIGURE cycles %0d", edge_count);
     $display("BENCH PASS");
     $finish;
   end
