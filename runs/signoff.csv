@@ -1,11 +1,7 @@
 name,figure,value
-wola_carrier,bench_cycles,92319
-wola_carrier,bench_idle_end_ns,386234
-wola_carrier,bench_idle_start_ns,176037
-wola_carrier,bench_latency_cycles,43
-wola_carrier,bench_output_samples_per_cycle,1
-wola_carrier,bench_workload_end_ns,751540
-wola_carrier,bench_workload_start_ns,524596
+wola_carrier,bench_cycles,29878
+wola_carrier,bench_workload_end_ns,238008
+wola_carrier,bench_workload_start_ns,23457.8
 wola_carrier,cell_area_um2,298133
 wola_carrier,core_area_um2,892032
 wola_carrier,die_area_um2,905262
@@ -14,7 +10,7 @@ wola_carrier,exceptions,6
 wola_carrier,hold_slack_ns,0.086694
 wola_carrier,max_delays_ns,8
 wola_carrier,period_ns,8.138
-wola_carrier,power_mw,24.3775
+wola_carrier,power_mw,25.0419
 wola_carrier,setup_slack_ns,0.67809
 wola_carrier,synth_cells,18054
 wola_carrier,timed_endpoints,17603
@@ -34,7 +30,7 @@ wola_top,exceptions,21
 wola_top,hold_slack_ns,0.10286
 wola_top,max_delays_ns,8.138
 wola_top,period_ns,8.138
-wola_top,power_mw,117.105
+wola_top,power_mw,119.762
 wola_top,setup_slack_ns,0.233204
 wola_top,synth_cells,18802
 wola_top,timed_endpoints,25622
