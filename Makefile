@@ -143,8 +143,15 @@ sim-verilator: $(SIM)/bench.f
 model-check:
 	python3 model/test_model.py
 
+# The function checks of both levels, each in a folder of its own, so that
+# the whole runs under build/signoff are kept
 bench-signoff:
-	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	status=0; \
+	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/wola_top.bench || status=1; \
+	signoff run signoff/wola_carrier.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/wola_carrier.bench || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Synthesis
