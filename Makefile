@@ -470,6 +470,10 @@ drc-top-extra: route-top
 # power, BIST and scan reports beside them
 include scripts/handoff/handoff.mk
 
+# The top's views are written from its routed layout, which sign-off does not
+# need.
+handoff-top: $(TOP_VIEWS)
+
 handoff: handoff-carrier handoff-top handoff-reports
 
 clean:
