@@ -151,8 +151,8 @@ the run or check that covers it.
      - A flat grid from the taps through the partitions' TopMetal1 to the cells
        is also analysed at 1.25 x power and held to 2% and to 70% of the
        current limits.
-     - own check-flat-ir on the routed levels of r09: 0.40% drop (VSS) and
-       54.2% of the current limit at 1.25 x power
+     - own check-flat-ir on the routed levels of r10: 0.42% drop (VSS) and
+       35.0% of the current limit at 1.25 x power
    * - R2-6
      - With W = 0 and a full-scale last sample before a mute, the flush counted
        only the halfbands' group delay, so the gates close before the filters'

@@ -3,28 +3,41 @@ Umbrette-WOLA integration notes
 ===============================
 
 Umbrette-WOLA is delivered as the hard block ``wola_top``, which contains four
-placed instances of the hard partition ``wola_carrier``. Its outline is about
-2,524 x 2,052 um (specification, section 9.3). The IFFT block abuts its west
-edge, the DAC serializer sits across a channel from its east edge, and the
-register host, the frame strobe, the clocks, the resets and the test pins
-connect on its north edge. These notes give what the chip must provide around
-it.
+placed instances of the hard partition ``wola_carrier``. The IFFT block abuts
+its west edge, the DAC serializer sits across a channel from its east edge,
+and the register host, the frame strobe, the clocks, the resets and the test
+pins connect on its north edge. These notes give what the chip must provide
+around it. Every figure is taken from the layout and the runs of release run
+r10 (runs/r10_release.rst).
 
 
-1 IFFT abutment
+1 Outline and pins
+==================
+
+The outline of both levels is given in the following table.
+
+===============  =======================  =======================
+Item             ``wola_top``             ``wola_carrier``
+===============  =======================  =======================
+Die              2,545.12 x 2,047.36 um   1,162.56 x 778.68 um
+Core             2,536.80 x 2,033.64 um   1,156.80 x 771.12 um
+Routing layers   Metal1 to TopMetal2      Metal1 to Metal5, supply
+                                          straps on TopMetal1
+Supply pins      TopMetal2 taps           TopMetal1 straps
+===============  =======================  =======================
+
+The signal pins of ``wola_top`` are given in the following table, by edge and
+bus. The exact shapes are in the LEF abstract.
+
+.. include:: generated/wola_top_pins.inc
+
+
+2 IFFT abutment
 ===============
 
-The IFFT abuts the west edge. The sample ports of carriers 0 and 1 lie within
-the height of the north band and those of carriers 2 and 3 within the south
-band, as the following table gives. ``ifft_ready`` lies with the carrier 0
-group.
-
-========================================  ================================
-Pins                                      West edge, y from the lower edge
-========================================  ================================
-``ifft0_*``, ``ifft1_*``, ``ifft_ready``  1,782 to 2,042 um (north band)
-``ifft2_*``, ``ifft3_*``                  10 to 210 um (south band)
-========================================  ================================
+The IFFT abuts the west edge. The sample ports of carriers 2 and 3 lie within
+the height of the south band and those of carriers 0 and 1 with
+``ifft_ready`` within the north band (section 1).
 
 The IFFT's side of every port path has 3.3 ns, measured against the mean clock
 arrival at the block's port registers. An input must reach the pin within
@@ -38,7 +51,7 @@ except one it has begun, and delivers each sample by edge R - 3 of its read
 slot.
 
 
-2 DAC serializer
+3 DAC serializer
 ================
 
 ``dac_valid`` and ``dac_data`` leave the east edge from registers in the east
@@ -51,26 +64,99 @@ balanced to the block's mean arrival. ``dac_valid`` is 1 while the frame timing
 runs and the data is 0 while every carrier is muted.
 
 
-3 Clocks and supply
-===================
+4 Clocks and port budgets
+=========================
 
 ``clk`` (122.88 MHz) enters at the middle of the north edge and ``reg_clk``
 (20 MHz, asynchronous) on the same edge. The block balances its own tree, and
 the chip balances the arrival at the ``clk`` pin against the IFFT and the
-serializer.
+serializer. The clocks of each mode are given in the following table.
+
+=========  ==============  ================  ==============================
+Mode       ``clk``         ``reg_clk``       Held by the mode
+=========  ==============  ================  ==============================
+``func``   8.138 ns        50 ns             ``scan_mode``, ``scan_en``,
+                                             ``mbist_en`` and ``scan_in``
+                                             at 0
+``shift``  40 ns           40 ns             ``scan_mode`` and ``scan_en``
+                                             at 1, ``mbist_en`` at 0
+``mbist``  8.138 ns        50 ns             ``mbist_en`` at 1, the scan
+                                             pins at 0
+=========  ==============  ================  ==============================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode, with
+5% on-chip variation on cells and nets. The budgets of the outside world are
+given in the following table, as the delay left to the chip of each path,
+against the mean clock arrival at the block's port registers of the named
+clock. A minimum of 0 applies to every budget for hold.
+
+====================================  ===========  =============  =========
+Ports                                 Clock        Budget         Modes
+====================================  ===========  =============  =========
+``ifftK_valid``, ``ifftK_first``,     ``clk``      3.3 ns in      all
+``ifftK_data``
+``ifftK_credit``, ``ifft_ready``      ``clk``      3.3 ns out     all
+``dac_valid``, ``dac_data``           ``clk``      3.7 ns out     all
+``frame_strobe``                      ``clk``      4.1 ns in      all
+``reg_req``, ``reg_write``,           ``reg_clk``  25 ns in       all
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``            ``reg_clk``  25 ns out      all
+``scan_in``, ``scan_out``, bits 0     ``clk``      10 ns each     ``shift``
+to 19                                              way
+``scan_in[20]``, ``scan_out[20]``     ``reg_clk``  10 ns each     ``shift``
+                                                   way
+``rst_n``, ``reg_rst_n``              none         8.138 ns to    all
+                                                   every flop
+``mbist_done``, ``mbist_fail``        none         8.138 ns from  all
+                                                   the flop
+====================================  ===========  =============  =========
+
+The resets assert asynchronously and are released through synchronizers, and
+the BIST status pins are levels that the tester reads long after they settle,
+so each has a bound of one core period and no hold requirement. The mode
+constraints as handed off are in the SDC files of section 9.
+
+
+5 Supply taps and the core ring
+===============================
 
 VDD and VSS each enter at five TopMetal2 taps, which are the block's only
 supply pins. Two are on the west edge and two on the east edge, one at the
 height of each partition row's outer edge, and one is on the north edge above
-the vertical channel. The chip's pad-fed core ring must reach every tap. The
-block's static drop limit, 2% of 1.2 V per rail at 1.25 times peak power, is
-counted from the taps, so the drop of the ring and the pads up to the taps
-belongs to the chip. The block uses every layer up to TopMetal2, so the chip
-routes no signal across it. The exact tap positions and widths are given in the
-block's LEF.
+the vertical channel. Each west and east tap is the 10 um at the die edge of a
+19 um strap. Each north tap is a 7 x 20 um pad joined to the TopMetal1 trunk
+of the vertical channel by one array of 30 TopVia2 cuts. The taps and the
+current that each delivers at 1.25 times peak power (149.7 mW, workload
+window, typical corner) are given in the following table, from the flat grid
+analysis of both levels (``make check-taps``).
+
+======  ======  =====================  ========================  =========
+Rail    Edge    x, um                  y, um                     Current
+======  ======  =====================  ========================  =========
+VDD     west    0.00 to 10.00          211.56 to 230.56          31.05 mA
+VDD     west    0.00 to 10.00          1,747.56 to 1,766.56      29.55 mA
+VDD     east    2,535.12 to 2,545.12   211.56 to 230.56          28.94 mA
+VDD     east    2,535.12 to 2,545.12   1,747.56 to 1,766.56      27.83 mA
+VDD     north   1,198.10 to 1,205.10   2,027.36 to 2,047.36      7.38 mA
+VSS     west    0.00 to 10.00          241.56 to 260.56          28.17 mA
+VSS     west    0.00 to 10.00          1,717.56 to 1,736.56      26.88 mA
+VSS     east    2,535.12 to 2,545.12   241.56 to 260.56          29.48 mA
+VSS     east    2,535.12 to 2,545.12   1,717.56 to 1,736.56      28.99 mA
+VSS     north   1,210.10 to 1,217.10   2,027.36 to 2,047.36      11.22 mA
+======  ======  =====================  ========================  =========
+
+Each rail carries 124.7 mA in all. The chip's pad-fed core ring must reach
+every tap in TopMetal2 over the whole pin shape. The block's static drop
+limit, 2% of 1.2 V per rail at 1.25 times peak power, is counted from taps
+held at one potential, and the block uses 0.42% of it (VSS, 5.08 mV). The drop
+of the ring and the pads up to the taps belongs to the chip, and so does any
+difference between the taps of one rail. A ring strap 10 um wide on
+TopMetal2 carries the largest tap current, 31.05 mA, at 3.1 mA/um, 19% of the
+layer's DC limit of 16 mA/um. The block uses every layer up to TopMetal2, so
+the chip routes no signal across it.
 
 
-4 Reset sequencing
+6 Reset sequencing
 ==================
 
 ``rst_n`` and ``reg_rst_n`` are independent and may be released in either
@@ -97,7 +183,7 @@ register except the ramp tables. The IFFT must drop its credits while
 repeats steps 3 and 4.
 
 
-5 Memory BIST
+7 Memory BIST
 =============
 
 Memory BIST runs before traffic, and a core reset must follow it, because
@@ -118,7 +204,7 @@ Raising ``mbist_en`` during traffic is allowed, but the output is not specified
 from then until the core reset after BIST (interface description, section 11).
 
 
-6 Scan
+8 Scan
 ======
 
 The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. Bits 0
@@ -129,7 +215,7 @@ to 15 are the four chains of each partition (bit 4C + j is chain j of
 chip ties ``scan_mode`` and ``scan_en`` to 0.
 
 
-7 Hand-off views
+9 Hand-off views
 ================
 
 ``make handoff`` writes the views of both levels under build/handoff/, one
@@ -211,3 +297,35 @@ Variable                     Default
 ``HANDOFF_SCAN_LOG``         build/checks/scan/run0.log
 ``HANDOFF_SDC_DIR``          constraints
 ===========================  ==============================================
+
+
+10 What the block does not check
+================================
+
+Some items are not judged by the block's sign-off runs. Each is given in the
+following table with what covers it.
+
+============================  ==================================================
+Item                          State at block level
+============================  ==================================================
+Metal density and fill        Not checked, and no fill is drawn in either level.
+                              The chip must fill the block's area and check
+                              density over it.
+The kit's extra DRC rules     Left out of the top's sign-off, as a release does
+at the top                    above 10,000 cells, and run once on the final top
+                              by ``make drc-top-extra`` (runs/r10_release.rst).
+                              The partition's sign-off includes them.
+LVS of the top                The partitions are black boxes in the top's LVS,
+                              and each partition is compared in its own run.
+Antenna ratios across the     The sign-off command does not see the partitions'
+partitions' edges             pins in the top's GDS. ``make check-antenna-strict``
+                              judges them with a diode counted only where it
+                              joins the net.
+Flat timing                   The sign-off command times the top with the
+                              partitions' Liberty views. The own flat timing
+                              check reads both levels' netlists and parasitics
+                              in every mode.
+Drop and current density      Counted from ideal taps (section 5). The ring, the
+of the supply ring            pads and the difference between taps of one rail
+                              belong to the chip.
+============================  ==================================================

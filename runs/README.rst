@@ -25,6 +25,8 @@ r07    wola_carrier  sign-off, PASS        +0.678   0      +0.087  0         0  
 r08    wola_top      sign-off, PASS        +0.116   0      +0.107  0         0      384,177
 r09    wola_carrier  sign-off, PASS        +0.678   0      +0.087  0         0      472,015
 r09    wola_top      sign-off, PASS        +0.233   0      +0.103  0         0      389,615
+r10    wola_carrier  release, PASS         +0.678   0      +0.087  0         0      472,015
+r10    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -46,3 +48,6 @@ The records are:
   the flat-timing miss in shift mode
 * r09_signoff.rst: the partitions' reset branch, both levels rebuilt and
   signed off on the final layout, and the own checks on it
+* r10_release.rst: release 1.0, both levels at the release bars from a clean
+  checkout, the partition's own testbench as its main bench, the north taps'
+  via arrays, the parallel build and the top's extra DRC rules
