@@ -306,6 +306,26 @@ where it sits on the net as judged (``make check-antenna-strict``, 31
 minutes). It ran on the development build's top GDS, whose DEF is r10's, and
 marks a gate on 400 um of Metal1 without a diode with 7 markers.
 
+Extra DRC rules on the final top
+--------------------------------
+
+``make drc-top-extra`` runs the top's DRC with the kit's extra rules turned
+on, from a copy of signoff/wola_top.toml that differs in that one key, in an
+output folder of its own. The same command, started by hand before the
+target was written, ran on the development build's top GDS, whose DEF is
+r10's, with four cores, and found no marker in 3.8 hours (a release run's
+main rules are 590 of the 862):
+
+::
+
+   PASS  drc          3 of 3 items passed, 13764 s
+           note: black boxes, not checked inside: wola_carrier (passed in build/signoff/wola_carrier/report.json)
+           note: density was not checked
+
+The latch-up rules (LU.c, LU.c1) took 3.7 of the 3.8 hours. The partitions
+are black boxes there as in every top run. Their extra rules last ran in the
+partition's r09 run, on r10's DEF, with no marker.
+
 Parallel build
 --------------
 
@@ -322,7 +342,8 @@ Continuous integration
 ----------------------
 
 CI ran its test command (``make -k -j3 test THREADS=4``) on a clean clone with
-an empty HOME and a bare PATH in 11.6 minutes, against 23 minutes at r09. No
+an empty HOME and a bare PATH in 11.6 and 13.5 minutes (the second beside
+the extra DRC run), against 23 minutes at r09. No
 check was found to run twice. The 23 minutes were the function checks, whose
 mutant runs took 18 minutes at two threads, and the layout chain run one
 after the other. They now run side by side at four threads each. The partition's own function checks were added and take about
