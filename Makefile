@@ -6,6 +6,7 @@ include tools/tools.mk
 include tests/checks.mk
 include scripts/power/checks.mk
 include scripts/antenna/antenna.mk
+include scripts/eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
