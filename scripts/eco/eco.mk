@@ -10,7 +10,7 @@
 # The frozen RTL, bench, model and cases are copied to build/eco and the
 # patches of eco/ applied there, so that rtl/ and tb/ keep release 1.0.
 # Generated cases of the change lie in eco/cases and join the copy's cases.
-ECO          := $(BUILD)/eco
+ECO          ?= build/eco
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_CASES     = $(shell find eco/cases -type f 2>/dev/null | sort)
 ECO_ADDED    := rtl/wola_clip_status.sv
