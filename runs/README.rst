@@ -5,7 +5,8 @@ Every run that reached a stage worth recording is listed in the following
 table, newest last. Slack is in ns at the slow corner (hold at the fast
 corner), with 5% derates and 250 ps (setup) and 50 ps (hold) of uncertainty.
 Sign-off figures come from the sign-off command's report of that run. A dash
-means that the stage did not measure the item.
+means that the stage did not measure the item, or that its record does not
+give it.
 
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 Run    Level         Stage reached         WNS      TNS    Hold    Overflow  DRC    Area (um2)
@@ -27,6 +28,8 @@ r09    wola_carrier  sign-off, PASS        +0.678   0      +0.087  0         0  
 r09    wola_top      sign-off, PASS        +0.233   0      +0.103  0         0      389,615
 r10    wola_carrier  release, PASS         +0.678   0      +0.087  0         0      472,015
 r10    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
+r10    wola_carrier  release check, PASS   +0.678   0      +0.087  -         -      -
+r10    wola_top      release check, PASS   +0.233   0      +0.103  -         -      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -51,3 +54,6 @@ The records are:
 * r10_release.rst: release 1.0, both levels at the release bars from a clean
   checkout, the partition's own testbench as its main bench, the north taps'
   via arrays, the parallel build and the top's extra DRC rules
+* r10_release_check.rst: release 1.0 rebuilt and signed off from a clean
+  clone of commit 1257c99 with the locked limits beside it, the lock check
+  included
