@@ -71,8 +71,8 @@ The top's run with the four partitions in place (build/signoff/wola_top,
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS wola_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-The lock check is N/A in both, because the clean checkout has no
-../shared/lock beside it. A release run of the partition on the development
+The lock check is N/A in both, because the clean checkout had no locked
+copy of the limits beside it. A release run of the partition on the development
 checkout, on the same layout and commit content, compared the lock and passed
 with 30 checks.
 
