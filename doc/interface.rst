@@ -446,6 +446,7 @@ Address           Name     Access  Reset       Held in
 0x000             ID       R       0x574F4C41  top
 0x001             TIMING   RW      0x00000000  top
 0x002             BIST     R       0x00000000  top
+0x003             CLIP     R/W1C   0x00000000  top
 B + 0x000         CTRL     RW      0x00000000  top
 B + 0x001         NCO_FCW  RW      0x00000000  top
 B + 0x002         GAIN     RW      0x00008000  top
@@ -456,7 +457,8 @@ B + 0x100 to 1FF  RAMP     RW      not reset   partition
 Every other address reads 0 and ignores writes, and every access is
 acknowledged. Bits not listed below read 0 and ignore writes. Reads of CTRL,
 NCO_FCW and GAIN return the value last written, which may not yet be in use.
-A write to a read-only register or field is ignored.
+A write to a read-only register or field is ignored. CLIP is present from
+release 1.1 on. In release 1.0 address 0x003 reads 0 and ignores writes.
 
 3.2 Fields
 ----------
@@ -497,6 +499,23 @@ The fields are given in the following table.
      - sticky fail bit per SRAM, bit 3k input buffer, 3k + 1 tail buffer and
        3k + 2 ramp table of carrier k, cleared when BIST starts and by a core
        reset
+   * - CLIP
+     - [31:16]
+     - COUNT
+     - output samples in which ``D_I`` or ``D_Q`` saturated (specification,
+       section 3.8), holds at 0xFFFF
+   * - CLIP
+     - [2]
+     - CLEAR_COUNT
+     - write only, a write of 1 sets COUNT to 0, reads 0
+   * - CLIP
+     - [1]
+     - CLIP_Q
+     - sticky, set when ``D_Q`` saturates, write 1 to clear
+   * - CLIP
+     - [0]
+     - CLIP_I
+     - sticky, set when ``D_I`` saturates, write 1 to clear
    * - CTRL
      - [15:8]
      - WINDOW
@@ -539,6 +558,12 @@ written in the cycle in which the reset asserts. After memory BIST they hold
 zeros. CTRL and NCO_FCW take effect by the latching rule of the specification,
 section 2.3, GAIN as soon as the write is carried out, and TIMING at the next
 frame strobe.
+
+A write to CLIP acts only on the bits written as 1, so 0x4 clears COUNT alone
+and 0x3 clears both flags alone. The write acts in the cycle in which it is
+carried out, also while the combiner's clock is stopped. A read returns the
+flags and COUNT of one edge. The flops of CLIP are in the top's core scan
+chains, so in ``shift`` they hold scan data.
 
 
 4 Register port
@@ -757,8 +782,8 @@ following table.
      - Effect
    * - Core logic
      - The top's core logic and all four partitions are reset at once. Every
-       register of section 3 except RAMP returns to its reset value, and the
-       frame timing stops (RUNNING = 0).
+       register of section 3 except RAMP returns to its reset value, so the
+       flags and COUNT of CLIP are 0, and the frame timing stops (RUNNING = 0).
    * - IFFT port
      - ``ifft_ready`` falls and ``ifftK_valid`` is ignored. The input buffers
        and FIFOs are emptied, and samples in flight are lost. After the
@@ -790,11 +815,12 @@ Asserting ``reg_rst_n`` while ``rst_n`` stays high resets only the ``reg_clk``
 side of the register bridge. ``reg_ack`` and ``reg_rdata`` are 0 and
 ``reg_req`` is ignored until the side has left reset. The core sees the request
 low, completes its side of any handshake and keeps running, so the timing,
-traffic and every register are unchanged. An access in progress when the reset
-asserts may or may not have been carried out, and the host repeats any access
-that it did not see acknowledged. An access raised in the first ``reg_clk``
-cycle after the release is held by the host until the side has left reset, and
-is then carried out exactly once.
+traffic and every register are unchanged. CLIP keeps its flags and COUNT and
+goes on counting. An access in progress when the reset asserts may or may not
+have been carried out, and the host repeats any access that it did not see
+acknowledged. An access raised in the first ``reg_clk`` cycle after the release
+is held by the host until the side has left reset, and is then carried out
+exactly once.
 
 10.3 Ports in reset
 -------------------
@@ -866,6 +892,13 @@ the testbench must accept both.
    * - STATUS clear against a new event of the same flag
      - If the event and the write of 1 fall in the same cycle, the flag stays
        set.
+   * - CLIP clear against a counted clip
+     - If a sample counts at the edge where the clearing write is carried out,
+       the clip wins. A flag whose rail saturates at that edge stays 1, and
+       COUNT ends at 1, not 0, when CLEAR_COUNT is written as 1. The host
+       places a write only within a window of core edges (section 4.2), so
+       during continuous clipping a later read may return any COUNT that one
+       of those edges gives.
    * - Register access across a core reset
      - The access waits, is carried out on the reset state after the core has
        left reset, and is acknowledged (section 10.1). A read returns the value
@@ -880,7 +913,9 @@ the testbench must accept both.
      - The collars stop every functional SRAM access, with one cycle free of
        access before and after the change of ``A_BIST_EN``. From the edge that
        samples ``mbist_en`` = 1 until the next core reset, carrier output,
-       STATUS and credits are not specified, and IFFT samples may be lost.
+       STATUS, CLIP and credits are not specified, and IFFT samples may be
+       lost. CLIP can still count, because the combiner's clock runs through
+       BIST and samples in flight reach it.
        ``dac_valid`` stays 1 while the timing runs. Register accesses are
        carried out. During BIST a RAMP write is ignored and a RAMP read
        returns an unspecified value. The host pulses ``rst_n`` after BIST.

@@ -376,6 +376,19 @@ and D_Q likewise. The east output is ``dac_data`` = {D_I, D_Q}. A carrier whose
 partition clock is stopped contributes 0, because its ``out_data`` register
 holds 0 before the gate closes (section 8.2).
 
+From release 1.1 on, the register CLIP (interface description, section 3)
+counts the output samples that saturate. Release 1.0 has no CLIP. A rail
+saturates when its rounded sum lies outside -32,768 to 32,767, so a sum of
+exactly 32,767 or -32,768 does not count. The RTL takes this from the same
+compare by which sat16 selects its limit. A sample counts once, at the edge
+where ``dac_data`` takes it, whether one rail or both saturate. At that edge
+COUNT rises by 1, unless it holds at 0xFFFF, and CLIP_I or CLIP_Q is set for
+each rail that saturates. Nothing counts at an edge where the combiner's clock
+is stopped (section 8.3), although its saturation stage still holds the last
+sample, so a held sample is never counted twice. CLIP has a clock gate of its
+own on the free-running clock, enabled by a counted sample or a clearing write.
+A read returns the flags and COUNT of the same edge.
+
 3.9 Output timing
 -----------------
 
