@@ -116,6 +116,36 @@ the BIST status pins are levels that the tester reads long after they settle,
 so each has a bound of one core period and no hold requirement. The mode
 constraints as handed off are in the SDC files of section 9.
 
+Each hand-off SDC counts the budgets of one clock from one reference
+register, picked over the three corners together, where sign-off picks the
+register nearest the mean at each corner. ``make handoff-budgets`` times both
+on the sign-off run's layout, in one session for each level, mode and corner,
+and compares the arrival at every input and the required time at every
+output. The largest differences on r10's sign-off runs and hand-off folders
+are given in the following table, for setup and (in parentheses) hold. A
+negative figure means that the hand-off's reference is clocked earlier than
+sign-off's. The figures are the same in all three modes.
+
+================  ===========  ==================  ==================  ==================
+Level             Clock        Slow                Typical             Fast
+================  ===========  ==================  ==================  ==================
+``wola_carrier``  ``clk``      -0.49 (-0.44) ps    -0.30 (-0.27) ps    +0.28 (+0.25) ps
+``wola_top``      ``clk``      +0.25 (+0.22) ps    -3.13 (-2.83) ps    -2.99 (-2.71) ps
+``wola_top``      ``reg_clk``  +0.02 (+0.01) ps    +0.14 (+0.13) ps    +0.09 (+0.08) ps
+================  ===========  ==================  ==================  ==================
+
+The largest is -3.13 ps, for setup on each of the top's ``clk`` budgets at the
+typical corner (176 ports in ``func`` and ``mbist``, 216 in ``shift``, with
+``dac_data[0]`` first by name). In the partition it is 0.49 ps at the slow
+corner, on all 230 ports that count from the reference register. Budgets that
+count from the clock pin, or that a maximum delay without clock latency
+bounds, do not move. The hand-off step's timer also counts the SRAMs' clock
+pins in the partition's mean, which sign-off leaves out, and the figures
+include that. No budget moves by more than a few ps, so the hand-off keeps one
+SDC for each mode. The step fails when a difference exceeds 5 ps, and
+``make handoff-budgets-fail`` shows it failing on the partition's ``func`` SDC
+with its reference pins taken out (-1,293.39 ps at the slow corner).
+
 
 5 Supply taps and the core ring
 ===============================
@@ -251,14 +281,15 @@ without their driving cell. The top's view leaves out the path exceptions
 that name ``-through`` or ``-to`` points, so its arcs err on the tight side,
 and holds ``scan_mode``, ``scan_en`` and ``mbist_en`` at 0.
 
-Each SDC is the mode's constraint file of the repository, sourced by the
-timer on the folder's netlist with the SPEF of all three corners, and written
-out again. The port budgets are thereby resolved to a fixed reference pin, so
-the file sources nothing. That pin is the clock pin of the register nearest
-the mean clock arrival at all three corners together. Sign-off picks the pin
-at each corner alone, so a budget can differ from sign-off's by the distance
-of the two registers' clock arrivals. The written file keeps no comments, and
-the reason for each exception stands in the repository's constraint file.
+Each SDC is the mode's constraint file of the repository, sourced by the timer
+on the folder's netlist with the SPEF of all three corners, and written out
+again. The port budgets are thereby resolved to a fixed reference pin, so the
+file sources nothing. That pin is the clock pin of the register nearest the
+mean clock arrival at all three corners together. Sign-off picks the pin at
+each corner alone, so a budget can differ from sign-off's by the distance of
+the two registers' clock arrivals, at most 3.13 ps on r10 (section 4). The
+written file keeps no comments, and the reason for each exception stands in
+the repository's constraint file.
 
 At the end of each level's step every SDC is read once, with the folder's
 netlist and SPEF files and the kit's Liberty. The top's netlist takes the

@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views and reports of both levels
 # =============================================================================
 
-.PHONY: handoff-carrier handoff-top handoff-reports handoff-checks-fail
+.PHONY: handoff-carrier handoff-top handoff-reports handoff-checks-fail handoff-budgets handoff-budgets-fail
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -225,3 +225,62 @@ handoff-checks-fail:
 	$(call handoff_expect_fail,reports,python3 scripts/handoff/reports.py --power-dir $(HANDOFF_BAD)/power \
 	  --partition-signoff $(HANDOFF_CARRIER_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --bist-dir $(HANDOFF_BIST_DIR) --out $(HANDOFF_BAD)/reports,FAIL top: current density)
+
+# -----------------------------------------------------------------------------
+# Port budgets against sign-off's, corner by corner
+# -----------------------------------------------------------------------------
+# Each written SDC holds one reference pin for every corner, where sign-off
+# picks one at each corner. Both are timed on the sign-off run's layout, one
+# session for each level, mode, corner and reading, as sign-off times them.
+HANDOFF_BUDGETS          ?= $(HANDOFF_WORK)/budgets
+HANDOFF_BUDGET_LIMIT_PS  ?= 5
+HANDOFF_BUDGET_LEVELS    := wola_carrier wola_top
+HANDOFF_SIGNOFF_wola_carrier = $(HANDOFF_CARRIER_SIGNOFF)
+HANDOFF_SIGNOFF_wola_top     = $(HANDOFF_TOP_SIGNOFF)
+
+# $(call handoff_budget_session,LEVEL,CORNER,READ,SDC,OUT)
+handoff_budget_session = rm -f $(5); mkdir -p $(dir $(5)); \
+	BUDGET_DESIGN=$(1) BUDGET_CORNER=$(2) BUDGET_READ=$(3) BUDGET_SDC=$(4) BUDGET_OUT=$(5) \
+	BUDGET_LIBS="$(call handoff_libs,$(1),$(HANDOFF_DIR)/$(1),$(2))" \
+	BUDGET_ODB=$(HANDOFF_SIGNOFF_$(1))/layout/final.odb \
+	BUDGET_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(HANDOFF_RC_$(2)).spef \
+	openroad -no_splash -no_init -threads 1 -exit scripts/handoff/port_budgets.tcl > $(5).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q 'ERROR' $(5).log || ! grep -q '^TIMED ' $(5).log; then \
+	  grep -E 'ERROR|Error|FAIL' $(5).log | head -n 10; \
+	  echo "FAIL $(1) $(2): port budgets of $(4) not timed (exit $$status), see $(5).log"; exit 1; fi
+
+handoff_budget_sdc_sourced = $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc
+handoff_budget_sdc_written = $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
+
+define handoff_budget_rule
+$(HANDOFF_BUDGETS)/$(1)_$(2)_$(3)_$(4).tsv: FORCE
+	$$(call handoff_budget_session,$(1),$(3),$(4),$$(call handoff_budget_sdc_$(4),$(1),$(2)),$$@)
+endef
+$(foreach level,$(HANDOFF_BUDGET_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach read,sourced written,$(eval $(call handoff_budget_rule,$(level),$(mode),$(corner),$(read)))))))
+
+HANDOFF_BUDGET_FILES = $(foreach level,$(HANDOFF_BUDGET_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach read,sourced written,$(HANDOFF_BUDGETS)/$(level)_$(mode)_$(corner)_$(read).tsv))))
+
+handoff-budgets: $(HANDOFF_BUDGET_FILES)
+	python3 scripts/handoff/port_budgets.py --budgets $(HANDOFF_BUDGETS) --handoff $(HANDOFF_DIR) \
+	  --levels $(HANDOFF_BUDGET_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  --limit-ps $(HANDOFF_BUDGET_LIMIT_PS) --out $(HANDOFF_BUDGETS)/differences.txt
+
+# The partition's functional SDC with its reference pins taken out, so that
+# its budgets count from the clock pin as before the tree
+HANDOFF_BUDGETS_BAD = $(HANDOFF_WORK)/bad_budgets
+
+handoff-budgets-fail: $(HANDOFF_BUDGETS)/wola_carrier_func_slow_sourced.tsv
+	rm -rf $(HANDOFF_BUDGETS_BAD)
+	mkdir -p $(HANDOFF_BUDGETS_BAD)/handoff/wola_carrier
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/wola_carrier/wola_carrier_func.sdc \
+	  > $(HANDOFF_BUDGETS_BAD)/handoff/wola_carrier/wola_carrier_func.sdc
+	! grep -q reference_pin $(HANDOFF_BUDGETS_BAD)/handoff/wola_carrier/wola_carrier_func.sdc
+	cp $< $(HANDOFF_BUDGETS_BAD)/
+	$(call handoff_budget_session,wola_carrier,slow,written,$(HANDOFF_BUDGETS_BAD)/handoff/wola_carrier/wola_carrier_func.sdc,$(HANDOFF_BUDGETS_BAD)/wola_carrier_func_slow_written.tsv)
+	python3 scripts/handoff/port_budgets.py --budgets $(HANDOFF_BUDGETS_BAD) --handoff $(HANDOFF_BUDGETS_BAD)/handoff \
+	  --levels wola_carrier --modes func --corners slow --limit-ps $(HANDOFF_BUDGET_LIMIT_PS) \
+	  > $(HANDOFF_BUDGETS_BAD)/verdict.txt 2>&1; status=$$?; cat $(HANDOFF_BUDGETS_BAD)/verdict.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL wola_carrier: largest budget difference' $(HANDOFF_BUDGETS_BAD)/verdict.txt; then \
+	  echo "port budgets did not fail on their bad input (exit $$status)"; exit 1; fi
