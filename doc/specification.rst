@@ -32,7 +32,9 @@ The top holds the frame scheduler, which times every carrier's symbols against
 the frame strobe, and the combiner, which applies each carrier's gain and adds
 the four carriers. It also holds the register port, the memory BIST controller
 for the 12 SRAMs, the IFFT input stages, the reset synchronizers and the clock
-gates of the combiner and the BIST controller.
+gates of the combiner and the BIST controller. From release 1.1 on it also
+holds the clip status register CLIP beside the combiner (section 3.8), which
+release 1.0 lacks.
 
 The main figures are listed in the following table.
 
@@ -84,6 +86,12 @@ The cell ceilings of the sign-off limits are 32,000 for ``wola_carrier`` and
 The RTL is frozen at this size and with the partition outline of section 9.1.
 Any later change of the RTL needs a reason from a report, a review finding or
 a failing test, and is recorded in runs/.
+
+Release 1.1 adds CLIP to the top as a functional change on the routed top of
+release 1.0, whose placement, pins and outline are kept. The partitions do not
+change. Figures in this specification that come from a layout run belong to
+release 1.0. The cell counts, timing and power of the release 1.1 top are
+given in the run record of that change in runs/.
 
 
 2 Numerologies and frame timing
@@ -445,6 +453,7 @@ Module                     Level      Function
 ``wola_frame_scheduler``   top        frame position, strobe, phases
 ``wola_symbol_scheduler``  top        one carrier's symbol settings
 ``wola_combiner``          top        gain, sum, saturation, east register
+``wola_clip_status``       top        CLIP flags and count, from release 1.1
 ``wola_register_bridge``   top        register port, crossing, registers
 ``wola_mbist_controller``  top        March C- sequence
 ``wola_input_stage``       top        IFFT port registers and FIFO
@@ -713,9 +722,10 @@ controller's gate is enabled while ``mbist_en`` is 1 or BIST is busy.
 8.4 Local gates in the top
 --------------------------
 
-Three groups of the top's registers load seldom and run on gates of their own
+Four groups of the top's registers load seldom and run on gates of their own
 (``wola_clock_gate``, SCE from ``scan_en``), whose enable is the group's load
-condition in the same cycle, not retimed:
+condition in the same cycle, not retimed. The groups are given in the
+following table.
 
 ==========================  =================================  =====  ========
 Group                       Enable                             Gates  Bits
@@ -723,31 +733,44 @@ Group                       Enable                             Gates  Bits
 Input FIFO entries          a push into the FIFO               4      4 x 132
 Symbol settings registers   a restart or a symbol start        4      4 x 126
 Carrier register file       a write to a carrier register      1      232
+CLIP flags and COUNT        a counted clip or a CLIP clear     1      18
 ==========================  =================================  =====  ========
 
 Each register of a group changes only when its group's enable is 1, so the
 gates change no function. The input stages' port registers, the FIFO
 pointers, ``sym_start``, the symbol length counts and the phase accumulators
-stay on the free clock. These gates were added after the first measurement on
-the final netlists, which gave 15.4% of full load (over the limit of section
-8.5), with the top's ungated registers taking 10.6 of the 16.4 mW in idle.
+stay on the free clock. The first three groups were gated after the idle
+measurement on the final netlists of run r06, which gave 15.4% of full load
+(over the limit of section 8.5), with the top's ungated registers taking 10.6
+of the 16.4 mW in idle.
+
+The CLIP group exists from release 1.1 on. Its gate ``u_clip_gate`` sits on
+the free-running clock, not behind the combiner's gate, so that a clearing
+write acts while the combiner's clock is stopped. A clip counts only at an
+edge that the combiner's gate passes (section 3.8), and at idle that gate is
+closed, so CLIP's flops take no clock at idle unless the host writes a clear
+to CLIP.
 
 8.5 Idle
 --------
 
 The block is idle when every carrier is muted and flushed. The frame scheduler,
 the register bridge, the phase accumulators and the clock tree up to the gates
-keep running, but for the local gates of section 8.4. Every partition gate, the combiner gate and the BIST gate are
+keep running, but for the local gates of section 8.4. Every partition gate, the
+combiner gate, the BIST gate and, from release 1.1 on, the CLIP gate are
 closed, except that each partition gate opens for about 30 cycles around every
-symbol boundary, under 1% of the time. Idle standard-cell power must be at most 15% of full-load standard-cell
-power, where full load is the workload run (four carriers, full-scale random
-QAM, widest windows, NCOs at extreme offsets).
+symbol boundary, under 1% of the time. Idle standard-cell power must be at
+most 15% of full-load standard-cell power, where full load is the workload run
+(four carriers, full-scale random QAM, widest windows, NCOs at extreme
+offsets).
 
 By the cell estimates about 6,400 of the 78,000 cells stay clocked in idle (the
 frame scheduler, the register bridge and part of the ports and resets), about
 8%, which leaves the clock trunk to the four partition gates within the limit.
-This is an estimate. The measured ratio, from the idle and workload runs on the
-final netlist, is given in the README's results table and runs/.
+This is an estimate. The measured ratio of release 1.0, from the idle and
+workload runs on the final netlists of run r10, is given in the README's
+results table and runs/. That of release 1.1 is given in the run record of
+its change.
 
 
 9 Floorplan
@@ -815,7 +838,8 @@ North  260 um  register bridge, frame scheduler of carriers 0 and 1,
                registers of carriers 0 and 1
 South  200 um  scheduler of carriers 2 and 3, IFFT ports and band
                registers of carriers 2 and 3, routes of the south row
-East   160 um  combiner and DAC output registers
+East   160 um  combiner and DAC output registers, CLIP from
+               release 1.1 on
 =====  ======  =======================================================
 
 The outline follows from these figures, the partition die of section 9.1 and a
@@ -970,6 +994,12 @@ them to its own ports. In the RTL, before stitching, the partitions'
 ``scan_out`` and the top's ``scan_out[20:16]`` are 0. The chains shift at 25
 MHz (both clocks at 40 ns) with ``scan_mode`` = 1 and ``scan_en`` = 1. The
 clock gates pass the clock while ``scan_en`` = 1.
+
+In release 1.1 the 18 flops of CLIP are stitched into the top's ``clk`` chain
+that runs through the combiner in the east band, beside the combiner's
+registers. The number of chains and their port bits do not change. Which of
+chains 16 to 19 takes the flops, and its length, are given in the run record
+of the release 1.1 change.
 
 
 12 Memory BIST
@@ -1256,7 +1286,18 @@ testbench     ``dac_valid`` and ``dac_data`` 0 until strobe + 48, then
               ``dac_valid`` 1 until the next core reset
 testbench     ``mbist_done`` only after 5,120 cycles of ``mbist_en``, never
               while it is low, and ``mbist_fail`` 0 on a sound SRAM
+CLIP          at every edge where a counted clip and a clearing write
+              meet, the flag of each clipping rail is 1 afterwards, and
+              COUNT is 1 when CLEAR_COUNT was written as 1
+CLIP          at every edge without a count clear, COUNT rises by 1
+              exactly at the edge of a counted clip, unless it holds at
+              0xFFFF, and keeps its value at every other edge
 ============  =========================================================
+
+The two CLIP assertions are in ``wola_clip_status`` from release 1.1 on. A
+register write lands within a window of core edges, so the testbench cannot
+aim a clear at the edge of a given clip, and the first assertion checks that
+outcome wherever it occurs.
 
 13.5 Own checks
 ---------------
