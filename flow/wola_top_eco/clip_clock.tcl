@@ -1,0 +1,46 @@
+# =============================================================================
+# clip_clock.tcl : clock buffers under the CLIP gate
+# =============================================================================
+
+# Liberty's fanout limit of 8 binds clocks too, so the gate drives three
+# buffers of six flops each, grouped by place. Sourced after the new cells
+# stand at their first places.
+set block    [ord::get_db_block]
+set db       [ord::get_db]
+set gate     [$block findInst u_clip_status.u_clip_gate.u_cell]
+set gate_net [[$gate findITerm GCLK] getNet]
+set group_size 6
+
+set sinks {}
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+        set location [[$iterm getInst] getLocation]
+        lappend sinks [list $iterm [lindex $location 1] [lindex $location 0]]
+    }
+}
+set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
+
+set group 0
+for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
+    set members [lrange $sinks $first [expr {$first + $group_size - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "u_clip_status.clkbuf_$group"]
+    set net    [odb::dbNet_create $block "u_clip_status.clknet_$group"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
+
+    set x 0
+    set y 0
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr x [lindex $member 2]
+        incr y [lindex $member 1]
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr group
+}
+$gate_net setSigType CLOCK
+puts "clip_clock.tcl: [llength $sinks] flops under $group buffers"

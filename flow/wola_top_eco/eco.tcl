@@ -1,0 +1,112 @@
+# =============================================================================
+# eco.tcl : clip status change on the routed release 1.0 top
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(FASTROUTE_TCL)
+
+set block   [ord::get_db_block]
+set scripts [file dirname [info script]]
+
+# -----------------------------------------------------------------------------
+# Frozen state
+# -----------------------------------------------------------------------------
+# Every frozen cell keeps its place. The pins of each frozen net are noted, so
+# that the nets whose pins change are routed again and no other.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+    if {![string match "FILLER_*" [$inst getName]]} {
+        lappend frozen_cells $inst
+    }
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+array set frozen_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set frozen_pins([$net getName]) [net_pins $net]
+    }
+}
+
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Change list, scan and the new cells' clock
+# -----------------------------------------------------------------------------
+source $::env(ECO_CHANGE_LIST)
+source $scripts/scan.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# New cells start beside the endpoint whose logic they serve, the read path
+# gets its repeaters, and only new cells are legalized. Fillers make way and
+# are laid again after routing.
+foreach {name where} $placement_hints {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {round([lindex $where 0] * 1000)}] [expr {round([lindex $where 1] * 1000)}]
+    $inst setPlacementStatus PLACED
+}
+source $scripts/clip_clock.tcl
+source $scripts/read_path.tcl
+
+remove_fillers
+
+set held_status {}
+foreach inst $frozen_cells {
+    lappend held_status [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $frozen_cells status $held_status {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set rerouted 0
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists frozen_pins($name)]} {
+        incr new_nets
+        continue
+    }
+    if {$frozen_pins($name) ne [net_pins $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco.tcl: $new_nets new nets, $rerouted frozen nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Long new wires can break the antenna rule: diodes and another route, up to
+# three times.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,125 @@
+# =============================================================================
+# read_path.tcl : repeaters between the east band and the bridge
+# =============================================================================
+
+# CLIP sits beside the combiner in the east band and the register bridge in
+# the north band, about 2.2 mm of wire apart. Each net that joins the two
+# (the 18 CLIP bits to the read mux, the clear bits back) follows the bands
+# round the partitions: along the east band to the north band's row of the
+# bridge end, then along the north band. Repeaters stand on that path every
+# repeater_pitch um, so that no wire segment is long and the route is the one
+# planned here. Loads near the driver stay on its own net.
+set block          [ord::get_db_block]
+set db             [ord::get_db]
+set repeater_pitch 600.0
+set long_net       800.0
+set near_driver    300.0
+set dbu            [$block getDbUnitsPerMicron]
+
+proc pin_point {iterm} {
+    set location [[$iterm getInst] getLocation]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+
+# New nets whose pins lie far apart. Frozen nets that new cells read keep
+# their own wiring.
+set long_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "eco_*" $name] && ![string match "u_clip_status.*" $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[lsearch -exact $long_nets $net] >= 0 || [info exists ::frozen_pins([$net getName])]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            lassign [pin_point $pin] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $long_net} {
+            lappend long_nets $net
+        }
+    }
+}
+
+# Repeaters along the planned path
+set repeaters 0
+foreach net $long_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "read_path.tcl: [$net getName] has no driver"
+    }
+    lassign [pin_point $driver] driver_x driver_y
+
+    set far {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach load $loads {
+        lassign [pin_point $load] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $near_driver} {
+            lappend far $load
+            set far_x [expr {$far_x + $x}]
+            set far_y [expr {$far_y + $y}]
+        }
+    }
+    set far_x [expr {$far_x / [llength $far]}]
+    set far_y [expr {$far_y / [llength $far]}]
+
+    # The corner stands in the east band, on the row of the north band end.
+    if {$driver_x > $far_x} {
+        set corner [list $driver_x $far_y]
+    } else {
+        set corner [list $far_x $driver_y]
+    }
+    set path [list [list $driver_x $driver_y] $corner [list $far_x $far_y]]
+    set length [expr {abs($driver_x - $far_x) + abs($driver_y - $far_y)}]
+    set count [expr {int(floor($length / $repeater_pitch))}]
+
+    set upstream $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$index * $length / ($count + 1)}]
+        set leg [expr {abs([lindex $corner 0] - $driver_x) + abs([lindex $corner 1] - $driver_y)}]
+        if {$distance <= $leg} {
+            set share [expr {$leg > 0 ? $distance / $leg : 0.0}]
+            set x [expr {$driver_x + $share * ([lindex $corner 0] - $driver_x)}]
+            set y [expr {$driver_y + $share * ([lindex $corner 1] - $driver_y)}]
+        } else {
+            set rest [expr {$length - $leg}]
+            set share [expr {($distance - $leg) / $rest}]
+            set x [expr {[lindex $corner 0] + $share * ($far_x - [lindex $corner 0])}]
+            set y [expr {[lindex $corner 1] + $share * ($far_y - [lindex $corner 1])}]
+        }
+        set name "[$net getName]_repeater_$index"
+        set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+        set downstream [odb::dbNet_create $block "${name}_out"]
+        [$repeater findITerm A] connect $upstream
+        [$repeater findITerm X] connect $downstream
+        $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        set upstream $downstream
+        incr repeaters
+    }
+    foreach load $far {
+        $load disconnect
+        $load connect $upstream
+    }
+}
+puts "read_path.tcl: [llength $long_nets] long nets, $repeaters repeaters"
