@@ -303,6 +303,7 @@ def run_fullscale(taps):
 def run_mute(taps):
     builder = Builder("mute", taps, 4)
     builder.load_ramp(0, 1, raised_cosine(72))
+    builder.load_ramp(1, 1, raised_cosine(72))
     builder.load_ramp(2, 0, raised_cosine(128))
     builder.load_ramp(3, 1, raised_cosine(32))
     builder.setup_carrier(0, True, 1, 72, fcw_for(10e6), 0x2000)
@@ -334,8 +335,10 @@ def run_mute(taps):
     builder.ctrl(3, True, 1, 32, deadline=fast[7].latch_cycle)
 
     # every carrier muted for most of a frame: carrier 2 from t6, the others from s10
+    # Carrier 1 is muted with W = 72, so that it carries a tail longer than the
+    # partition's flush of 40 samples.
     builder.ctrl(2, False, 0, 128, at=slow[4].latch_cycle + SETTLE_MARGIN + 8, deadline=slow[5].latch_cycle)
-    for carrier, window in ((0, 72), (1, 0), (3, 32)):
+    for carrier, window in ((0, 72), (1, 72), (3, 32)):
         builder.ctrl(carrier, False, 1, window, at=fast[8].latch_cycle + SETTLE_MARGIN + 8,
                      deadline=fast[9].latch_cycle)
 
@@ -360,6 +363,8 @@ def run_mute(taps):
         assert burst[2].position == symbols[carrier][0].position + 20 * HALF_SAMPLES
         assert burst[1].first_slot < frame_strobe < burst[2].first_slot
     assert not any(not symbol.mute for symbol in symbols[1][10:])
+    assert [symbol.window for symbol in symbols[1][8:11]] == [0, 0, 72]
+    assert symbols[1][9].window_next == 72 and symbols[1][10].tail_valid
 
     # the model's zeros in the middle of the frame are left out of the case files
     builder.skipped.append((slow[6].first_slot + 2000, slow[frame_slow - 2].first_slot - 2000))
@@ -390,6 +395,10 @@ def run_mute(taps):
                          f"from edge {symbols[0][4].first_slot} to {quiet_last}.")
     builder.notes.append(f"Carrier 1 sends the first sample of s8 at edge {symbols[1][7].first_slot}, the read "
                          "slot of the muted s7, and fills the buffer with 256 entries.")
+    tail_symbol = symbols[1][10]
+    builder.notes.append(f"Carrier 1 is muted at s10 with W = 72 after two symbols with W = 0, so its window "
+                         f"gives the falling ramp of the 72-sample suffix of s9 from edge {tail_symbol.first_slot} "
+                         f"to {tail_symbol.first_slot + CLOCKS_PER_SAMPLE * (tail_symbol.window - 1)}.")
     first_skip, last_skip = builder.skipped[0]
     builder.notes.append(f"Every carrier is muted again from edge {symbols[2][6].first_slot}. Carrier 2 is unmuted "
                          f"at edge {symbols[2][frame_slow - 2].first_slot}, carriers 0 and 3 at edge "
@@ -398,7 +407,8 @@ def run_mute(taps):
                          f"The zero output from edge {first_skip} to {last_skip} is left out of expect.hex.")
     return builder, ("Mute and unmute in mid-traffic with W = 72, W = 0 and W = 128, a begun symbol discarded, all "
                      "carriers muted, carrier 3 unmuted after eight muted symbols, then all muted for most of a "
-                     "frame and unmuted across the expected strobe one frame after the first.")
+                     "frame, carrier 1 with a 72-sample tail, and unmuted across the expected strobe one frame "
+                     "after the first.")
 
 
 def run_numerology(taps):
