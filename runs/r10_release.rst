@@ -231,10 +231,27 @@ from the RTL.
 * Top 108 (control), a term of ``u_carrier1``'s ``sample_busy`` inverted: it
   drops ``out_active`` during the head of a muted symbol that still carries
   a tail. With a tail of more than about 40 samples the partition's clock
-  would stop in the ramp and ``dac_data`` would be wrong, but carrier 1 has
-  W = 0 in the mute case and W = 16 in the idle case, so no run of the top's
-  bench reaches it. This is a missing test, not a proof: a mute case with a
-  wider window on carrier 1 would answer it, and was not written here.
+  stops in the ramp and ``dac_data`` is wrong. In r10 carrier 1 had W = 0 in
+  the mute case and W = 16 in the idle case, so no run of the top's bench
+  reached it. After r10 the mute case mutes carrier 1 at s10 with W = 72
+  (commit 485d99e), so the partition adds the falling ramp of the 72-sample
+  suffix of s9, and run ``test=mute`` now catches the mutant. A run of the
+  top's function checks on the same RTL, with 4 threads in 8 minutes 48 s,
+  drew the same mutants as r10 and counted them as follows:
+
+  ================================  ==========  ==========  ================
+  Top's bench                       All         Control     Survivors
+  ================================  ==========  ==========  ================
+  r10                               28 of 30    18 of 20    15, 32, 102, 108
+  Mute case, W = 72 on carrier 1    28 of 30    19 of 20    15, 32, 102
+  ================================  ==========  ==========  ================
+
+  With mutation 108 applied by hand to ``u_carrier1`` in a copy of the RTL,
+  the new mute run fails in the simulator: ``dac_data`` differs from the
+  model from edge 93,913, 170 edges after the first read slot of the tail,
+  in 4,263 of 85,359 checked samples. The old mute case passes on the same
+  copy. Every run of the bench passes on the RTL in the simulator and in the
+  sign-off command's own build, and the partition's cases did not change.
 
 Tap landing and current density
 -------------------------------
@@ -391,7 +408,8 @@ What failed, and what was not run
   release does above 10,000 cells. They last ran on the partition in r09,
   whose DEF is r10's, with no marker.
 * Metal density is not checked at either level, and no fill is drawn.
-* The top's survivor 108 has no test (mutants above).
+* The top's survivor 108 had no test in r10. The mute case has caught it
+  since (mutants above).
 * The top's Liberty views are of ``func`` mode alone and leave out path
   exceptions that name ``-through`` or ``-to`` points, so their arcs err on
   the tight side. The hand-off's SDCs resolve each port budget to one
