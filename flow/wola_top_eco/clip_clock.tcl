@@ -11,6 +11,40 @@ set gate     [$block findInst u_clip_status.u_clip_gate.u_cell]
 set gate_net [[$gate findITerm GCLK] getNet]
 set group_size 6
 
+# The gate takes its clock from a buffer of its own beside the tree's leaf
+# buffer that the change list named, on that buffer's input net. The leaf's
+# own sink, the register file's gate, then keeps its arrival: with the CLIP
+# gate on the leaf net, the register file launched 23 ps later and the read
+# path to core_rdata lost that much.
+set clock_pin  [$gate findITerm CLK]
+set leaf_net   [$clock_pin getNet]
+set leaf_buffer ""
+foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+    }
+}
+if {$leaf_buffer eq ""} {
+    error "clip_clock.tcl: [$leaf_net getName] has no driver"
+}
+set parent_net [[$leaf_buffer findITerm A] getNet]
+set root       [odb::dbInst_create $block [$leaf_buffer getMaster] u_clip_status.clkbuf_root]
+set root_net   [odb::dbNet_create $block u_clip_status.clknet_root]
+$root_net setSigType CLOCK
+foreach net [list $leaf_net $parent_net] {
+    lappend clock_holds [$net isDoNotTouch]
+    $net setDoNotTouch 0
+}
+$clock_pin disconnect
+[$root findITerm A] connect $parent_net
+[$root findITerm X] connect $root_net
+$clock_pin connect $root_net
+foreach net [list $leaf_net $parent_net] held $clock_holds {
+    $net setDoNotTouch $held
+}
+$root setLocation {*}[$leaf_buffer getLocation]
+$root setPlacementStatus PLACED
+
 set sinks {}
 foreach iterm [$gate_net getITerms] {
     if {[$iterm getInst] ne $gate} {

@@ -60,16 +60,59 @@ source $scripts/read_path.tcl
 
 remove_fillers
 
-set held_status {}
-foreach inst $frozen_cells {
-    lappend held_status [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# Frozen cells are locked while the new ones are legalized.
+proc legalize_new_cells {frozen_cells} {
+    set held_status {}
+    foreach inst $frozen_cells {
+        lappend held_status [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $frozen_cells status $held_status {
+        $inst setPlacementStatus $status
+    }
 }
-detailed_placement
-foreach inst $frozen_cells status $held_status {
-    $inst setPlacementStatus $status
+legalize_new_cells $frozen_cells
+
+# -----------------------------------------------------------------------------
+# Repair of the new cells and nets
+# -----------------------------------------------------------------------------
+# Every frozen cell and net is dont_touch here, so that repair sizes and
+# buffers only what the change brought.
+set lifted_cells {}
+foreach inst $frozen_cells {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend lifted_cells $inst
+    }
+}
+set lifted_nets {}
+foreach net [$block getNets] {
+    if {[info exists frozen_pins([$net getName])] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend lifted_nets $net
+    }
+}
+
+# The CLIP gate hangs on a short branch of the tree, so its flops launch about
+# 0.6 ns ahead of the bridge's at the fast corner. The hold margin covers the
+# read path's loss from placement estimates to extracted wires (0.1 ns left
+# 0.02 ns).
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.5
+repair_timing -hold -hold_margin 0.25
+legalize_new_cells $frozen_cells
+
+foreach inst $lifted_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $lifted_nets {
+    $net setDoNotTouch 0
 }
 check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -16,39 +16,86 @@ set long_net       800.0
 set near_driver    300.0
 set dbu            [$block getDbUnitsPerMicron]
 
+# A pin's place, which for a partition's pin is on its edge, not at its origin
 proc pin_point {iterm} {
-    set location [[$iterm getInst] getLocation]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# New nets whose pins lie far apart. Frozen nets that new cells read keep
-# their own wiring.
-set long_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match "eco_*" $name] && ![string match "u_clip_status.*" $name]} {
+# Frozen nets that new cells read. The new loads move behind buffers of their
+# own beside the driver, in groups of at most 8, so that a frozen net gains
+# one short branch for each group and its own paths keep their timing. Loads
+# on the bridge's decode nets cost a frozen path 0.74 ns before this. The one
+# gate that joins the change to a read data bit stays on its frozen net.
+set taps 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![info exists ::frozen_pins([$net getName])]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    set driver ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
             continue
         }
-        if {[lsearch -exact $long_nets $net] >= 0 || [info exists ::frozen_pins([$net getName])]} {
-            continue
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[lsearch -exact $::frozen_pins([$net getName]) $pin] < 0
+            && ![regexp {^eco_(and|or|xor)_} [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
         }
-        set xs {}
-        set ys {}
-        foreach pin [$net getITerms] {
-            lassign [pin_point $pin] x y
-            lappend xs $x
-            lappend ys $y
+    }
+    if {$driver eq "" || [llength $new_loads] == 0} {
+        continue
+    }
+    set origin [pin_point $driver]
+    for {set first 0} {$first < [llength $new_loads]} {incr first 8} {
+        set group [lrange $new_loads $first [expr {$first + 7}]]
+        set name "eco_tap_$taps"
+        set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+        set branch [odb::dbNet_create $block "${name}_out"]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$tap findITerm A] connect $net
+        $net setDoNotTouch $held
+        [$tap findITerm X] connect $branch
+        foreach load $group {
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $load disconnect
+            $net setDoNotTouch $held
+            $load connect $branch
         }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span > $long_net} {
-            lappend long_nets $net
-        }
+        $tap setLocation [expr {round([lindex $origin 0] * $dbu)}] [expr {round([lindex $origin 1] * $dbu)}]
+        $tap setPlacementStatus PLACED
+        incr taps
+    }
+}
+puts "read_path.tcl: $taps taps on frozen nets"
+
+# New nets whose pins lie far apart
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [info exists ::frozen_pins([$net getName])]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+        lassign [pin_point $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $long_net} {
+        lappend long_nets $net
     }
 }
 
@@ -80,6 +127,9 @@ foreach net $long_nets {
             set far_y [expr {$far_y + $y}]
         }
     }
+    if {[llength $far] == 0} {
+        continue
+    }
     set far_x [expr {$far_x / [llength $far]}]
     set far_y [expr {$far_y / [llength $far]}]
 
@@ -92,6 +142,14 @@ foreach net $long_nets {
     set path [list [list $driver_x $driver_y] $corner [list $far_x $far_y]]
     set length [expr {abs($driver_x - $far_x) + abs($driver_y - $far_y)}]
     set count [expr {int(floor($length / $repeater_pitch))}]
+
+    # The bridge's registers are clocked about 0.6 ns after CLIP's at the
+    # fast corner, so the last repeater towards the bridge is a delay cell,
+    # which keeps the read path's hold.
+    set last_master sg13g2_buf_4
+    if {$driver_x > $far_x} {
+        set last_master sg13g2_dlygate4sd3_1
+    }
 
     set upstream $net
     for {set index 1} {$index <= $count} {incr index} {
@@ -108,7 +166,8 @@ foreach net $long_nets {
             set y [expr {[lindex $corner 1] + $share * ($far_y - [lindex $corner 1])}]
         }
         set name "[$net getName]_repeater_$index"
-        set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+        set master [expr {$index == $count ? $last_master : "sg13g2_buf_4"}]
+        set repeater [odb::dbInst_create $block [$db findMaster $master] $name]
         set downstream [odb::dbNet_create $block "${name}_out"]
         [$repeater findITerm A] connect $upstream
         [$repeater findITerm X] connect $downstream

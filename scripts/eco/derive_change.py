@@ -27,6 +27,7 @@ import numpy as np
 WORDS = 2048
 RARE_ONES = 64
 MAX_FANOUT = 8
+LOCAL_SPAN = 400.0
 
 
 # -----------------------------------------------------------------------------
@@ -690,6 +691,52 @@ def main():
     report.append(f"frozen cells left unread: {len(dead)}")
     for name in sorted(dead):
         report.append(f"  unread {name} ({frozen.instances[name][0]})")
+
+    # Places: a copied cell whose inputs all come from one place goes there,
+    # so that logic on bridge registers stays at the bridge and only its
+    # result travels. Any other cell stays beside the endpoint that it serves.
+    made_by_output = {}
+    for instance, (master, pins) in created_instances.items():
+        for pin, net in pins.items():
+            if pin in cells[master].outputs:
+                made_by_output[net] = instance
+    supports = {}
+
+    def support(instance):
+        if instance in supports:
+            return supports[instance]
+        supports[instance] = []
+        master, pins = created_instances[instance]
+        if cells[master].sequential:
+            supports[instance] = [hints[instance]]
+            return supports[instance]
+        points = []
+        for pin in cells[master].inputs:
+            net = pins.get(pin)
+            if net is None:
+                continue
+            if net in made_by_output:
+                points.extend(support(made_by_output[net]))
+            else:
+                where = net_location(net)
+                if where is not None:
+                    points.append(where)
+        supports[instance] = points
+        return points
+
+    local = 0
+    for instance, (master, pins) in created_instances.items():
+        if cells[master].sequential:
+            continue
+        points = support(instance)
+        if not points:
+            continue
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        if max(xs) - min(xs) + max(ys) - min(ys) < LOCAL_SPAN:
+            hints[instance] = (sum(xs) / len(xs), sum(ys) / len(ys))
+            local += 1
+    report.append(f"cells placed by their inputs: {local}")
 
     # Change list
     with open(args.tcl, "w") as out:
