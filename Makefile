@@ -6,10 +6,11 @@ include tools/tools.mk
 include tests/checks.mk
 include scripts/power/checks.mk
 include scripts/antenna/antenna.mk
-include scripts/eco/eco.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff \
+.PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff bench-signoff-top \
+        bench-signoff-carrier bench-signoff-eco synth-eco route-eco picture-eco sim-verilator-eco \
+        own-checks own-checks-eco signoff-eco eco-views \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
         route-carrier route-top picture-carrier picture-top top-views signoff-carrier signoff drc-top-extra \
@@ -144,15 +145,24 @@ sim-verilator: $(SIM)/bench.f
 model-check:
 	python3 model/test_model.py
 
-# The function checks of both levels, each in a folder of its own, so that
-# the whole runs under build/signoff are kept
-bench-signoff:
-	status=0; \
-	signoff run signoff/wola_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/wola_top.bench || status=1; \
-	signoff run signoff/wola_carrier.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/wola_carrier.bench || status=1; \
-	exit $$status
+# The function checks of each configuration, each in a folder of its own, so
+# that the whole runs under build/signoff are kept. The three run side by side
+# under a parallel make.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+bench-signoff-top:
+	signoff run signoff/wola_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/wola_top.bench
+
+bench-signoff-carrier:
+	signoff run signoff/wola_carrier.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/wola_carrier.bench
+
+bench-signoff-eco: eco-sources
+	signoff run signoff/wola_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
+	  --out $(BUILD)/signoff/wola_top_eco.bench
+
+bench-signoff: bench-signoff-top bench-signoff-carrier bench-signoff-eco
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -446,14 +456,20 @@ SIGNOFF_FLAGS ?= --release
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Every level and own check runs even where one before it fails, so that one
-# run shows every miss.
-signoff: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v route-top
+# The partition, the frozen top of release 1.0 and the ECO top, then the own
+# checks on the ECO top. Every level and own check runs even where one before
+# it fails, so that one run shows every miss.
+signoff: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v route-top route-eco $(BUILD)/wola_top_eco/synth/synth.v
 	status=0; \
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wola_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k -j1 $(OWN_CHECKS) || status=1; \
+	signoff run signoff/wola_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j1 own-checks-eco || status=1; \
 	exit $$status
+
+# The own checks on the frozen top, as release 1.0 ran them
+own-checks:
+	$(MAKE) -k -j1 $(OWN_CHECKS)
 
 # The kit's extra DRC rules on the final top, which the top's configuration
 # leaves out as a release does above 10,000 cells. The run takes hours on one
@@ -467,13 +483,25 @@ drc-top-extra: route-top
 	  || { echo "signoff/wola_top.toml sets no extra_rules = false to turn"; exit 1; }
 	signoff run $(DRC_EXTRA)/wola_top.toml -j $(THREADS) --only drc --out $(DRC_EXTRA)/run
 
+# The clip status ECO on the routed top: patched copy, synthesis, change list,
+# layout stage, sign-off and own checks
+include scripts/eco/eco.mk
+
 # Views of both levels from the final layouts and the sign-off runs, then the
-# power, BIST and scan reports beside them
+# power, BIST and scan reports beside them. Release 1.1 hands off the ECO top,
+# with the own checks that ran on it.
+HANDOFF_TOP_BUILD       := $(BUILD)/wola_top_eco
+HANDOFF_TOP_SIGNOFF     := $(BUILD)/signoff/wola_top_eco
+HANDOFF_JUDGED_TOP_GDS  := $(BUILD)/wola_top_eco/final.gds
+HANDOFF_POWER_DIR       := $(BUILD)/power_eco
+HANDOFF_BIST_DIR        := $(BUILD)/checks_eco/bist_netlist
+HANDOFF_SCAN_LOG        := $(BUILD)/checks_eco/scan/run0.log
+HANDOFF_IDLE_WINDOW_LOG := $(BUILD)/sim_eco/verilated_test_idle.log
 include scripts/handoff/handoff.mk
 
 # The top's views are written from its routed layout, which sign-off does not
 # need.
-handoff-top: $(TOP_VIEWS)
+handoff-top: $(ECO_VIEWS)
 
 handoff: handoff-carrier handoff-top handoff-reports
 

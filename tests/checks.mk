@@ -14,6 +14,7 @@ CHECK_CARRIER_FINAL  ?= build/wola_carrier/final.v
 CHECK_CARRIER_PLACED ?= build/wola_carrier/placed.v
 CHECK_TOP_SYNTH      ?= build/wola_top/synth/synth.v
 CHECK_CARRIER_SYNTH  ?= build/wola_carrier/synth/synth.v
+CHECK_TOP_DESIGN     ?= designs/wola_top.json
 
 SCAN_TOP_NETLIST          ?= $(CHECK_TOP_FINAL)
 SCAN_CARRIER_NETLIST      ?= $(CHECK_CARRIER_FINAL)
@@ -55,7 +56,7 @@ check-scan-carrier:
 # -----------------------------------------------------------------------------
 check-fourstate:
 	python3 tests/fourstate/run.py --simulate-rtl '$(CHECK_SIM_RTL)' \
-	  --simulate-netlist '$(CHECK_SIM_NETLIST)' --design designs/wola_top.json \
+	  --simulate-netlist '$(CHECK_SIM_NETLIST)' --design $(CHECK_TOP_DESIGN) \
 	  --top-netlist $(FOURSTATE_TOP_NETLIST) --carrier-netlist $(FOURSTATE_CARRIER_NETLIST) \
 	  $(CHECK_OPTIONS) --work $(CHECK_WORK)/fourstate
 
@@ -64,6 +65,6 @@ check-fourstate:
 # -----------------------------------------------------------------------------
 check-bist-netlist:
 	python3 tests/bist_netlist/run.py --simulate '$(CHECK_SIM_NETLIST)' \
-	  --design designs/wola_top.json \
+	  --design $(CHECK_TOP_DESIGN) \
 	  --top-netlist $(BIST_TOP_NETLIST) --carrier-netlist $(BIST_CARRIER_NETLIST) \
 	  $(CHECK_OPTIONS) --work $(CHECK_WORK)/bist_netlist

@@ -34,3 +34,147 @@ $(ECO_DESIGN): $(ECO)/sources.sha256
 	  --add $(ECO_ADDED) --out $@
 
 eco-sources: $(ECO_DESIGN)
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched top
+# -----------------------------------------------------------------------------
+# The rest of this file reads the Makefile's settings, so it is included after
+# them.
+ECO_TOP     := $(BUILD)/wola_top_eco
+ECO_RESULTS := $(call flow_results,$(ECO_TOP),wola_top)
+ECO_RTL     := $(addprefix $(ECO)/,$(filter-out rtl/wola_top.sv,$(TOP_RTL)) $(ECO_ADDED) rtl/wola_top.sv)
+
+ECO_SYNTH_INPUTS = $(ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+
+$(ECO_TOP)/synth.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(ECO_TOP)/synth/synth.v: $(ECO_TOP)/synth.sha256
+	$(call synthesize,wola_top,$(ECO_TOP)/synth,$(ECO_RTL),$(TOP_SDC),wola_carrier,rst_n reg_rst_n)
+
+synth-eco: $(ECO_TOP)/synth/synth.v
+
+# -----------------------------------------------------------------------------
+# Change list against the frozen routed top
+# -----------------------------------------------------------------------------
+# New CLIP cells start beside the combiner's last sum register.
+ECO_ANCHOR := u_combiner.scaled_i[19]$$_DFF_PP0_
+
+$(ECO_TOP)/change.tcl: $(ECO_TOP)/synth/synth.v $(TOP)/final.def scripts/eco/derive_change.py
+	python3 scripts/eco/derive_change.py --frozen $(TOP)/final.v --frozen-def $(TOP)/final.def \
+	  --patched $(ECO_TOP)/synth/synth.v --liberty $(CELL_SLOW_LIB) \
+	  --macro-lef $(CARRIER_VIEW_DIR)/wola_carrier.lef --skip-port scan_out \
+	  --scan-master sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 --anchor u_clip_status '$(ECO_ANCHOR)' \
+	  --tcl $@ --report $(ECO_TOP)/change.txt
+
+# -----------------------------------------------------------------------------
+# Layout stage on the frozen routed top
+# -----------------------------------------------------------------------------
+# The stage runs in a work folder of its own from the frozen top's final
+# database and constraints, then the flow's final report and GDS merge.
+ECO_FLOW_FILES = $(shell find flow/wola_top_eco -type f | sort)
+ECO_LAYOUT_INPUTS = $(ECO_TOP)/change.tcl $(ECO_FLOW_FILES) $(TOP)/final.def $(CARRIER)/final.gds \
+                    $(CARRIER_VIEWS) tools/tools.mk tools/export_layout.tcl
+
+eco_flow = $(call flow_make,flow/wola_top/config.mk,$(ECO_TOP)/flow,wola_top,$(ECO_TOP)/synth/synth.v) \
+	CARRIER_VIEWS=$(abspath $(CARRIER_VIEW_DIR)) CARRIER_GDS=$(abspath $(CARRIER)/final.gds) \
+	$(call flow_keep_netlist,$(ECO_RESULTS))
+
+$(ECO_TOP)/layout.sha256: $(ECO_TOP)/change.tcl $(TOP)/final.def FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(LAYOUT_THREADS))
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds &: $(ECO_TOP)/layout.sha256
+	rm -rf $(ECO_TOP)/flow $(ECO_TOP)/final.*
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_start.sdc
+	$(eco_flow) run RUN_SCRIPT=$(abspath flow/wola_top_eco/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_CHANGE_LIST=$(abspath $(ECO_TOP)/change.tcl) > $(ECO_TOP)/eco.log 2>&1 \
+	  || { tail -n 40 $(ECO_TOP)/eco.log; exit 1; }
+	! grep -E '^(Error|\[ERROR)' $(ECO_TOP)/eco.log
+	test -s $(ECO_RESULTS)/6_1_fill.odb || { tail -n 40 $(ECO_TOP)/eco.log; echo "the ECO stage wrote no database"; exit 1; }
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
+	$(eco_flow) do-6_final.sdc do-6_report do-gds > $(ECO_TOP)/finish.log 2>&1 \
+	  || { tail -n 40 $(ECO_TOP)/finish.log; exit 1; }
+	$(call export_layout,$(ECO_RESULTS)/6_final.odb,$(ECO_TOP)/final.def,$(ECO_TOP)/final.v)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_TOP)/final.gds
+
+route-eco: $(ECO_TOP)/final.def
+
+# Picture of the ECO top, at 2 um a pixel
+$(ECO_TOP)/routed.png: $(ECO_TOP)/final.def $(CARRIER_VIEW_DIR)/wola_carrier.lef flow/wola_top/picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(TECH_LEF) \
+	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	CARRIER_LEF=$(CARRIER_VIEW_DIR)/wola_carrier.lef \
+	LAYOUT_DEF=$< \
+	IMAGE=$@ \
+	IMAGE_RESOLUTION=2.0 \
+	$(LAYOUT_VIEWER) -exit flow/wola_top/picture.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+picture-eco: $(ECO_TOP)/routed.png
+
+# -----------------------------------------------------------------------------
+# The patched bench on the patched RTL, for the idle window
+# -----------------------------------------------------------------------------
+ECO_SIM := $(BUILD)/sim_eco
+
+$(ECO_SIM)/bench.f: $(ECO_DESIGN)
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(ECO_RTL) $(ECO)/tb/wola_tb.sv > $@
+
+sim-verilator-eco: $(ECO_SIM)/bench.f
+	$(call verilate,$<,$(BENCH_TOP),$(ECO_SIM)/verilated)
+	$(foreach run,$(BENCH_RUNS),$(call run_verilated,$(ECO_SIM)/verilated/bench,$(run) +cases=$(ECO)/tests/cases,$(ECO_SIM)/verilated_$(call run_name,$(run)).log)$(newline))
+
+# -----------------------------------------------------------------------------
+# Own checks on the ECO top
+# -----------------------------------------------------------------------------
+# The same checks as on the frozen top, with the ECO's netlists, sign-off run,
+# design file and bench, each in folders of its own.
+ECO_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_eco POWER_DIR=$(BUILD)/power_eco \
+                      CHECK_WORK=$(BUILD)/checks_eco CHECK_TOP_FINAL=$(ECO_TOP)/final.v \
+                      CHECK_TOP_SYNTH=$(ECO_TOP)/synth/synth.v CHECK_TOP_DESIGN=$(ECO_DESIGN) \
+                      IDLE_WINDOW_LOG=$(ECO_SIM)/verilated_test_idle.log \
+                      ACTIVITY_BENCH=$(ECO)/tb/wola_tb.sv ACTIVITY_CASES=$(ECO)/tests/cases
+ECO_OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
+                  check-ir check-flat-ir check-taps check-em sim-verilator-eco activity check-idle \
+                  check-flat-timing
+
+own-checks-eco: $(ECO_DESIGN)
+	$(MAKE) -k -j1 $(ECO_OWN_CHECKS) $(ECO_CHECK_SETTINGS)
+
+signoff-eco: route-eco $(ECO_TOP)/synth/synth.v
+	signoff run signoff/wola_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# -----------------------------------------------------------------------------
+# Views of the ECO top for the hand-off
+# -----------------------------------------------------------------------------
+# Timing views at the slow and fast corners, one corner to a session, and the
+# LEF abstract, from the ECO's final database
+ECO_VIEW_DIR := $(ECO_TOP)/final_views
+ECO_VIEWS    := $(ECO_VIEW_DIR)/wola_top.lef \
+                $(foreach corner,$(TOP_CORNERS),$(ECO_VIEW_DIR)/wola_top_$(corner).lib)
+
+# $(call eco_session,NAME,SCRIPT,RESULT,SETTINGS)
+define eco_session
+	$(eco_flow) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(1) $(4) > $(ECO_VIEW_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(ECO_VIEW_DIR)/$(1).log; exit 1; }
+	test -s $(ECO_RESULTS)/$(3) || { tail -n 20 $(ECO_VIEW_DIR)/$(1).log; echo "$(1) wrote no $(3)"; exit 1; }
+	cp $(ECO_RESULTS)/$(3) $(ECO_VIEW_DIR)/
+endef
+
+$(ECO_VIEWS) &: $(ECO_TOP)/final.def $(TOP_VIEW_SCRIPTS) $(CARRIER_VIEWS)
+	rm -rf $(ECO_VIEW_DIR)
+	mkdir -p $(ECO_VIEW_DIR)
+	rm -f $(ECO_RESULTS)/wola_top.lef $(ECO_RESULTS)/wola_top_*.lib
+	$(foreach corner,$(TOP_CORNERS),$(call eco_session,view_$(corner),flow/wola_top/timing_view.tcl,wola_top_$(corner).lib,VIEW_CORNER=$(corner))$(newline))
+	$(call eco_session,abstract,flow/wola_top/abstract.tcl,wola_top.lef)
+	! grep -EH '$(FLOW_LOG_FAULTS)' $(ECO_VIEW_DIR)/*.log \
+	  || { echo "constraint faults in the view logs (above)"; exit 1; }
+
+eco-views: $(ECO_VIEWS)

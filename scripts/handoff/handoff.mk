@@ -40,6 +40,7 @@ HANDOFF_CARRIER_SIGNOFF ?= build/signoff/wola_carrier
 HANDOFF_TOP_SIGNOFF     ?= build/signoff/wola_top
 HANDOFF_POWER_DIR       ?= build/power
 HANDOFF_BIST_DIR        ?= build/checks/bist_netlist
+HANDOFF_IDLE_WINDOW_LOG ?= build/sim/verilated_test_idle.log
 
 HANDOFF_CARRIER_VIEWS = $(HANDOFF_CARRIER_BUILD)/final_views
 HANDOFF_TOP_VIEWS     = $(HANDOFF_TOP_BUILD)/final_views
@@ -165,7 +166,7 @@ HANDOFF_REPORT_NAMES := README.rst scan_chains.tsv scan_order.tsv drop_vdd_level
 # output kept whenever a sign-off run is newer than its log.
 $(HANDOFF_POWER_DIR)/logs/%.log: $(HANDOFF_CARRIER_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory $* POWER_DIR=$(HANDOFF_POWER_DIR) \
+	$(MAKE) --no-print-directory $* POWER_DIR=$(HANDOFF_POWER_DIR) IDLE_WINDOW_LOG=$(HANDOFF_IDLE_WINDOW_LOG) \
 	  PARTITION_SIGNOFF=$(HANDOFF_CARRIER_SIGNOFF) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) > $@.new 2>&1 \
 	  || { tail -n 20 $@.new; echo "FAIL $*, see $@.new"; exit 1; }
 	mv $@.new $@

@@ -135,6 +135,8 @@ ACTIVITY_DIR           := $(POWER_DIR)/activity
 IDLE_TOP_NETLIST       ?= $(TOP_SIGNOFF)/layout/final.v
 IDLE_PARTITION_NETLIST ?= $(PARTITION_SIGNOFF)/layout/final.v
 IDLE_WINDOW_LOG        ?= build/sim/verilated_test_idle.log
+ACTIVITY_BENCH         ?= tb/wola_tb.sv
+ACTIVITY_CASES         ?= tests/cases
 FULL_FROM_NS           ?= 600000
 FULL_TO_NS             ?= 620000
 THREADS                ?= 2
@@ -156,16 +158,16 @@ $(ACTIVITY_DIR)/netlists.sha256: FORCE
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(ACTIVITY_DIR)/obj/bench: $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/netlists.sha256 \
-                           tb/wola_tb.sv $(POWER_SCRIPTS)/activity_trace.sv $(POWER_SCRIPTS)/clock_gate_cells.v
+                           $(ACTIVITY_BENCH) $(POWER_SCRIPTS)/activity_trace.sv $(POWER_SCRIPTS)/clock_gate_cells.v
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
 	  --trace --trace-underscore --x-initial unique --x-assign unique \
 	  --top-module activity_trace --Mdir $(@D) -o bench \
 	  $(addprefix -v ,$(ACTIVITY_DIR)/cells.v $(POWER_SCRIPTS)/clock_gate_cells.v $(SRAM_MODELS)) \
-	  $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) tb/wola_tb.sv $(POWER_SCRIPTS)/activity_trace.sv \
+	  $(IDLE_TOP_NETLIST) $(IDLE_PARTITION_NETLIST) $(ACTIVITY_BENCH) $(POWER_SCRIPTS)/activity_trace.sv \
 	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -n 30 $(ACTIVITY_DIR)/build.log; exit 1; }
 
 # $(call activity_run,TEST,FROM_NS,TO_NS)
-activity_run = $(ACTIVITY_DIR)/obj/bench +test=$(1) +period_ns=8.138 +verilator+rand+reset+2 \
+activity_run = $(ACTIVITY_DIR)/obj/bench +test=$(1) +cases=$(ACTIVITY_CASES) +period_ns=8.138 +verilator+rand+reset+2 \
 	+dump_file=$(ACTIVITY_DIR)/$(1).vcd +dump_from_ns=$(2) +dump_to_ns=$(3) > $(ACTIVITY_DIR)/$(1).log 2>&1 \
 	&& grep -q '^activity_trace: dumped' $(ACTIVITY_DIR)/$(1).log \
 	|| { tail -n 20 $(ACTIVITY_DIR)/$(1).log; echo "the $(1) run did not reach the end of its window"; exit 1; }
