@@ -160,9 +160,10 @@ extra_rules = false
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
+# The workload run reads the patched copy's cases, which its name carries.
 # The five TopMetal2 taps of each rail are the top's only supply pins, so the
 # drop analysis is fed there without further sources.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns  = "workload_start_ns"    # all four carriers active
 to_ns    = "workload_end_ns"

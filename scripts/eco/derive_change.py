@@ -19,14 +19,18 @@ The change list is written as a Tcl script of database commands.
 import argparse
 import hashlib
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
+from pathlib import Path
 
 import numpy as np
 
 WORDS = 2048
 RARE_ONES = 64
 MAX_FANOUT = 8
+ATTEMPTS = 20
 LOCAL_SPAN = 400.0
 
 
@@ -207,7 +211,11 @@ class Netlist:
                 continue
             connections = {}
             for pin, net in connection.findall(pins):
-                if net:
+                if net.startswith("{"):
+                    bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        connections[f"{pin}[{index}]"] = bit
+                elif net:
                     connections[pin] = plain(net)
             self.instances[plain(name)] = (master, connections)
         self.index(cells)
@@ -309,8 +317,96 @@ def ones(value):
 
 
 # -----------------------------------------------------------------------------
+# Proof
+# -----------------------------------------------------------------------------
+def verilog_expression(node, names):
+    kind = node[0]
+    if kind == "pin":
+        return names[node[1]]
+    if kind == "const":
+        return "1'b1" if node[1] else "1'b0"
+    if kind == "not":
+        return f"~({verilog_expression(node[1], names)})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({verilog_expression(node[1], names)} {operator} {verilog_expression(node[2], names)})"
+
+
+def cone_module(netlist, name, roots, leaves):
+    """A module that computes the roots from the leaves, gate by gate.
+
+    Leaves are named by the register, partition or port that drives them, so
+    that two netlists' modules share their inputs."""
+    wires = {}
+    lines = []
+    stack = list(roots)
+    while stack:
+        net = netlist.net(stack.pop())
+        if net in wires:
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            leaf = "port_" + re.sub(r"\W", "_", net)
+            wires[net] = leaf
+            leaves.add(leaf)
+            continue
+        instance, pin = driver
+        master, connections = netlist.instances[instance]
+        cell = netlist.cells[master]
+        if cell.sequential:
+            leaf = "leaf_" + re.sub(r"\W", "_", instance + "_" + pin)
+            wires[net] = leaf
+            leaves.add(leaf)
+            continue
+        wire = f"w{len(wires)}"
+        wires[net] = wire
+        names = {}
+        for input_pin in cell.inputs:
+            if input_pin in connections:
+                input_net = netlist.net(connections[input_pin])
+                names[input_pin] = input_net
+                stack.append(input_net)
+        lines.append((wire, cell.outputs[pin], names))
+    body = []
+    for wire, function, names in lines:
+        expression = verilog_expression(parse_function(function), {pin: wires[net] for pin, net in names.items()})
+        body.append(f"  assign {wire} = {expression};")
+    outputs = [f"  assign out{index} = {wires[netlist.net(root)]};" for index, root in enumerate(roots)]
+    return name, [f"  wire {wire};" for wire, function, names in lines] + body + outputs
+
+
+def prove(left, left_roots, right, right_roots, work):
+    """True where yosys's SAT solver proves both lists of nets equal."""
+    leaves = set()
+    modules = [cone_module(left, "gold", left_roots, leaves), cone_module(right, "gate", right_roots, leaves)]
+    ports = sorted(leaves) + [f"out{index}" for index in range(len(left_roots))]
+    text = []
+    for name, body in modules:
+        text.append(f"module {name} ({', '.join(ports)});")
+        text += [f"  input {leaf};" for leaf in sorted(leaves)]
+        text += [f"  output out{index};" for index in range(len(left_roots))]
+        text += body
+        text.append("endmodule")
+    source = Path(work) / "cones.v"
+    source.write_text("\n".join(text) + "\n")
+    script = f"read_verilog {source}; miter -equiv -flatten -make_assert gold gate miter; " \
+             "hierarchy -top miter; sat -verify -prove-asserts miter"
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        failed = Path(work) / "failed"
+        failed.mkdir(exist_ok=True)
+        source.rename(failed / f"cones_{len(list(failed.iterdir()))}.v")
+    return result.returncode == 0
+
+
+# -----------------------------------------------------------------------------
 # Derivation
 # -----------------------------------------------------------------------------
+def escaped(name):
+    """A register's name as the database holds those from Verilog, with its
+    brackets escaped, so that DEF and parasitics name it as the netlist does."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def read_locations(path):
     locations = {}
     inside = False
@@ -483,192 +579,231 @@ def main():
             return locations[driver[0]]
         return None
 
-    # Copy of the new logic
-    created_instances = {}
-    created_nets = {}
-    hints = {}
-    rewires = []
-    reused = set()
+    def build(plain, refuted):
+        """The change list, with a full copy for the endpoints in plain and no
+        added gate that was refuted."""
+        lines = []
+        chosen = {}
+        # Copy of the new logic
+        created_instances = {}
+        created_nets = {}
+        hints = {}
+        rewires = []
+        reused = set()
 
-    def realize(net, anchor):
-        net = patched.net(net)
-        if net in created_nets:
-            return created_nets[net]
-        driver = patched.driver.get(net)
-        if driver is not None and driver[0] in new_registers:
-            name = args.prefix + "net_" + re.sub(r"\W", "_", net).strip("_")
-            created_nets[net] = name
-            return name
-        if driver is not None and is_register(patched, driver[0]):
+        def realize(net, anchor):
+            net = patched.net(net)
+            if net in created_nets:
+                return created_nets[net]
+            driver = patched.driver.get(net)
+            if driver is not None and driver[0] in new_registers:
+                name = args.prefix + "net_" + re.sub(r"\W", "_", net).strip("_")
+                created_nets[net] = name
+                return name
+            if not depends_on_new(net):
+                candidates = list(frozen_by_value.get(signature(patched_sim.value(net)), []))
+                if driver is not None and is_register(patched, driver[0]):
+                    name, pin = driver
+                    candidates.append(frozen.net(frozen.instances[name][1][pin]))
+                if candidates:
+                    def distance(candidate):
+                        where = net_location(candidate)
+                        if where is None or anchor is None:
+                            return 1e9 if where is None else 0.0
+                        return abs(where[0] - anchor[0]) + abs(where[1] - anchor[1])
+                    chosen = min(candidates, key=distance)
+                    reused.add(chosen)
+                    return chosen
+            if driver is None:
+                return net
             name, pin = driver
-            created_nets[net] = frozen.net(frozen.instances[name][1][pin])
-            return created_nets[net]
-        if not depends_on_new(net):
-            candidates = frozen_by_value.get(signature(patched_sim.value(net)), [])
-            if candidates:
-                def distance(candidate):
-                    where = net_location(candidate)
-                    if where is None or anchor is None:
-                        return 1e9 if where is None else 0.0
-                    return abs(where[0] - anchor[0]) + abs(where[1] - anchor[1])
-                chosen = min(candidates, key=distance)
-                reused.add(chosen)
-                return chosen
-        if driver is None:
-            return net
-        name, pin = driver
-        master, connections = patched.instances[name]
-        instance = args.prefix + re.sub(r"\W", "_", name).strip("_")
-        output = args.prefix + "net_" + re.sub(r"\W", "_", net).strip("_")
-        created_nets[net] = output
-        pins = {}
-        for input_pin in cells[master].inputs:
-            if input_pin in connections:
-                pins[input_pin] = realize(connections[input_pin], anchor)
-        pins[pin] = output
-        created_instances[instance] = (master, pins)
-        hints[instance] = anchor
-        return output
-
-    # Logic that only one changed endpoint reads, in the frozen netlist
-    def exclusive_cone(name, pin):
-        top = frozen.net(frozen.instances[name][1][pin])
-        members = []
-        nets = [top]
-        owned = {(name, pin)}
-        while nets:
-            net = nets.pop(0)
-            driver = frozen.driver.get(net)
-            if driver is None or is_register(frozen, driver[0]):
-                continue
-            if net in frozen.outputs or any(load not in owned for load in frozen.loads.get(net, [])):
-                continue
-            members.append(net)
-            master, connections = frozen.instances[driver[0]]
+            master, connections = patched.instances[name]
+            instance = args.prefix + re.sub(r"\W", "_", name).strip("_")
+            output = args.prefix + "net_" + re.sub(r"\W", "_", net).strip("_")
+            created_nets[net] = output
+            pins = {}
             for input_pin in cells[master].inputs:
                 if input_pin in connections:
-                    owned.add((driver[0], input_pin))
-                    nets.append(frozen.net(connections[input_pin]))
-        return members
+                    pins[input_pin] = realize(connections[input_pin], anchor)
+            pins[pin] = output
+            created_instances[instance] = (master, pins)
+            hints[instance] = anchor
+            return output
 
-    def cone_value(top, members, replaced, replacement):
-        values = {}
+        # Logic that only one changed endpoint reads, in the frozen netlist
+        def exclusive_cone(name, pin):
+            top = frozen.net(frozen.instances[name][1][pin])
+            members = []
+            nets = [top]
+            owned = {(name, pin)}
+            while nets:
+                net = nets.pop(0)
+                driver = frozen.driver.get(net)
+                if driver is None or is_register(frozen, driver[0]):
+                    continue
+                if net in frozen.outputs or any(load not in owned for load in frozen.loads.get(net, [])):
+                    continue
+                members.append(net)
+                master, connections = frozen.instances[driver[0]]
+                for input_pin in cells[master].inputs:
+                    if input_pin in connections:
+                        owned.add((driver[0], input_pin))
+                        nets.append(frozen.net(connections[input_pin]))
+            return members
 
-        def value(net):
-            if net == replaced:
-                return replacement
-            if net not in members:
-                return frozen_sim.value(net)
-            if net not in values:
-                name, pin = frozen.driver[net]
-                master, connections = frozen.instances[name]
-                inputs = {input_pin: value(frozen.net(connections[input_pin]))
-                          for input_pin in cells[master].inputs if input_pin in connections}
-                values[net] = evaluate(parse_function(cells[master].outputs[pin]), inputs)
-            return values[net]
-        return value(top)
+        def cone_value(top, members, replaced, replacement):
+            values = {}
 
-    def new_cone(net, limit=400):
-        seen = []
-        stack = [patched.net(net)]
-        while stack and len(seen) < limit:
-            current = stack.pop()
-            if current in seen or not depends_on_new(current):
+            def value(net):
+                if net == replaced:
+                    return replacement
+                if net not in members:
+                    return frozen_sim.value(net)
+                if net not in values:
+                    name, pin = frozen.driver[net]
+                    master, connections = frozen.instances[name]
+                    inputs = {input_pin: value(frozen.net(connections[input_pin]))
+                              for input_pin in cells[master].inputs if input_pin in connections}
+                    values[net] = evaluate(parse_function(cells[master].outputs[pin]), inputs)
+                return values[net]
+            return value(top)
+
+        def new_cone(net, limit=400):
+            seen = []
+            stack = [patched.net(net)]
+            while stack and len(seen) < limit:
+                current = stack.pop()
+                if current in seen or not depends_on_new(current):
+                    continue
+                seen.append(current)
+                driver = patched.driver.get(current)
+                if driver is None or is_register(patched, driver[0]):
+                    continue
+                master, connections = patched.instances[driver[0]]
+                stack.extend(connections[pin] for pin in cells[master].inputs if pin in connections)
+            return seen
+
+        costs = {}
+
+        def copy_cost(net):
+            if net not in costs:
+                costs[net] = len(new_cone(net))
+            return costs[net]
+
+        # The change added to a frozen net by one gate, where that suffices:
+        # the frozen logic stays and reads the new logic at one point.
+        GATES = {"or": ("sg13g2_or2_1", lambda a, t: a | t), "and": ("sg13g2_and2_1", lambda a, t: a & t),
+                 "xor": ("sg13g2_xor2_1", lambda a, t: a ^ t)}
+
+        def find_injection(name, pin):
+            """The cheapest added gate that matches in simulation and has not
+            failed its proof before."""
+            target = patched_sim.value(patched.instances[name][1][pin])
+            top = frozen.net(frozen.instances[name][1][pin])
+            members = exclusive_cone(name, pin)
+            candidates = sorted(new_cone(patched.instances[name][1][pin]), key=copy_cost)[:40]
+            found = []
+            for replaced in [top] + members[1:12]:
+                old = frozen_sim.value(replaced)
+                for net in candidates:
+                    value = patched_sim.value(net)
+                    for operation, (master, function) in GATES.items():
+                        choice = (copy_cost(net), replaced, operation, net)
+                        if (name, pin, choice[1:]) in refuted:
+                            continue
+                        if np.array_equal(cone_value(top, set(members), replaced, function(old, value)), target):
+                            found.append(choice)
+            return min(found) if found else None
+
+        for name in new_registers:
+            master, connections = patched.instances[name]
+            pins = {pin: realize(net, anchor_of(name)) for pin, net in connections.items()
+                    if pin in cells[master].outputs}
+            created_instances[name] = (scan_twin.get(master, master), pins)
+            hints[name] = anchor_of(name)
+        injections = 0
+        for name, pin in changed:
+            if name in new_registers:
+                created_instances[name][1][pin] = realize(patched.instances[name][1][pin], anchor_of(name))
                 continue
-            seen.append(current)
-            driver = patched.driver.get(current)
-            if driver is None or is_register(patched, driver[0]):
+            found = None if (name, pin) in plain else find_injection(name, pin)
+            chosen[(name, pin)] = found
+            if found is None:
+                rewires.append((name, pin, realize(patched.instances[name][1][pin], anchor_of(name))))
                 continue
-            master, connections = patched.instances[driver[0]]
-            stack.extend(connections[pin] for pin in cells[master].inputs if pin in connections)
-        return seen
+            cost, replaced, operation, net = found
+            injections += 1
+            stem = re.sub(r"\W", "_", name).strip("_")
+            gate = f"{args.prefix}{operation}_{stem}_{pin}"
+            output = f"{args.prefix}net_{operation}_{stem}_{pin}"
+            created_instances[gate] = (GATES[operation][0], {"A": replaced, "B": realize(net, anchor_of(name)),
+                                                              "X": output})
+            hints[gate] = anchor_of(name)
+            lines.append(f"  {name}.{pin}: {operation} of frozen net {replaced} with a copied cone of {cost}")
+            loads = [(name, pin)] if replaced == frozen.net(frozen.instances[name][1][pin]) else \
+                [load for load in frozen.loads[replaced]]
+            for load_name, load_pin in loads:
+                rewires.append((load_name, load_pin, output))
+        lines.append(f"endpoints kept, one gate added: {injections}")
 
-    costs = {}
-
-    def copy_cost(net):
-        if net not in costs:
-            costs[net] = len(new_cone(net))
-        return costs[net]
-
-    # The change added to a frozen net by one gate, where that suffices:
-    # the frozen logic stays and reads the new logic at one point.
-    GATES = {"or": ("sg13g2_or2_1", lambda a, t: a | t), "and": ("sg13g2_and2_1", lambda a, t: a & t),
-             "xor": ("sg13g2_xor2_1", lambda a, t: a ^ t)}
-
-    def find_injection(name, pin):
-        target = patched_sim.value(patched.instances[name][1][pin])
-        top = frozen.net(frozen.instances[name][1][pin])
-        members = exclusive_cone(name, pin)
-        candidates = sorted(new_cone(patched.instances[name][1][pin]), key=copy_cost)[:40]
-        best = None
-        for replaced in [top] + members[1:12]:
-            old = frozen_sim.value(replaced)
-            for net in candidates:
-                if best is not None and copy_cost(net) >= best[0]:
-                    break
-                value = patched_sim.value(net)
-                for operation, (master, function) in GATES.items():
-                    if np.array_equal(cone_value(top, set(members), replaced, function(old, value)), target):
-                        best = (copy_cost(net), replaced, operation, net)
-                        break
-        return best
-
-    for name in new_registers:
-        master, connections = patched.instances[name]
-        pins = {pin: realize(net, anchor_of(name)) for pin, net in connections.items()
-                if pin in cells[master].outputs}
-        created_instances[name] = (scan_twin.get(master, master), pins)
-        hints[name] = anchor_of(name)
-    injections = 0
-    for name, pin in changed:
-        if name in new_registers:
-            created_instances[name][1][pin] = realize(patched.instances[name][1][pin], anchor_of(name))
-            continue
-        found = find_injection(name, pin)
-        if found is None:
-            rewires.append((name, pin, realize(patched.instances[name][1][pin], anchor_of(name))))
-            continue
-        cost, replaced, operation, net = found
-        injections += 1
-        stem = re.sub(r"\W", "_", name).strip("_")
-        gate = f"{args.prefix}{operation}_{stem}_{pin}"
-        output = f"{args.prefix}net_{operation}_{stem}_{pin}"
-        created_instances[gate] = (GATES[operation][0], {"A": replaced, "B": realize(net, anchor_of(name)),
-                                                          "X": output})
-        hints[gate] = anchor_of(name)
-        report.append(f"  {name}.{pin}: {operation} of frozen net {replaced} with a copied cone of {cost}")
-        loads = [(name, pin)] if replaced == frozen.net(frozen.instances[name][1][pin]) else \
-            [load for load in frozen.loads[replaced]]
-        for load_name, load_pin in loads:
-            rewires.append((load_name, load_pin, output))
-    report.append(f"endpoints kept, one gate added: {injections}")
-
-    # Check: the frozen netlist with the change computes what the new one does
-    instances = {name: (master, dict(connections)) for name, (master, connections) in frozen.instances.items()}
-    for name, (master, pins) in created_instances.items():
-        instances[name] = (master, dict(pins))
-    for name, pin, target in rewires:
-        instances[name][1][pin] = target
-    edited = Netlist.edited(frozen, instances)
-    edited_sim = Simulation(edited, leaf_values)
-    mismatches = 0
-    checked = 0
-    for name, (master, connections) in patched.instances.items():
-        if not is_register(patched, name):
-            continue
-        for pin in cells[master].inputs:
-            if pin not in connections:
+        # Check: the frozen netlist with the change computes what the new one does
+        instances = {name: (master, dict(connections)) for name, (master, connections) in frozen.instances.items()}
+        for name, (master, pins) in created_instances.items():
+            instances[name] = (master, dict(pins))
+        for name, pin, target in rewires:
+            instances[name][1][pin] = target
+        edited = Netlist.edited(frozen, instances)
+        edited_sim = Simulation(edited, leaf_values)
+        mismatches = 0
+        checked = 0
+        for name, (master, connections) in patched.instances.items():
+            if not is_register(patched, name):
                 continue
-            checked += 1
-            if not np.array_equal(edited_sim.value(instances[name][1][pin]),
-                                  patched_sim.value(connections[pin])):
-                mismatches += 1
-                report.append(f"  MISMATCH at {name}.{pin}")
-    copied = len(created_instances) - len(new_registers)
-    report.append(f"copied or added cells   : {copied}")
-    report.append(f"reused frozen nets      : {len(reused)}")
-    report.append(f"rewired frozen pins     : {len(rewires)}")
-    report.append(f"simulated mismatches    : {mismatches} of {checked} register and block inputs")
+            for pin in cells[master].inputs:
+                if pin not in connections:
+                    continue
+                checked += 1
+                if not np.array_equal(edited_sim.value(instances[name][1][pin]),
+                                      patched_sim.value(connections[pin])):
+                    mismatches += 1
+                    lines.append(f"  MISMATCH at {name}.{pin}")
+        copied = len(created_instances) - len(new_registers)
+        lines.append(f"copied or added cells   : {copied}")
+        lines.append(f"reused frozen nets      : {len(reused)}")
+        lines.append(f"rewired frozen pins     : {len(rewires)}")
+        lines.append(f"simulated mismatches    : {mismatches} of {checked} register and block inputs")
+
+        return created_instances, hints, rewires, reused, edited, mismatches, lines, chosen
+
+    # Every changed endpoint is proved by SAT on the logic cones of both
+    # netlists. An added gate that fails the proof is refuted and the next one
+    # tried. After ATTEMPTS refutations an endpoint takes a full copy of its
+    # logic instead.
+    plain = set()
+    refuted = set()
+    attempts = defaultdict(int)
+    work = tempfile.mkdtemp(prefix="derive_change_")
+    while True:
+        created_instances, hints, rewires, reused, edited, mismatches, lines, chosen = build(plain, refuted)
+        roots = [(name, pin) for name, pin in changed]
+        left = [patched.instances[name][1][pin] for name, pin in roots]
+        right = [edited.instances[name][1][pin] for name, pin in roots]
+        if prove(patched, left, edited, right, work):
+            break
+        failing = [(name, pin) for (name, pin), one_left, one_right in zip(roots, left, right)
+                   if not prove(patched, [one_left], edited, [one_right], work)]
+        if not failing or set(failing) <= plain or any(name in new_registers for name, pin in failing):
+            sys.exit(f"derive_change: the change is not proved equal at {failing[:5]}")
+        for name, pin in failing:
+            attempts[(name, pin)] += 1
+            if chosen.get((name, pin)) is None or attempts[(name, pin)] >= ATTEMPTS:
+                plain.add((name, pin))
+            else:
+                refuted.add((name, pin, chosen[(name, pin)][1:]))
+        print(f"derive_change: {len(failing)} endpoints failed their proof, {len(refuted)} gates refuted, "
+              f"{len(plain)} endpoints copied")
+    report.extend(lines)
+    report.append(f"proved equal by SAT     : {len(changed)} changed register and block inputs")
 
     # Frozen cells that the change leaves without a load
     rewired = defaultdict(set)
@@ -771,16 +906,16 @@ def main():
             out.write(f"odb::dbNet_create $block {{{net}}}\n")
         out.write("\n# New cells\n")
         for instance, (master, pins) in sorted(created_instances.items()):
-            out.write(f"odb::dbInst_create $block [$db findMaster {master}] {{{instance}}}\n")
+            out.write(f"odb::dbInst_create $block [$db findMaster {master}] {{{escaped(instance)}}}\n")
             for pin, net in sorted(pins.items()):
-                out.write(f"connect_pin {{{instance}}} {pin} {{{net}}}\n")
+                out.write(f"connect_pin {{{escaped(instance)}}} {pin} {{{net}}}\n")
         out.write("\n# Where each new cell belongs: beside the endpoint whose logic it serves\n")
         out.write("set placement_hints {\n")
         for instance in sorted(created_instances):
             where = hints.get(instance)
             if where is None:
                 sys.exit(f"derive_change: no place for {instance}")
-            out.write(f"    {{{instance}}} {{{where[0]:.2f} {where[1]:.2f}}}\n")
+            out.write(f"    {{{escaped(instance)}}} {{{where[0]:.2f} {where[1]:.2f}}}\n")
         out.write("}\n")
         out.write("\n# Frozen pins moved to new logic\n")
         for name, pin, target in rewires:
