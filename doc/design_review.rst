@@ -2,6 +2,9 @@
 Design review
 =============
 
+1 Architecture of release 1.0
+=============================
+
 The following table holds the faults that the design review found in the
 architecture before design work, each with its failing case, severity, fix and
 the run or check that covers it.
@@ -162,3 +165,67 @@ the run or check that covers it.
        output, which covers the full response (at most 73 cycles at 31 taps),
        so ``out_data`` is zero before the gate closes.
      - ``mute`` run with W = 0
+
+
+2 Combiner clip status of release 1.1
+=====================================
+
+The plan of the CLIP register was reviewed against the requirements and the
+release 1.0 design, and the four faults in the following table were found and
+fixed before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - ``dac_data`` takes a clipped sample at edge 10,000, and a detect
+       registered after it reaches CLIP only at edge 10,001. A clear carried
+       out at 10,001 then leaves COUNT at 1 where the rule gives 0, and a read
+       at 10,001 returns one count too few.
+     - medium
+     - CLIP takes the combiner's unregistered saturation compare, ANDed with
+       the enable that the combiner's gate passes for that edge.
+     - RTL assertion in ``wola_clip_status`` that COUNT moves exactly at the
+       edge of a counted clip, active in every run of the patched top
+       testbench. A scratch copy with the detect registered one edge late
+       fails it in the ``fullscale``, ``core_reset``, ``reg_reset`` and
+       ``mbist`` runs. The CLIP reads at the port cannot see a lag of one edge.
+   * - ECO-2
+     - A register access is carried out at one edge of a window of about 120
+       core cycles, and ``reg_ack`` places that edge only to within about
+       six. The port cannot aim a clear at a clip, and both priorities give
+       the same range of COUNT.
+     - medium
+     - The clip wins, so the flag stays set and COUNT ends at 1. The
+       testbench accepts the range of COUNT that the clearing write's window
+       allows, and an RTL assertion checks the outcome at every edge where a
+       counted clip and a clear meet.
+     - ``fullscale`` run (a clear during carrier 3's continuous clip, with a
+       ranged read of COUNT) and the RTL assertion, which fires on a scratch
+       copy in which the clear wins. The mutant check runs without
+       assertions, so a mutant that inverts the priority would survive it.
+       None was drawn.
+   * - ECO-3
+     - The combiner's clock runs through memory BIST, so samples in flight
+       after ``mbist_en`` rises reach it, and saturated ones count.
+     - low
+     - CLIP is not specified from the edge that samples ``mbist_en`` = 1 until
+       the next core reset.
+     - ``mbist`` run (CLIP read before BIST, read without a check during BIST
+       and read as 0 after the core reset that follows it), interface
+       description, section 11
+   * - ECO-4
+     - 18 CLIP flops on the free-running clock would take about 0.08 mW at
+       idle, 0.08 points of the idle figure.
+     - low
+     - CLIP has a clock gate of its own on the free-running clock, enabled by
+       a counted clip or a clearing write.
+     - own idle power check on the ECO top (see the run record of the release
+       1.1 change), ``fullscale`` run, where a clear acts while every carrier
+       is muted and the combiner's clock is stopped
