@@ -1094,10 +1094,23 @@ Kind  Event
 06    ``mbist_en`` = arg1
 07    expected ``mbist_done`` and ``mbist_fail``, arg1 = {fail, done}
 08    end of run
+09    ranged register read, bits 31:16 of the data from arg2[31:16] to
+      arg1[31:16], bits 15:0 equal to arg1[15:0] under the mask arg2[15:0]
 ====  ==================================================================
 
 An IFFT model offers each sample, in order, at the first edge at or after its
 earliest cycle at which it holds a credit and ``ifft_ready`` is 1.
+
+The model takes an access to CLIP to be carried out at one edge between 8 core
+cycles after the earliest edge at which the host can raise its request and 122
+core cycles after the latest. A read of CLIP whose COUNT can differ between
+those edges is of kind 09, with the range of COUNT that they give, and its
+flags must be the same at all of them. Kind 09 and the CLIP content of the runs
+in section 13.2 belong to the testbench of release 1.1. The testbench of
+release 1.0 (tb/wola_tb.sv) has neither. ``make eco-sources`` applies the test
+patch in eco/, which adds them to a copy of the testbench and the model, and
+copies the regenerated cases of ``fullscale``, ``core_reset``, ``reg_reset``
+and ``mbist`` over the copy's cases.
 
 13.2 Runs
 ---------
@@ -1128,30 +1141,51 @@ Run                  Content                                                    
 ``numerology``       30 to 15 kHz and 15 to 30 kHz at a subframe start with the        DR-2, R2-4
                      widest windows, a numerology write late in the last symbol
                      before a boundary (deferred), WINDOW = 200 clamped
-``fullscale``        I = Q = 30,000 (DC) with FCW = 2^29, so outputs fall on           DR-6
-                     45-degree steps and saturate, the negative case at 135 degrees,
-                     halfband worst-case patterns and combiner saturation
+``fullscale``        I = Q = 30,000 (DC) with FCW = 2^29, so outputs fall on           DR-6, ECO-1,
+                     45-degree steps and saturate, the negative case at 135 degrees,   ECO-2, ECO-4
+                     halfband worst-case patterns and combiner saturation. CLIP
+                     (release 1.1): a clear during carrier 3's continuous clip with a
+                     kind 09 read after it, D_I and D_Q saturated alone and
+                     together, each read and then cleared in part, outputs at
+                     exactly 32,767 and -32,768, which do not count, and one step
+                     beyond, COUNT held at 0xFFFF, and a clear while every carrier
+                     is muted and the combiner's clock is stopped
 ``underflow``        late samples (two of them sample 0), a missing and an early       DR-7
                      first flag on every carrier, discards ended by a first flag,
                      realignment at the next symbol, STATUS read and cleared
-``core_reset``       ``rst_n`` alone, twice in mid-traffic and once idle, with a read   DR-10, R2-2
-                     and a write in flight at assertion (both carried out on the
+``core_reset``       ``rst_n`` alone, twice in mid-traffic and once idle, with a read   DR-10, R2-2,
+                     and a write in flight at assertion (both carried out on the        ECO-1
                      reset state), an access issued during the reset, exactly 256
-                     credits after it, traffic again after reconfiguration
+                     credits after it, traffic again after reconfiguration. CLIP
+                     (release 1.1): a further core reset in mid-traffic while
+                     carrier 2 (GAIN 0xFFFF) saturates both rails, a kind 09 read
+                     before it while COUNT rises, and a read raised in the first
+                     ``reg_clk`` cycle after its release, which returns 0. The run
+                     fails if no access is raised in that cycle
 ``core_reset_scan``  the ``core_reset`` case with ``scan_mode`` raised (``scan_en`` =  scan reset
                      0) while the first core reset is held. After each release in      bypass
                      scan mode ``ifft_ready`` and every carrier's first credit must
                      come two edges earlier than after the functional release at
-                     the start
+                     the start. In release 1.1 it holds the CLIP content of
+                     ``core_reset``
 ``reg_reset``        ``reg_rst_n`` alone in mid-traffic, traffic unchanged, a write    reset of one
-                     issued during it and carried out in the first ``reg_clk`` cycle   domain alone
-                     after release, writes that the register map ignores
+                     issued during it and carried out in the first ``reg_clk`` cycle   domain alone,
+                     after release, writes that the register map ignores. CLIP         ECO-1
+                     (release 1.1): carrier 2 (GAIN 0xFFFF) saturates in a burst
+                     before the reset and in one across it, CLIP is read before
+                     and after it with COUNT kept and still counting, a write of
+                     the bits that do not clear is ignored, and a write of all
+                     ones clears it
 ``ramp_load``        reloads of the other numerology's ramp half during traffic, read  ramp port
                      back, then a switch to it at the next subframe                    against window
                                                                                        reads
-``mbist``            ``mbist_en`` raised during traffic and dropped early, then both   DR-10, BIST
-                     passes, ``mbist_done`` without ``mbist_fail``, BIST register
-                     read, then ``rst_n``, ramp tables read as zeros, traffic again
+``mbist``            ``mbist_en`` raised during traffic and dropped early, then both   DR-10, BIST,
+                     passes, ``mbist_done`` without ``mbist_fail``, BIST register      ECO-1, ECO-3
+                     read, then ``rst_n``, ramp tables read as zeros, traffic again.
+                     CLIP (release 1.1): carrier 2 (GAIN 0xFFFF) saturates before
+                     BIST, CLIP is read before BIST, read with mask 0 (not
+                     checked) during the first BIST, and read as 0 after
+                     ``rst_n``
 ===================  ================================================================  ==============
 
 13.3 Partition testbench
