@@ -502,8 +502,10 @@ The fields are given in the following table.
    * - CLIP
      - [31:16]
      - COUNT
-     - output samples in which ``D_I`` or ``D_Q`` saturated (specification,
-       section 3.8), holds at 0xFFFF
+     - samples in which ``D_I`` or ``D_Q`` saturates, one for each such sample
+       that ``dac_data`` takes at an edge where the combiner's clock runs,
+       whether or not ``dac_valid`` is 1 (specification, section 3.8), holds
+       at 0xFFFF
    * - CLIP
      - [2]
      - CLEAR_COUNT
@@ -511,11 +513,13 @@ The fields are given in the following table.
    * - CLIP
      - [1]
      - CLIP_Q
-     - sticky, set when ``D_Q`` saturates, write 1 to clear
+     - sticky, set by a counted sample in which ``D_Q`` saturates, write 1 to
+       clear
    * - CLIP
      - [0]
      - CLIP_I
-     - sticky, set when ``D_I`` saturates, write 1 to clear
+     - sticky, set by a counted sample in which ``D_I`` saturates, write 1 to
+       clear
    * - CTRL
      - [15:8]
      - WINDOW
@@ -559,11 +563,13 @@ zeros. CTRL and NCO_FCW take effect by the latching rule of the specification,
 section 2.3, GAIN as soon as the write is carried out, and TIMING at the next
 frame strobe.
 
-A write to CLIP acts only on the bits written as 1, so 0x4 clears COUNT alone
-and 0x3 clears both flags alone. The write acts in the cycle in which it is
-carried out, also while the combiner's clock is stopped. A read returns the
-flags and COUNT of one edge. The flops of CLIP are in the top's core scan
-chains, so in ``shift`` they hold scan data.
+The samples that COUNT counts include those still in flight after a
+restarting strobe, which ``dac_data`` takes while ``dac_valid`` is 0
+(section 6). A write to CLIP acts only on the bits written as 1, so 0x4 clears
+COUNT alone and 0x3 clears both flags alone. The write acts in the cycle in
+which it is carried out, also while the combiner's clock is stopped. A read
+returns the flags and COUNT of one edge. The flops of CLIP are in the top's
+core scan chains, so in ``shift`` they hold scan data.
 
 
 4 Register port
