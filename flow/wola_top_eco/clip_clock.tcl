@@ -11,39 +11,47 @@ set gate     [$block findInst u_clip_status.u_clip_gate.u_cell]
 set gate_net [[$gate findITerm GCLK] getNet]
 set group_size 6
 
-# The gate takes its clock from a buffer of its own beside the tree's leaf
-# buffer that the change list named, on that buffer's input net. The leaf's
-# own sink, the register file's gate, then keeps its arrival: with the CLIP
-# gate on the leaf net, the register file launched 23 ps later and the read
-# path to core_rdata lost that much.
+# The gate takes its clock from the nearest leaf of the free-running clock's
+# tree that has room under the fanout limit. The change list's pick, the
+# nearest net of equal value, can be a trunk of the tree, and a load there
+# delays every register below it: on clknet_2_0_0_clk the register file
+# launched 49 ps later.
+set gate_place [$gate getLocation]
 set clock_pin  [$gate findITerm CLK]
-set leaf_net   [$clock_pin getNet]
-set leaf_buffer ""
-foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set leaf_buffer [$iterm getInst]
+set leaf_net   ""
+set nearest    ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]]} {
+        continue
+    }
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {$sinks >= 7} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - [lindex $gate_place 0]) + abs($y - [lindex $gate_place 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest  $distance
+                set leaf_net $net
+            }
+        }
     }
 }
-if {$leaf_buffer eq ""} {
-    error "clip_clock.tcl: [$leaf_net getName] has no driver"
+if {$leaf_net eq ""} {
+    error "clip_clock.tcl: no leaf of the clock tree has room for the CLIP gate"
 }
-set parent_net [[$leaf_buffer findITerm A] getNet]
-set root       [odb::dbInst_create $block [$leaf_buffer getMaster] u_clip_status.clkbuf_root]
-set root_net   [odb::dbNet_create $block u_clip_status.clknet_root]
-$root_net setSigType CLOCK
-foreach net [list $leaf_net $parent_net] {
-    lappend clock_holds [$net isDoNotTouch]
-    $net setDoNotTouch 0
-}
+set old_net [$clock_pin getNet]
+set held [$old_net isDoNotTouch]
+$old_net setDoNotTouch 0
 $clock_pin disconnect
-[$root findITerm A] connect $parent_net
-[$root findITerm X] connect $root_net
-$clock_pin connect $root_net
-foreach net [list $leaf_net $parent_net] held $clock_holds {
-    $net setDoNotTouch $held
-}
-$root setLocation {*}[$leaf_buffer getLocation]
-$root setPlacementStatus PLACED
+$old_net setDoNotTouch $held
+set held [$leaf_net isDoNotTouch]
+$leaf_net setDoNotTouch 0
+$clock_pin connect $leaf_net
+$leaf_net setDoNotTouch $held
+puts "clip_clock.tcl: the gate hangs on [$leaf_net getName], [expr {$nearest / 1000.0}] um from its driver"
 
 set sinks {}
 foreach iterm [$gate_net getITerms] {

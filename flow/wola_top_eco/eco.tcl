@@ -7,6 +7,25 @@ load_design eco_start.odb eco_start.sdc
 source $::env(FASTROUTE_TCL)
 
 set block   [ord::get_db_block]
+
+# Setup slack at each frozen net's driver, on the frozen top's extracted
+# wires, before the change touches the timing. The taps on frozen nets are
+# chosen by it.
+read_spef $::env(RESULTS_DIR)/eco_start.spef
+array set frozen_slack {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set frozen_slack([$net getName]) [get_property $pin slack_max]
+            }
+        }
+    }
+}
 set scripts [file dirname [info script]]
 
 # -----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ set db             [ord::get_db]
 set repeater_pitch 600.0
 set long_net       800.0
 set near_driver    300.0
+set tap_slack      2.5
 set dbu            [$block getDbUnitsPerMicron]
 
 # A pin's place, which for a partition's pin is on its edge, not at its origin
@@ -26,11 +27,53 @@ proc pin_point {iterm} {
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Frozen nets that new cells read. The new loads move behind buffers of their
-# own beside the driver, in groups of at most 8, so that a frozen net gains
-# one short branch for each group and its own paths keep their timing. Loads
-# on the bridge's decode nets cost a frozen path 0.74 ns before this. The one
-# gate that joins the change to a read data bit stays on its frozen net.
+# Partitions, on whose area no repeater can stand
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+
+# A point on a partition moves to the nearest place beside it.
+proc beside_blocks {x y blocks} {
+    foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] [expr {$x0 - 5.0}] $y] \
+                            [list [expr {$x1 - $x}] [expr {$x1 + 5.0}] $y] \
+                            [list [expr {$y - $y0}] $x [expr {$y0 - 5.0}]] \
+                            [list [expr {$y1 - $y}] $x [expr {$y1 + 5.0}]]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+# Setup slack of a frozen net's driver before the change (eco.tcl)
+proc frozen_net_slack {net} {
+    if {![info exists ::frozen_slack([$net getName])]} {
+        return 1e30
+    }
+    set slack $::frozen_slack([$net getName])
+    if {![string is double -strict $slack]} {
+        return 1e30
+    }
+    return $slack
+}
+
+# Frozen nets that new cells read. Where the new loads lie far from the
+# driver, would take the net past Liberty's fanout of 8, or load a net with
+# less than tap_slack ns of setup slack, they move behind buffers of their
+# own beside the driver, in groups of at most 8, so that the frozen net gains
+# one short branch for each group. Loads on the bridge's decode nets cost a
+# frozen path 0.74 ns without this. Other near loads stay on the net, since a
+# buffer for each of them crowds the bridge, whose routing then moves frozen
+# neighbours: a tap on every net cost the read path to core_rdata 0.19 ns.
+# The one gate that joins the change to a read data bit stays on its frozen
+# net.
 set taps 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![info exists ::frozen_pins([$net getName])]} {
@@ -53,6 +96,17 @@ foreach net [$block getNets] {
         continue
     }
     set origin [pin_point $driver]
+    set far 0
+    foreach load $new_loads {
+        lassign [pin_point $load] x y
+        if {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]) > $near_driver} {
+            set far 1
+        }
+    }
+    set critical [expr {[frozen_net_slack $net] < $tap_slack}]
+    if {!$far && !$critical && [llength [$net getITerms]] <= 9} {
+        continue
+    }
     for {set first 0} {$first < [llength $new_loads]} {incr first 8} {
         set group [lrange $new_loads $first [expr {$first + 7}]]
         set name "eco_tap_$taps"
@@ -133,14 +187,17 @@ foreach net $long_nets {
     set far_x [expr {$far_x / [llength $far]}]
     set far_y [expr {$far_y / [llength $far]}]
 
-    # The corner stands in the east band, on the row of the north band end.
+    # The path turns once, on the row of the far end: CLIP's bits rise along
+    # the east band and run west along the north band to the bridge.
     if {$driver_x > $far_x} {
-        set corner [list $driver_x $far_y]
+        set path [list [list $driver_x $driver_y] [list $driver_x $far_y] [list $far_x $far_y]]
     } else {
-        set corner [list $far_x $driver_y]
+        set path [list [list $driver_x $driver_y] [list $far_x $driver_y] [list $far_x $far_y]]
     }
-    set path [list [list $driver_x $driver_y] $corner [list $far_x $far_y]]
-    set length [expr {abs($driver_x - $far_x) + abs($driver_y - $far_y)}]
+    set length 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
     set count [expr {int(floor($length / $repeater_pitch))}]
 
     # The bridge's registers are clocked about 0.6 ns after CLIP's at the
@@ -154,17 +211,17 @@ foreach net $long_nets {
     set upstream $net
     for {set index 1} {$index <= $count} {incr index} {
         set distance [expr {$index * $length / ($count + 1)}]
-        set leg [expr {abs([lindex $corner 0] - $driver_x) + abs([lindex $corner 1] - $driver_y)}]
-        if {$distance <= $leg} {
-            set share [expr {$leg > 0 ? $distance / $leg : 0.0}]
-            set x [expr {$driver_x + $share * ([lindex $corner 0] - $driver_x)}]
-            set y [expr {$driver_y + $share * ([lindex $corner 1] - $driver_y)}]
-        } else {
-            set rest [expr {$length - $leg}]
-            set share [expr {($distance - $leg) / $rest}]
-            set x [expr {[lindex $corner 0] + $share * ($far_x - [lindex $corner 0])}]
-            set y [expr {[lindex $corner 1] + $share * ($far_y - [lindex $corner 1])}]
+        foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+            set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            if {$distance <= $leg} {
+                set share [expr {$leg > 0 ? $distance / $leg : 0.0}]
+                set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+                set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+                break
+            }
+            set distance [expr {$distance - $leg}]
         }
+        lassign [beside_blocks $x $y $blocks] x y
         set name "[$net getName]_repeater_$index"
         set master [expr {$index == $count ? $last_master : "sg13g2_buf_4"}]
         set repeater [odb::dbInst_create $block [$db findMaster $master] $name]

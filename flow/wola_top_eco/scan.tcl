@@ -3,10 +3,13 @@
 # =============================================================================
 
 # The new flops are scan flops from the change list, with their scan pins
-# open. They join the top clk chain at the combiner's flop that their logic
-# reads most, between it and its successor, in the order of their names.
+# open. They join the top clk chain at the combiner's flop beside which they
+# are placed, between it and its successor, in the order of their names.
 set block     [ord::get_db_block]
-set entry     [$block findInst {u_combiner.scaled_i[19]$_DFF_PP0_}]
+set entry     [$block findInst {u_combiner.product_i\[1\]\[26\]$_DFF_PP0_}]
+if {$entry eq "NULL"} {
+    error "scan.tcl: no chain entry flop"
+}
 set entry_out [[$entry findITerm Q] getNet]
 set scan_enable [[$entry findITerm SCE] getNet]
 

@@ -57,8 +57,9 @@ synth-eco: $(ECO_TOP)/synth/synth.v
 # -----------------------------------------------------------------------------
 # Change list against the frozen routed top
 # -----------------------------------------------------------------------------
-# New CLIP cells start beside the combiner's last sum register.
-ECO_ANCHOR := u_combiner.scaled_i[19]$$_DFF_PP0_
+# New CLIP cells start at the north end of the combiner in the east band,
+# nearest the bridge that reads them.
+ECO_ANCHOR := u_combiner.product_i[1][26]$$_DFF_PP0_
 
 $(ECO_TOP)/change.tcl: $(ECO_TOP)/synth/synth.v $(TOP)/final.def scripts/eco/derive_change.py
 	python3 scripts/eco/derive_change.py --frozen $(TOP)/final.v --frozen-def $(TOP)/final.def \
@@ -88,6 +89,7 @@ $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds &: $(ECO_TOP)/layou
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
 	$(eco_flow) run RUN_SCRIPT=$(abspath flow/wola_top_eco/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	  ECO_CHANGE_LIST=$(abspath $(ECO_TOP)/change.tcl) > $(ECO_TOP)/eco.log 2>&1 \
 	  || { tail -n 40 $(ECO_TOP)/eco.log; exit 1; }
