@@ -28,6 +28,38 @@ keep   = ["placement", "pins", "pin_order", "outline"]
 reason = "the clip status is a functional change on the routed release 1.0 top, so every frozen cell, pin and the outline stay"
 
 # -----------------------------------------------------------------------------
+# Goals of the ECO
+# -----------------------------------------------------------------------------
+# Synthesis gives the change 139 cells. The change list adds 152 (one gate at
+# each of the 18 read data bits, CLIP and its logic), and the layout stage
+# taps, repeaters, clock buffers and repair about 110 more; 400 bounds a
+# change list that copied frozen logic instead of reading it.
+[[goal]]
+figure = "cells_added"
+max    = 400
+
+# Every frozen cell keeps its place and none is removed or resized: new cells
+# go into free sites only, and repair touches new cells alone.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# About 110 frozen nets gain or lose pins and are routed again. The router
+# also moves frozen neighbours out of the new wires' way, about 650 nets on
+# the trial layouts; 1,000 bounds a route that spread further.
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
