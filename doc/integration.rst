@@ -7,8 +7,17 @@ placed instances of the hard partition ``wola_carrier``. The IFFT block abuts
 its west edge, the DAC serializer sits across a channel from its east edge,
 and the register host, the frame strobe, the clocks, the resets and the test
 pins connect on its north edge. These notes give what the chip must provide
-around it. Every figure is taken from the layout and the runs of release run
-r10 (runs/r10_release.rst).
+around it.
+
+Release 1.1 is the routed top of release 1.0 with one functional change, the
+combiner's clip status register CLIP at top address 0x003 (interface
+description, register map), made as an ECO on the frozen layout. The
+outline, the pins and their order, the supply taps and the place of every
+release 1.0 cell are unchanged, which the sign-off command's frozen check
+confirms, and the partitions are those of release 1.0. The figures below are
+taken from release run r10 (runs/r10_release.rst) where the change leaves
+them as they were, and otherwise from the ECO's runs (runs/r11_eco.rst and
+runs/r12_release.rst), which the text names.
 
 
 1 Outline and pins
@@ -244,12 +253,32 @@ to 15 are the four chains of each partition (bit 4C + j is chain j of
 ``scan_en`` = 1, and the scan pins have 10 ns each way. In functional use the
 chip ties ``scan_mode`` and ``scan_en`` to 0.
 
+The 18 CLIP flops of release 1.1 are in chain 18, after the combiner's flop
+``u_combiner.product_i[1][26]``, in the order of their names (COUNT bits 0 to
+15, then ``flag_i`` and ``flag_q``). The top's chains are given in the
+following table, as the scan shift check traced them on the final netlists.
+
+=====  =========  ====================  ====================
+Bit    Clock      Release 1.0 length    Release 1.1 length
+=====  =========  ====================  ====================
+16     ``clk``    629                   629
+17     ``clk``    629                   629
+18     ``clk``    629                   647
+19     ``clk``    626                   626
+20     reg_clk    86                    86
+=====  =========  ====================  ====================
+
+A test program for release 1.0 shifts one chain 18 patterns short on
+release 1.1 and must be regenerated from the release 1.1 netlist.
+
 
 9 Hand-off views
 ================
 
 ``make handoff`` writes the views of both levels under build/handoff/, one
-folder for each level, from the routed layouts and the sign-off runs. It
+folder for each level, from the routed layouts and the sign-off runs. The
+top's folder of release 1.1 comes from the ECO top (build/wola_top_eco and its
+run build/signoff/wola_top_eco). It
 rebuilds neither, and it stops when an input or a view is missing. The views
 are listed in the following table.
 
@@ -320,12 +349,13 @@ Variable                     Default
 ===========================  ==============================================
 ``HANDOFF_DIR``              build/handoff
 ``HANDOFF_CARRIER_BUILD``    build/wola_carrier (GDS, final_views/)
-``HANDOFF_TOP_BUILD``        build/wola_top (GDS, final_views/)
+``HANDOFF_TOP_BUILD``        build/wola_top_eco (GDS, final_views/)
 ``HANDOFF_CARRIER_SIGNOFF``  build/signoff/wola_carrier
-``HANDOFF_TOP_SIGNOFF``      build/signoff/wola_top
-``HANDOFF_POWER_DIR``        build/power
-``HANDOFF_BIST_DIR``         build/checks/bist_netlist
-``HANDOFF_SCAN_LOG``         build/checks/scan/run0.log
+``HANDOFF_TOP_SIGNOFF``      build/signoff/wola_top_eco
+``HANDOFF_POWER_DIR``        build/power_eco
+``HANDOFF_BIST_DIR``         build/checks_eco/bist_netlist
+``HANDOFF_SCAN_LOG``         build/checks_eco/scan/run0.log
+``HANDOFF_IDLE_WINDOW_LOG``  build/sim_eco/verilated_test_idle.log
 ``HANDOFF_SDC_DIR``          constraints
 ===========================  ==============================================
 

@@ -180,3 +180,24 @@ $(ECO_VIEWS) &: $(ECO_TOP)/final.def $(TOP_VIEW_SCRIPTS) $(CARRIER_VIEWS)
 	  || { echo "constraint faults in the view logs (above)"; exit 1; }
 
 eco-views: $(ECO_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Paths into and out of CLIP
+# -----------------------------------------------------------------------------
+# The worst setup path at the slow corner and hold path at the fast one, on
+# the netlist and parasitics of the ECO's sign-off run, for the run record
+ECO_SIGNOFF := $(BUILD)/signoff/wola_top_eco
+CLIP_PATHS  := $(ECO_TOP)/clip_paths
+
+# $(call clip_paths,CORNER,RC,CHECK)
+clip_paths = CLIP_CORNER=$(1) CLIP_CHECK=$(3) \
+	CLIP_LIBS="$(LIBS_$(1)) $(CARRIER_VIEW_DIR)/wola_carrier_$(1).lib" \
+	CLIP_NETLIST=$(ECO_SIGNOFF)/layout/final.v CLIP_SPEF=$(ECO_SIGNOFF)/parasitics/$(2).spef \
+	CLIP_SDC=constraints/wola_top_func.sdc \
+	sta -no_init -exit scripts/eco/clip_paths.tcl > $(CLIP_PATHS)/$(1)_$(3).rpt 2>&1 \
+	|| { tail -n 20 $(CLIP_PATHS)/$(1)_$(3).rpt; exit 1; }; grep '^PATH' $(CLIP_PATHS)/$(1)_$(3).rpt
+
+clip-paths:
+	mkdir -p $(CLIP_PATHS)
+	$(call clip_paths,slow,slow_1p08V_125C,max)
+	$(call clip_paths,fast,fast_1p32V_m40C,min)
