@@ -35,3 +35,23 @@ wola_top,setup_slack_ns,0.233204
 wola_top,synth_cells,18802
 wola_top,timed_endpoints,25622
 wola_top,wire_length_um,2.51128e+06
+wola_top_eco,bench_cycles,92319
+wola_top_eco,bench_idle_end_ns,386234
+wola_top_eco,bench_idle_start_ns,176037
+wola_top_eco,bench_latency_cycles,43
+wola_top_eco,bench_output_samples_per_cycle,1
+wola_top_eco,bench_workload_end_ns,751540
+wola_top_eco,bench_workload_start_ns,524596
+wola_top_eco,cell_area_um2,393112
+wola_top_eco,core_area_um2,5.15894e+06
+wola_top_eco,die_area_um2,5.21078e+06
+wola_top_eco,excepted_endpoints,5798
+wola_top_eco,exceptions,21
+wola_top_eco,hold_slack_ns,0.102807
+wola_top_eco,max_delays_ns,8.138
+wola_top_eco,period_ns,8.138
+wola_top_eco,power_mw,119.807
+wola_top_eco,setup_slack_ns,0.187045
+wola_top_eco,synth_cells,18941
+wola_top_eco,timed_endpoints,25787
+wola_top_eco,wire_length_um,2.57622e+06
