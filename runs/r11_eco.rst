@@ -84,24 +84,32 @@ the layout (about 5 minutes each), and the layout stage is repeatable: the
 make build and the last trial gave the same DEF (sha256 5ba04a2b...). The
 following table gives each trial, its change and what it showed.
 
-==  ===========================================  ==========  ========  ======================================
-#   Change                                       Setup, ns   Hold, ns  Finding
-==  ===========================================  ==========  ========  ======================================
-1   CLIP beside the sum registers (y = 1,137),   -4.295      -0.245    frozen decode nets carried 535 fF to
-    change list placed by endpoint, no taps                            the far CLIP logic, 6.5 ns slew
-2   logic placed where its inputs are, taps on   +0.0005     +0.018    new near loads on the bridge's state
-    far or crowded nets, repeaters, repair on                          decode cost a frozen path 0.74 ns;
-    new cells                                                          CLIP clocked 0.6 ns before the bridge
-3   taps on every read net, delay cell towards   +0.165      +0.103    passed these checks, but the whole run
-    the bridge                                                         failed equivalence (below)
-4   change list proved by SAT                    +0.191      +0.103    slew 2.513 ns (limit 2.507) on a
+===  ==========================================  ==========  ========  ======================================
+No.  Change                                      Setup, ns   Hold, ns  Finding
+===  ==========================================  ==========  ========  ======================================
+1    CLIP beside the sum registers (y = 1,137),  -4.295      -0.245    frozen decode nets carried 535 fF to
+     change list placed by endpoint, no taps                           the far CLIP logic, 6.5 ns slew
+2    logic placed where its inputs are, taps on  +0.0005     +0.018    new near loads on the bridge's state
+     far or crowded nets, repeaters, repair on                         decode cost a frozen path 0.74 ns;
+     new cells                                                         CLIP clocked 0.6 ns before the bridge
+3    taps on every read net, delay cell towards  +0.165      +0.103    passed these checks, but the whole run
+     the bridge                                                        failed equivalence (below)
+4    change list proved by SAT                   +0.191      +0.103    slew 2.513 ns (limit 2.507) on a
                                                                        frozen east-band net moved by the
                                                                        new wires beside it
-5   CLIP at the north end of the band            +0.040      +0.103    a trunk of the clock tree took the
-                                                                       CLIP gate; taps crowded the bridge
-6   taps only on far, crowded or critical        +0.187      +0.103    kept
-    (< 2.5 ns) nets, gate on a clock leaf
-==  ===========================================  ==========  ========  ======================================
+5    CLIP at the north end of the band, its      +0.053      +0.103    the gate's clock came from a trunk of
+     gate on a buffer of its own                                       the tree, and the register file
+                                                                       launched 49 ps later
+6    the gate on the nearest clock leaf with     +0.040      +0.103    taps on every read net crowded the
+     room                                                              bridge: the read mux path to
+                                                                       ``core_rdata[2]`` lost 0.19 ns
+7    taps only on far or crowded nets            +0.018      +0.103    ``core_rdata[2]`` back to +0.234, but
+                                                                       the state decode's new loads cost the
+                                                                       path to ``gain[54]``
+8    taps also on nets with under 1.5 ns of      +0.044      +0.103    the session's slack reads about
+     setup slack                                                       0.5 ns above sign-off's
+9    taps on nets with under 2.5 ns              +0.187      +0.103    kept
+===  ==========================================  ==========  ========  ======================================
 
 The whole sign-off of trial 3 failed four ways, each fixed before trial 4:
 
