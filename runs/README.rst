@@ -30,6 +30,9 @@ r10    wola_carrier  release, PASS         +0.678   0      +0.087  0         0  
 r10    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
 r10    wola_carrier  release check, PASS   +0.678   0      +0.087  -         -      -
 r10    wola_top      release check, PASS   +0.233   0      +0.103  -         -      -
+r11    wola_top_eco  ECO, first trial      -4.295   -840   -0.245  -         -      -
+r11    wola_top_eco  ECO, last trial       +0.187   0      +0.103  -         -      -
+r11    wola_top_eco  sign-off, PASS        +0.187   0      +0.103  0         0      393,112
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -57,3 +60,6 @@ The records are:
 * r10_release_check.rst: release 1.0 rebuilt and signed off from a clean
   clone of commit 1257c99 with the locked limits beside it, the lock check
   included
+* r11_eco.rst: the clip status change as an ECO on the routed top: the
+  change list proved by SAT, the layout stage and its trials, and the ECO
+  top's first whole sign-off
