@@ -393,7 +393,9 @@ where ``dac_data`` takes it, whether one rail or both saturate. At that edge
 COUNT rises by 1, unless it holds at 0xFFFF, and CLIP_I or CLIP_Q is set for
 each rail that saturates. Nothing counts at an edge where the combiner's clock
 is stopped (section 8.3), although its saturation stage still holds the last
-sample, so a held sample is never counted twice. CLIP has a clock gate of its
+sample, so a held sample is never counted twice. A sample counts whether or
+not ``dac_valid`` is 1, so samples still in flight after a restarting strobe
+count. CLIP has a clock gate of its
 own on the free-running clock, enabled by a counted sample or a clearing write.
 A read returns the flags and COUNT of the same edge.
 
