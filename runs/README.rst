@@ -33,6 +33,9 @@ r10    wola_top      release check, PASS   +0.233   0      +0.103  -         -  
 r11    wola_top_eco  ECO, first trial      -4.295   -840   -0.245  -         -      -
 r11    wola_top_eco  ECO, last trial       +0.187   0      +0.103  -         -      -
 r11    wola_top_eco  sign-off, PASS        +0.187   0      +0.103  0         0      393,112
+r12    wola_carrier  release, PASS         +0.678   0      +0.087  0         0      472,015
+r12    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
+r12    wola_top_eco  release, PASS         +0.187   0      +0.103  0         0      393,112
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -63,3 +66,6 @@ The records are:
 * r11_eco.rst: the clip status change as an ECO on the routed top: the
   change list proved by SAT, the layout stage and its trials, and the ECO
   top's first whole sign-off
+* r12_release.rst: release 1.1, the partition, the frozen top and the ECO
+  top at the release bars from a clean clone, the own checks on the ECO top
+  and the hand-off
