@@ -167,7 +167,7 @@ the vertical channel. Each west and east tap is the 10 um at the die edge of a
 of the vertical channel by one array of 30 TopVia2 cuts. The taps and the
 current that each delivers at 1.25 times peak power (149.7 mW, workload
 window, typical corner) are given in the following table, from the flat grid
-analysis of both levels (``make check-taps``).
+analysis of both levels on the ECO top in r12 (``make check-taps``).
 
 ======  ======  =====================  ========================  =========
 Rail    Edge    x, um                  y, um                     Current
@@ -175,16 +175,16 @@ Rail    Edge    x, um                  y, um                     Current
 VDD     west    0.00 to 10.00          211.56 to 230.56          31.05 mA
 VDD     west    0.00 to 10.00          1,747.56 to 1,766.56      29.55 mA
 VDD     east    2,535.12 to 2,545.12   211.56 to 230.56          28.94 mA
-VDD     east    2,535.12 to 2,545.12   1,747.56 to 1,766.56      27.83 mA
-VDD     north   1,198.10 to 1,205.10   2,027.36 to 2,047.36      7.38 mA
+VDD     east    2,535.12 to 2,545.12   1,747.56 to 1,766.56      27.85 mA
+VDD     north   1,198.10 to 1,205.10   2,027.36 to 2,047.36      7.39 mA
 VSS     west    0.00 to 10.00          241.56 to 260.56          28.17 mA
-VSS     west    0.00 to 10.00          1,717.56 to 1,736.56      26.88 mA
-VSS     east    2,535.12 to 2,545.12   241.56 to 260.56          29.48 mA
-VSS     east    2,535.12 to 2,545.12   1,717.56 to 1,736.56      28.99 mA
-VSS     north   1,210.10 to 1,217.10   2,027.36 to 2,047.36      11.22 mA
+VSS     west    0.00 to 10.00          1,717.56 to 1,736.56      26.89 mA
+VSS     east    2,535.12 to 2,545.12   241.56 to 260.56          29.49 mA
+VSS     east    2,535.12 to 2,545.12   1,717.56 to 1,736.56      29.01 mA
+VSS     north   1,210.10 to 1,217.10   2,027.36 to 2,047.36      11.23 mA
 ======  ======  =====================  ========================  =========
 
-Each rail carries 124.7 mA in all. The chip's pad-fed core ring must reach
+Each rail carries 124.8 mA in all. The chip's pad-fed core ring must reach
 every tap in TopMetal2 over the whole pin shape. The block's static drop
 limit, 2% of 1.2 V per rail at 1.25 times peak power, is counted from taps
 held at one potential, and the block uses 0.42% of it (VSS, 5.08 mV). The drop
