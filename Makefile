@@ -66,7 +66,12 @@ json_field = $(shell python3 -c 'import json, sys, functools; \
   value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
   print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2) 2>/dev/null)
 
-CARRIER_RTL   := $(call json_field,designs/wola_carrier.json,files)
+# A second partition (release 1.2) reuses the partition's rules with its own
+# design file, flow folder and build folder given on make's command line.
+CARRIER_DESIGN ?= designs/wola_carrier.json
+CARRIER_CONFIG ?= flow/wola_carrier/config.mk
+
+CARRIER_RTL   := $(call json_field,$(CARRIER_DESIGN),files)
 TOP_RTL       := $(call json_field,designs/wola_top.json,files)
 BENCH_TOP     := $(call json_field,designs/wola_top.json,bench top)
 BENCH_FILES   := $(call json_field,designs/wola_top.json,bench files)
@@ -75,7 +80,7 @@ CASE_FILES     = $(shell find tests/cases -type f 2>/dev/null | sort)
 
 CARRIER_SDC   := constraints/wola_carrier.sdc
 TOP_SDC       := constraints/wola_top.sdc
-CARRIER_FLOW_FILES = $(shell find flow/wola_carrier -type f 2>/dev/null | sort)
+CARRIER_FLOW_FILES = $(shell find flow/wola_carrier $(dir $(CARRIER_CONFIG)) -type f 2>/dev/null | sort -u)
 # The top's view scripts run on the finished layout and are no input of it.
 TOP_VIEW_SCRIPTS   := flow/wola_top/timing_view.tcl flow/wola_top/abstract.tcl
 TOP_FLOW_FILES     = $(filter-out $(TOP_VIEW_SCRIPTS),$(shell find flow/wola_top -type f 2>/dev/null | sort))
@@ -210,7 +215,7 @@ CARRIER_PLACE_INPUTS = $(CARRIER)/synth/synth.v tools/tools.mk tools/export_layo
 # own log. The netlist and constraints are copied in as the flow's synthesis
 # results, which the calls keep.
 # $(call carrier_flow,LOG,TARGETS)
-carrier_flow = $(call flow_make,flow/wola_carrier/config.mk,$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
+carrier_flow = $(call flow_make,$(CARRIER_CONFIG),$(CARRIER)/flow,wola_carrier,$(CARRIER)/synth/synth.v) \
 	$(call flow_keep_netlist,$(CARRIER_RESULTS)) $(2) > $(1) 2>&1 \
 	|| { tail -n 40 $(1); exit 1; }
 
@@ -305,7 +310,7 @@ check-floorplan: $(CARRIER)/legal.def
 	  test $$status -eq 1 || { echo "the check did not fail on the planted faults (exit $$status)"; exit 1; }
 	python3 $(FLOORPLAN_BAD)/make_bad_def.py --expect $(BUILD)/floorplan_bad.log
 	python3 scripts/check_floorplan.py --level partition --def $(CARRIER)/legal.def \
-	  --config flow/wola_carrier/config.mk --lef $(FLOORPLAN_LEFS)
+	  --config $(CARRIER_CONFIG) --lef $(FLOORPLAN_LEFS)
 
 # The top, by side per interface, with the partitions' own chains
 check-floorplan-top: $(TOP)/placed.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
@@ -471,17 +476,18 @@ signoff: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v route-top route-eco $(BUI
 own-checks:
 	$(MAKE) -k -j1 $(OWN_CHECKS)
 
-# The kit's extra DRC rules on the final top, which the top's configuration
-# leaves out as a release does above 10,000 cells. The run takes hours on one
-# core, so it has a target and an output folder of its own.
+# The kit's extra DRC rules on the shipped top, the ECO top, which the top's
+# configuration leaves out as a release does above 10,000 cells. The run takes
+# hours on one core, so it has a target and an output folder of its own. The
+# partition's sign-off must have judged the same partition GDS first.
 DRC_EXTRA := $(BUILD)/drc_extra
 
-drc-top-extra: route-top
+drc-top-extra: route-eco
 	mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top.toml > $(DRC_EXTRA)/wola_top.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/wola_top.toml \
-	  || { echo "signoff/wola_top.toml sets no extra_rules = false to turn"; exit 1; }
-	signoff run $(DRC_EXTRA)/wola_top.toml -j $(THREADS) --only drc --out $(DRC_EXTRA)/run
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top_eco.toml > $(DRC_EXTRA)/wola_top_eco.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/wola_top_eco.toml \
+	  || { echo "signoff/wola_top_eco.toml sets no extra_rules = false to turn"; exit 1; }
+	signoff run $(DRC_EXTRA)/wola_top_eco.toml -j $(THREADS) --only drc --out $(DRC_EXTRA)/run
 
 # The clip status ECO on the routed top: patched copy, synthesis, change list,
 # layout stage, sign-off and own checks
