@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tests/checks.mk
+include tests/compare.mk
 include scripts/power/checks.mk
 include scripts/antenna/antenna.mk
 
