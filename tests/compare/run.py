@@ -2,8 +2,9 @@
 # =============================================================================
 # run.py : two partition netlists compared under the partition testbench
 # =============================================================================
-"""Runs every test of the partition testbench on two netlists of
-wola_carrier side by side and compares all their outputs at every edge.
+"""Runs every test of a testbench on two netlists of wola_carrier side by
+side and compares all their outputs at every edge. The bench is the
+partition's own, or the top's with the top's RTL around every partition.
 
 Exit 0 when every test passes with no difference, 1 on a difference or a
 failed test, 2 when the comparison can't run.
@@ -29,10 +30,13 @@ ANSI_PORT = re.compile(r"\b(input|output|inout)\s+(?:wire\s+|logic\s+)?(?:\[\s*(
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);",
                               re.MULTILINE)
 
+COMPARE_START = re.compile(r"^COMPARE start in (\S+)$", re.MULTILINE)
 COMPARE_FAIL = re.compile(r"^COMPARE FAIL .*$", re.MULTILINE)
-COMPARE_PASS = re.compile(r"^COMPARE PASS: (\d+) edges, (\d+) comparisons, no difference, (\d+) pin values",
+COMPARE_PASS = re.compile(r"^COMPARE PASS in (\S+): (\d+) edges, (\d+) comparisons, no difference, (\d+) pin values",
                           re.MULTILINE)
-COMPARE_PIN = re.compile(r"^COMPARE pin (\w+)\s+compared (\d+) times, (\d+) changes", re.MULTILINE)
+COMPARE_MODES = re.compile(r"^COMPARE modes in \S+: rst_n 0 at (\d+) edges, clk_en 0 at (\d+), scan_mode 1 at (\d+), "
+                           r"bist_enable 1 at (\d+)", re.MULTILINE)
+COMPARE_PIN = re.compile(r"^COMPARE pin (\w+) in \S+ compared (\d+) times, (\d+) changes", re.MULTILINE)
 BENCH_FAIL = re.compile(r"^BENCH FAIL .*$", re.MULTILINE)
 
 # -----------------------------------------------------------------------------
@@ -82,7 +86,7 @@ def port_differences(expected, actual):
     return lines
 
 
-def kit_modules(models):
+def defined_modules(models):
     names = set()
     for path in models:
         names.update(MODULE.findall(Path(path).read_text(errors="replace")))
@@ -93,7 +97,7 @@ def renamed_copy(netlist, top, side, reserved, pins, target):
     """Copy of a netlist with every module it defines renamed to NAME_side.
 
     The top must have exactly the partition's pins, and no module of the
-    netlist may share its name with a kit model.
+    netlist may share its name with a model or the RTL around it.
     """
     text = netlist.read_text()
     defined = MODULE.findall(text)
@@ -104,7 +108,7 @@ def renamed_copy(netlist, top, side, reserved, pins, target):
         raise CheckError(f"{netlist} defines {', '.join(duplicates)} more than once")
     clashes = sorted(set(defined) & reserved)
     if clashes:
-        raise CheckError(f"{netlist} defines {', '.join(clashes)}, which the kit's models also define")
+        raise CheckError(f"{netlist} defines {', '.join(clashes)}, which the models or the RTL around it also define")
     differences = port_differences(pins, netlist_ports(text, top, netlist))
     if differences:
         raise CheckError(f"{netlist}: the pins of {top} differ from the partition's: " + "; ".join(differences))
@@ -129,7 +133,8 @@ def judge(code, text):
     """(passed, verdict, detail lines) of one test."""
     differences = COMPARE_FAIL.findall(text)
     bench_failures = BENCH_FAIL.findall(text)
-    summary = COMPARE_PASS.search(text)
+    instances = COMPARE_START.findall(text)
+    passed = [path for path, *_ in COMPARE_PASS.findall(text)]
     if differences:
         return False, "DIFFERENCE", differences
     if code is None:
@@ -138,22 +143,32 @@ def judge(code, text):
         return False, "BENCH FAIL on the reference", bench_failures
     lines = text.rstrip().splitlines()
     bench_passed = "BENCH PASS" in lines
-    if code == 0 and bench_passed and summary and int(summary.group(1)) > 0:
+    if code == 0 and bench_passed and instances and sorted(passed) == sorted(instances):
         return True, "PASS", []
     return False, f"NO VERDICT (exit {code}, BENCH PASS {'seen' if bench_passed else 'missing'}, " \
-                  f"comparison summary {'seen' if summary else 'missing'})", lines[-5:]
+                  f"{len(passed)} of {len(instances)} comparisons ended)", lines[-5:]
+
+
+def partition_source(sources, top):
+    """The source file that defines the partition's top module."""
+    for path in sources:
+        if re.search(r"^\s*module\s+" + re.escape(top) + r"\b", path.read_text(), re.MULTILINE):
+            return path
+    raise CheckError(f"no source defines {top}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--simulate", required=True, help="simulator command template for netlists")
     parser.add_argument("--design", required=True, type=Path, help="design description of the partition")
+    parser.add_argument("--bench-design", type=Path,
+                        help="design description whose bench runs, default the partition's")
     parser.add_argument("--reference", required=True, type=Path, help="netlist whose outputs the bench judges")
     parser.add_argument("--candidate", required=True, type=Path, help="netlist compared with the reference")
     parser.add_argument("--cell-models", required=True, type=Path, help="kit's cell Verilog folder")
     parser.add_argument("--sram-models", required=True, type=Path, help="kit's SRAM Verilog folder")
     parser.add_argument("--work", required=True, type=Path, help="folder for copies, lists and logs")
-    parser.add_argument("--tests", nargs="*", help="plusargs entries to run, default every one the design lists")
+    parser.add_argument("--tests", nargs="*", help="plusargs entries to run, default every one the bench lists")
     parser.add_argument("--plusargs", default="", help="more plusargs for every test")
     parser.add_argument("--jobs", type=int, default=4, help="tests run at once, one thread each")
     parser.add_argument("--seed", type=int, default=1)
@@ -161,27 +176,34 @@ def main():
     args = parser.parse_args()
 
     try:
-        require([args.reference, args.candidate, args.design, WRAPPER])
+        bench_design_path = args.bench_design or args.design
+        require([args.reference, args.candidate, args.design, bench_design_path, WRAPPER])
         design = json.loads(args.design.read_text())
+        bench_design = json.loads(bench_design_path.read_text())
         top = design["top"]
-        bench = design["bench"]
-        period_ns = design["clocks"][0]["period_ns"]
+        bench = bench_design["bench"]
+        period_ns = bench_design["clocks"][0]["period_ns"]
         runs = args.tests if args.tests else bench["plusargs"]
         unknown = [run for run in runs if run not in bench["plusargs"]]
         if unknown:
-            raise CheckError(f"{args.design} lists no test {', '.join(unknown)}")
+            raise CheckError(f"{bench_design_path} lists no test {', '.join(unknown)}")
+
         sources, srams = design_files(args.design)
-        top_source = next((path for path in sources if re.search(r"^\s*module\s+" + top + r"\b",
-                                                                  path.read_text(), re.MULTILINE)), None)
-        if top_source is None:
-            raise CheckError(f"no source of {args.design} defines {top}")
+        top_source = partition_source(sources, top)
         pins = ansi_ports(top_source.read_text(), top, top_source)
         differences = port_differences(pins, ansi_ports(WRAPPER.read_text(), top, WRAPPER))
         if differences:
             raise CheckError(f"the pins of {WRAPPER.name} differ from {top_source}: " + "; ".join(differences))
 
+        # Around the partitions, the bench's own RTL without the partition
+        surrounding = []
+        if bench_design["top"] != top:
+            bench_sources, bench_srams = design_files(bench_design_path)
+            surrounding = [path for path in bench_sources if path.resolve() != top_source.resolve()]
+            srams += [name for name in bench_srams if name not in srams]
+
         models = kit_models(args.cell_models, args.sram_models, srams)
-        reserved = kit_modules(models)
+        reserved = defined_modules(models + surrounding)
         copies = []
         for side, netlist in zip(SIDES, (args.reference, args.candidate)):
             copy = args.work / f"{side}.v"
@@ -189,34 +211,40 @@ def main():
             print(f"{side:9s} {netlist} ({count} module{'s' if count > 1 else ''}, {len(pins)} pins as the RTL's)")
             copies.append(copy)
         benches = [Path(name) for name in bench["files"]]
-        file_list = write_file_list(args.work / "compare.f", models + copies + [WRAPPER] + benches)
+        file_list = write_file_list(args.work / "compare.f", models + surrounding + copies + [WRAPPER] + benches)
+        print(f"bench     {bench['top']} of {bench_design_path}, {len(runs)} tests")
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"FAIL netlist comparison: can't run: {error}")
         return 2
 
-    def run_test(index_run):
-        index, run = index_run
+    def run_test(run):
         name = re.sub(r"[^\w.=-]+", "_", run.replace("+", "").strip())
         log = args.work / f"{name}.log"
         plusargs = shlex.split(run) + shlex.split(args.plusargs) + [f"+period_ns={period_ns}"]
         code, seconds, text = simulate(args.simulate, file_list, bench["top"], log, seed=args.seed,
                                        plusargs=plusargs, timeout=args.timeout)
-        return index, run, log, code, seconds, text
+        return run, log, code, seconds, text
 
-    print(f"{'test':18s} {'verdict':28s} {'edges':>7s} {'comparisons':>11s} {'unknown':>8s} {'seconds':>8s}  log")
+    print(f"{'test':22s} {'verdict':28s} {'edges':>7s} {'comparisons':>11s} {'unknown':>8s} {'seconds':>8s}  "
+          f"{'reset/stopped/scan/bist':24s} log")
     all_passed = True
     pin_totals = {}
     try:
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            for index, run, log, code, seconds, text in pool.map(run_test, enumerate(runs)):
+            for run, log, code, seconds, text in pool.map(run_test, runs):
                 passed, verdict, details = judge(code, text)
                 all_passed &= passed
-                summary = COMPARE_PASS.search(text)
-                edges, comparisons, accepted = summary.groups() if summary else ("-", "-", "-")
-                print(f"{run:18s} {verdict:28s} {edges:>7s} {comparisons:>11s} {accepted:>8s} {seconds:8.1f}  {log}")
+                summaries = COMPARE_PASS.findall(text) if passed else []
+                edges = str(max(int(edges) for _, edges, _, _ in summaries)) if summaries else "-"
+                comparisons = str(sum(int(count) for _, _, count, _ in summaries)) if summaries else "-"
+                accepted = str(sum(int(count) for _, _, _, count in summaries)) if summaries else "-"
+                modes = COMPARE_MODES.findall(text) if passed else []
+                spread = " / ".join(str(max(int(entry[index]) for entry in modes)) for index in range(4)) if modes else "-"
+                print(f"{run:22s} {verdict:28s} {edges:>7s} {comparisons:>11s} {accepted:>8s} {seconds:8.1f}  "
+                      f"{spread:24s} {log}")
                 for line in details:
                     print(f"    {line}")
-                for pin, compared, changes in COMPARE_PIN.findall(text):
+                for pin, compared, changes in (COMPARE_PIN.findall(text) if passed else []):
                     totals = pin_totals.setdefault(pin, [0, 0])
                     totals[0] += int(compared)
                     totals[1] += int(changes)
@@ -224,7 +252,8 @@ def main():
         print(f"FAIL netlist comparison: can't run: {error}")
         return 2
 
-    print("pins over the passing tests: compared, changes in the reference")
+    print("edges of each test with rst_n 0, clk_en 0, scan_mode 1 and bist_enable 1: reset/stopped/scan/bist")
+    print("pins over the passing tests and partitions: compared, changes in the reference")
     for pin, (compared, changes) in pin_totals.items():
         print(f"    {pin:10s} {compared:9d} {changes:7d}")
 

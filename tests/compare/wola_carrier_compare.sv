@@ -165,9 +165,14 @@ module wola_carrier (
   int    edge_count     = 0;
   int    checks         = 0;
   int    unknown_checks = 0;
+  int    reset_edges    = 0;
+  int    stopped_edges  = 0;
+  int    scan_edges     = 0;
+  int    bist_edges     = 0;
   bit    reset_seen     = 1'b0;
   bit    compare_scan   = 1'b0;
   bit    failed         = 1'b0;
+  string path;
   int    pin_checks  [PINS];
   int    pin_changes [PINS];
   string pin_names   [PINS] = '{"in_credit", "out_data", "out_active", "cfg_ack", "cfg_rdata",
@@ -175,6 +180,8 @@ module wola_carrier (
   logic [31:0] previous [PINS];
 
   initial begin
+    path = $sformatf("%m");
+    $display("COMPARE start in %s", path);
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.138;
     compare_scan = $test$plusargs("compare_scan_out");
@@ -273,8 +280,8 @@ module wola_carrier (
         pin_changes[pin]++;
       previous[pin] = expected;
       if (pins_differ(expected, actual, width, unknown_accepted(pin))) begin
-        $display("COMPARE FAIL at %0.3f ns, edge %0d (%s): %s reference %s, candidate %s",
-                 $realtime, edge_count, point, pin_names[pin], format_value(expected, width),
+        $display("COMPARE FAIL at %0.3f ns, edge %0d (%s) in %s: %s reference %s, candidate %s",
+                 $realtime, edge_count, point, path, pin_names[pin], format_value(expected, width),
                  format_value(actual, width));
         failed = 1'b1;
       end
@@ -292,6 +299,10 @@ module wola_carrier (
   always @(posedge clk) begin
     edge_count++;
     #(period_ns / 16.0);
+    reset_edges   += int'(rst_n === 1'b0);
+    stopped_edges += int'(clk_en === 1'b0);
+    scan_edges    += int'(scan_mode === 1'b1);
+    bist_edges    += int'(bist_enable === 1'b1);
     compare_pins("read point");
     #(period_ns * 6.0 / 16.0);
     compare_pins("after the inputs");
@@ -301,11 +312,13 @@ module wola_carrier (
 
   final begin
     if (!failed) begin
-      $display("COMPARE PASS: %0d edges, %0d comparisons, no difference, %0d pin values with an unknown bit accepted",
-               edge_count, checks, unknown_checks);
+      $display("COMPARE PASS in %s: %0d edges, %0d comparisons, no difference, %0d pin values with an unknown bit accepted",
+               path, edge_count, checks, unknown_checks);
+      $display("COMPARE modes in %s: rst_n 0 at %0d edges, clk_en 0 at %0d, scan_mode 1 at %0d, bist_enable 1 at %0d",
+               path, reset_edges, stopped_edges, scan_edges, bist_edges);
       for (int pin = 0; pin < PINS; pin++)
-        $display("COMPARE pin %s compared %0d times, %0d changes in the reference", pin_names[pin],
-                 pin_checks[pin], pin_changes[pin]);
+        $display("COMPARE pin %s in %s compared %0d times, %0d changes in the reference", pin_names[pin],
+                 path, pin_checks[pin], pin_changes[pin]);
     end
   end
 
