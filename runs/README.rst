@@ -69,3 +69,7 @@ The records are:
 * r12_release.rst: release 1.1, the partition, the frozen top and the ECO
   top at the release bars from a clean clone, the own checks on the ECO top
   and the hand-off
+* r15_netlist_compare.rst: two partition netlists compared at every edge
+  under the partition's and the top's testbenches, run on release 1.0's
+  final netlist against itself, its synthesized netlist and planted
+  differences
