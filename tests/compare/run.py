@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# run.py : two partition netlists compared under the partition testbench
+# run.py : two partition netlists compared under a testbench
 # =============================================================================
 """Runs every test of a testbench on two netlists of wola_carrier side by
 side and compares all their outputs at every edge. The bench is the
