@@ -119,8 +119,8 @@ passed every test of both testbenches, with no difference at any point. The
 partition testbench's results are given in the following table. Edges are
 those of the run, and the comparisons count the points, three for each edge
 but the last.
-The times are wall-clock seconds of each test with four tests running at once
-on the shared machine.
+The times are wall-clock seconds of each test with four tests running at once,
+beside other runs on the machine.
 
 ==============  =======  ===========  =========  =========  ==============================
 Test            Edges    Comparisons  final (s)  synth (s)  Edges in reset, scan mode, BIST
