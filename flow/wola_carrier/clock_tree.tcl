@@ -2,25 +2,8 @@
 # clock_tree.tcl : root branch and timing repair on the built tree
 # =============================================================================
 
-set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
-
 # -----------------------------------------------------------------------------
-# Root clock gate
-# -----------------------------------------------------------------------------
-
-set root_gate ""
-foreach iterm [$clock_net getITerms] {
-    if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-        set root_gate [$iterm getInst]
-    }
-}
-if {$root_gate eq ""} {
-    utl::error FLW 930 "The root clock gate is not on the net of the clk port."
-}
-
-# -----------------------------------------------------------------------------
-# Enable register at the root
+# Enable register of the root gate
 # -----------------------------------------------------------------------------
 
 # The tree builder balances the ungated branch against the gated tree, which
@@ -28,28 +11,49 @@ if {$root_gate eq ""} {
 # It is moved onto the port's net beside the gate, so that the enable path
 # stays short at every corner. Sign-off lists it as a timing offset.
 
+# The root gate is the one on clk whose enable comes straight from a register.
+# Group gates take that register's output through their load condition.
 # Synthesis builds the register, which resets to 1, as a cleared one between
 # inverters, so the search passes through inverters and buffers.
-set enable_register ""
-set net [[$root_gate findITerm GATE] getNet]
-for {set depth 0} {$depth < 3 && $enable_register eq ""} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+proc enable_register_of {gate} {
+    set net [[$gate findITerm GATE] getNet]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        } elseif {[regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
         }
     }
-    if {$driver eq ""} break
-    if {[$driver findITerm CLK] ne "NULL"} {
-        set enable_register $driver
-    } elseif {[regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
-        set net [[$driver findITerm A] getNet]
-    } else {
-        break
+    return ""
+}
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set root_gate ""
+set enable_register ""
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set register [enable_register_of $inst]
+    if {$register ne ""} {
+        if {$root_gate ne ""} {
+            utl::error FLW 933 "Two clock gates on clk take their enable from a register."
+        }
+        set root_gate $inst
+        set enable_register $register
     }
 }
-if {$enable_register eq ""} {
-    utl::error FLW 931 "No register drives the GATE pin of [$root_gate getName]."
+if {$root_gate eq ""} {
+    utl::error FLW 931 "No clock gate on clk takes its enable from a register."
 }
 
 set enable_clock [$enable_register findITerm CLK]

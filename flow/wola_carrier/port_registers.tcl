@@ -1,9 +1,9 @@
 # =============================================================================
-# port_registers.tcl : root clock gate and port registers beside their pins
+# port_registers.tcl : clock gates and port registers beside their pins
 # =============================================================================
 
 # Every input is registered within 50 um of its pin and every output comes
-# from a register within 50 um. These registers, the root clock gate and the
+# from a register within 50 um. These registers, the clock gates and the
 # reset synchronizer are put under their pins and held FIRM through global
 # placement, which then gathers their logic around them. placement.tcl frees
 # them again for legalization.
@@ -110,22 +110,25 @@ proc pin_x {bterm} {
 }
 
 # -----------------------------------------------------------------------------
-# Root clock gate
+# Clock gates on clk
 # -----------------------------------------------------------------------------
 
-# The retiming register of its enable follows with the clk_en pin beside it.
+# Every gate on the port's net, the root gate and any group gate beside it,
+# goes under the clk pin, so that each sink stays one gate from the pin. The
+# retiming register of the root gate's enable follows with the clk_en pin.
 set clock_net [[$block findBTerm clk] getNet]
-set root_gates {}
+set clock_gates {}
 foreach iterm [$clock_net getITerms] {
     if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend root_gates [$iterm getInst]
+        lappend clock_gates [$iterm getInst]
     }
 }
-if {[llength $root_gates] != 1} {
-    utl::error FLW 905 "Expected one root clock gate on clk, found [llength $root_gates]."
+if {![llength $clock_gates]} {
+    utl::error FLW 905 "No clock gate on the net of clk."
 }
-set root_gate [lindex $root_gates 0]
-place_near $root_gate [pin_x [$block findBTerm clk]]
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_gates] {
+    place_near $gate [pin_x [$block findBTerm clk]]
+}
 
 # -----------------------------------------------------------------------------
 # Reset synchronizer
@@ -174,4 +177,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $missing]} {
     utl::warn FLW 906 "Ports with no register at the pin: $missing"
 }
-utl::info FLW 907 "Placed $placed port registers and the root clock gate under the north edge."
+utl::info FLW 907 "Placed $placed port registers and [llength $clock_gates] clock gates under the north edge."
