@@ -797,8 +797,8 @@ diff -ruN a/model/wola_model.py b/model/wola_model.py
  
      def _mbist_checks(self):
 diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
---- a/tb/wola_tb.sv	2026-12-21 03:22:57.000000000 +0000
-+++ b/tb/wola_tb.sv	2026-12-21 03:30:28.193616595 +0000
+--- a/tb/wola_tb.sv
++++ b/tb/wola_tb.sv
 @@ -52,6 +52,7 @@
    localparam logic [7:0] KIND_MBIST       = 8'h06;
    localparam logic [7:0] KIND_MBIST_CHECK = 8'h07;
@@ -840,7 +840,91 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
        core_release_cycle = -1;
        open_release(cycle);
      end
-@@ -1009,7 +1013,8 @@
+@@ -815,6 +819,83 @@
+   endtask
+ 
+   // ===========================================================================
++  // CLIP clip against clear
++  // ===========================================================================
++
++  // The monitor reads nets inside dut, which a netlist does not keep, so it is
++  // built only into the RTL runs that define WOLA_CLIP_MONITOR.
++`ifdef WOLA_CLIP_MONITOR
++
++  // The port places a clear only within a window of edges, so the clip-wins
++  // rule is judged here on CLIP's own nets. They are sampled at the falling
++  // edge, after the bench's drives and the combiner's compare have settled.
++  int          clip_meet_count [3] = '{default: 0};
++  int          clip_meet_edges     = 0;
++  int          clip_rule_errors    = 0;
++  bit          clip_meet_pending   = 1'b0;
++  bit          clip_unspecified    = 1'b0;
++  logic [31:0] clip_meet_expected;
++
++  always @(negedge clk) begin
++    logic        clip_i;
++    logic        clip_q;
++    logic [2:0]  clear;
++    logic [31:0] value;
++    logic [15:0] count;
++
++    // CLIP after the edge of the last meeting
++    if (clip_meet_pending) begin
++      clip_meet_pending = 1'b0;
++      if (dut.core_rst_n === 1'b1 && dut.clip_value !== clip_meet_expected) begin
++        if (clip_rule_errors < REPORT_LIMIT)
++          $display("CLIP at cycle %0d after a clip met a clear: expected %08h, got %08h",
++                   edge_count, clip_meet_expected, dut.clip_value);
++        clip_rule_errors++;
++      end
++    end
++
++    // Not specified from BIST entry to the next core reset
++    if (mbist_en === 1'b1)
++      clip_unspecified = 1'b1;
++    else if (rst_n === 1'b0)
++      clip_unspecified = 1'b0;
++
++    // A counted clip and a clear at the coming edge
++    clip_i = dut.combiner_enable & dut.clip_i;
++    clip_q = dut.combiner_enable & dut.clip_q;
++    clear  = dut.clip_clear;
++    value  = dut.clip_value;
++    count  = value[31:16];
++    if (started && !clip_unspecified && dut.core_rst_n === 1'b1 &&
++        (clip_i === 1'b1 || clip_q === 1'b1) && clear !== 3'd0) begin
++      if ($isunknown({clip_i, clip_q, clear, value})) begin
++        if (clip_rule_errors < REPORT_LIMIT)
++          $display("CLIP at cycle %0d: unknown clip %b%b, clear %b or value %08h", edge_count,
++                   clip_q, clip_i, clear, value);
++        clip_rule_errors++;
++      end
++      else begin
++        clip_meet_expected[31:16] = clear[2] ? 16'd1 : (count == 16'hFFFF ? count : count + 16'd1);
++        clip_meet_expected[15:2]  = '0;
++        clip_meet_expected[1]     = clip_q | (value[1] & ~clear[1]);
++        clip_meet_expected[0]     = clip_i | (value[0] & ~clear[0]);
++        clip_meet_pending = 1'b1;
++        clip_meet_edges++;
++        if (clip_i && clear[0])
++          clip_meet_count[0]++;
++        if (clip_q && clear[1])
++          clip_meet_count[1]++;
++        if (clear[2])
++          clip_meet_count[2]++;
++        $display("CLIP at cycle %0d: clip I %b Q %b meets clear %03b, CLIP %08h, expected %08h next",
++                 edge_count + 1, clip_i, clip_q, clear, value, clip_meet_expected);
++      end
++    end
++  end
++
++`endif
++
++  // ===========================================================================
+   // IFFT models
+   // ===========================================================================
+ 
+@@ -1009,7 +1090,8 @@
    function automatic void next_register_event();
      while (register_pointer <= event_count &&
             event_words[register_pointer][95:88] != KIND_WRITE &&
@@ -850,7 +934,7 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
        register_pointer++;
    endfunction
  
-@@ -1019,6 +1024,9 @@
+@@ -1019,6 +1101,9 @@
      bit           acknowledged;
      bit           abandoned;
      int           waited;
@@ -860,7 +944,7 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
  
      wait (started);
      next_register_event();
-@@ -1030,6 +1038,7 @@
+@@ -1030,6 +1115,7 @@
        start = 1'b0;
        while (!start) begin
          @(posedge reg_clk);
@@ -868,7 +952,7 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
          start = edge_count >= int'(word[127:96]) && reg_rst_n === 1'b1;
          #(REG_SETTLE_NS);
          reg_addr  = 12'($urandom);
-@@ -1038,6 +1047,14 @@
+@@ -1038,6 +1124,14 @@
        register_busy  = 1'b1;
        reg_reset_seen = 1'b0;
  
@@ -883,7 +967,7 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
        // Request
        reg_write = (word[95:88] == KIND_WRITE);
        reg_addr  = word[75:64];
-@@ -1067,6 +1084,23 @@
+@@ -1067,6 +1161,23 @@
            read_error_count++;
          end
        end
@@ -907,7 +991,7 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
        reg_req = 1'b0;
  
        // Acknowledge low before the next request
-@@ -1159,6 +1193,11 @@
+@@ -1159,6 +1270,25 @@
        end
      end
  
@@ -915,6 +999,20 @@ diff -ruN a/tb/wola_tb.sv b/tb/wola_tb.sv
 +    if ((test_name == "core_reset" || test_name == "core_reset_scan") && first_after_reset == 0 &&
 +        figure_reason == "")
 +      figure_reason = "core_reset: no register access raised in the first reg_clk cycle after a core reset";
++
++`ifdef WOLA_CLIP_MONITOR
++    // The fullscale case clears CLIP during a continuous clip
++    $display("CLIP clip against clear: %0d edges checked, CLIP_I %0d, CLIP_Q %0d, COUNT %0d, %0d wrong",
++             clip_meet_edges, clip_meet_count[0], clip_meet_count[1], clip_meet_count[2],
++             clip_rule_errors);
++    if (clip_rule_errors > 0 && figure_reason == "")
++      figure_reason = $sformatf("%0d CLIP values wrong where a clip met a clear", clip_rule_errors);
++    if (test_name == "fullscale")
++      foreach (clip_meet_count[field])
++        if (clip_meet_count[field] == 0 && figure_reason == "")
++          figure_reason = $sformatf("fullscale: no counted clip met a clear of %s",
++                                    field == 0 ? "CLIP_I" : field == 1 ? "CLIP_Q" : "COUNT");
++`endif
 +
      close_credit_count();
      while (expect_pointer <= expect_count && expect_words[expect_pointer][63])
