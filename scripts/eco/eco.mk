@@ -125,9 +125,11 @@ picture-eco: $(ECO_TOP)/routed.png
 # -----------------------------------------------------------------------------
 ECO_SIM := $(BUILD)/sim_eco
 
+# These runs are on RTL alone, so they carry the bench's CLIP monitor.
 $(ECO_SIM)/bench.f: $(ECO_DESIGN)
 	mkdir -p $(@D)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(ECO_RTL) $(ECO)/tb/wola_tb.sv > $@
+	printf '%s\n' +define+FUNCTIONAL +define+WOLA_CLIP_MONITOR $(SIM_MODELS) $(ECO_RTL) \
+	  $(ECO)/tb/wola_tb.sv > $@
 
 sim-verilator-eco: $(ECO_SIM)/bench.f
 	$(call verilate,$<,$(BENCH_TOP),$(ECO_SIM)/verilated)
