@@ -316,7 +316,9 @@ check-floorplan-top: $(TOP)/placed.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-test: model-check bench-signoff place-carrier equiv early check-floorplan
+# The ECO bench's own RTL runs carry the CLIP monitor, which neither the
+# sign-off bench nor its mutant runs can build.
+test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan
 
 # -----------------------------------------------------------------------------
 # Routing, sign-off and hand-off

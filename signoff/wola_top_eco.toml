@@ -60,18 +60,6 @@ figure = "nets_rerouted"
 max    = 1000
 
 # -----------------------------------------------------------------------------
-# Bench with the CLIP monitor
-# -----------------------------------------------------------------------------
-# The monitor of the clip-wins rule reads CLIP's nets inside dut, which the
-# netlists do not keep, so it is built only into this bench on the RTL. Its
-# one run is fullscale, the only case in which a clear meets a counted clip.
-[[extra_bench]]
-top      = "wola_tb"
-files    = ["$eco/tb/wola_tb.sv"]
-defines  = ["WOLA_CLIP_MONITOR"]
-plusargs = ["+test=fullscale +cases=build/eco/tests/cases"]
-
-# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]

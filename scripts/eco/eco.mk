@@ -121,11 +121,13 @@ $(ECO_TOP)/routed.png: $(ECO_TOP)/final.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
 picture-eco: $(ECO_TOP)/routed.png
 
 # -----------------------------------------------------------------------------
-# The patched bench on the patched RTL, for the idle window
+# The patched bench on the patched RTL, for the idle window and CLIP monitor
 # -----------------------------------------------------------------------------
 ECO_SIM := $(BUILD)/sim_eco
 
-# These runs are on RTL alone, so they carry the bench's CLIP monitor.
+# These runs are on RTL alone, so they carry the bench's CLIP monitor. The
+# sign-off bench cannot, since its mutants run on a flat netlist whose
+# internal nets have no names.
 $(ECO_SIM)/bench.f: $(ECO_DESIGN)
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL +define+WOLA_CLIP_MONITOR $(SIM_MODELS) $(ECO_RTL) \
