@@ -207,10 +207,16 @@ fixed before the patch was written.
        allows, and an RTL assertion checks the outcome at every edge where a
        counted clip and a clear meet.
      - ``fullscale`` run (a clear during carrier 3's continuous clip, with a
-       ranged read of COUNT) and the RTL assertion, which fires on a scratch
-       copy in which the clear wins. The mutant check runs without
-       assertions, so a mutant that inverts the priority would survive it.
-       None was drawn.
+       ranged read of COUNT), the RTL assertion and the testbench's CLIP
+       monitor. The monitor checks CLIP after every edge where a counted clip
+       meets a clear, and fails ``fullscale`` unless such an edge occurs for
+       CLIP_I, CLIP_Q and COUNT. In r13 one edge (35,753) met all three, and a
+       scratch copy in which the clear wins failed the monitor with the
+       assertions left out, in Verilator and in the simulator of ``make
+       sim``. The monitor runs in ``sim-verilator-eco`` (CI and the own
+       checks) only. The mutant check simulates a flat netlist without
+       internal names or assertions, so a mutant that inverts the priority
+       would still survive it. None was drawn.
    * - ECO-3
      - The combiner's clock runs through memory BIST, so samples in flight
        after ``mbist_en`` rises reach it, and saturated ones count.

@@ -1328,12 +1328,22 @@ CLIP          at every edge where a counted clip and a clearing write
 CLIP          at every edge without a count clear, COUNT rises by 1
               exactly at the edge of a counted clip, unless it holds at
               0xFFFF, and keeps its value at every other edge
+testbench     at every edge where a counted clip and a clearing write
+              meet, CLIP afterwards holds the flags and COUNT of the
+              interface's rule, and ``fullscale`` meets such an edge
+              for each of CLIP_I, CLIP_Q and COUNT
 ============  =========================================================
 
 The two CLIP assertions are in ``wola_clip_status`` from release 1.1 on. A
 register write lands within a window of core edges, so the testbench cannot
 aim a clear at the edge of a given clip, and the first assertion checks that
-outcome wherever it occurs.
+outcome wherever it occurs. The testbench of release 1.1 checks the same
+outcome on its own, from the combiner's clip outputs, the bridge's clear and
+CLIP's value inside the top, and counts the edges at which a clip and a clear
+meet. It reads nets that a netlist does not keep, so it is compiled only where
+``WOLA_CLIP_MONITOR`` is defined, as ``make sim-verilator-eco`` does. The
+sign-off bench holds no reference into the design, and the mutant runs
+simulate a flat netlist without internal names, so neither runs the monitor.
 
 13.5 Own checks
 ---------------
