@@ -36,6 +36,7 @@ r11    wola_top_eco  sign-off, PASS        +0.187   0      +0.103  0         0  
 r12    wola_carrier  release, PASS         +0.678   0      +0.087  0         0      472,015
 r12    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
 r12    wola_top_eco  release, PASS         +0.187   0      +0.103  0         0      393,112
+r13    wola_top_eco  function checks       -        -      -       -         -      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -69,3 +70,7 @@ The records are:
 * r12_release.rst: release 1.1, the partition, the frozen top and the ECO
   top at the release bars from a clean clone, the own checks on the ECO top
   and the hand-off
+* r13_clip_monitor.rst: the testbench's monitor of CLIP's clip-wins rule,
+  a clear-wins copy that fails it, why the sign-off mutant check cannot run
+  it, and the ECO top's function checks with the mutant table before and
+  after
