@@ -496,6 +496,11 @@ drc-top-extra: route-eco
 # layout stage, sign-off and own checks
 include scripts/eco/eco.mk
 
+# Release 1.2: the partition laid out again for power, placed in the top of
+# release 1.1
+LP ?= build/lp
+include scripts/lp/layout.mk
+
 # Views of both levels from the final layouts and the sign-off runs, then the
 # power, BIST and scan reports beside them. Release 1.1 hands off the ECO top,
 # with the own checks that ran on it.
