@@ -8,7 +8,7 @@
 
 # The tree builder balances the ungated branch against the gated tree, which
 # puts the enable's retiming register a whole insertion delay behind the gate.
-# It is moved onto the port's net beside the gate, so that the enable path
+# It is moved onto the net of the gate's clock pin, so that the enable path
 # stays short at every corner. Sign-off lists it as a timing offset.
 
 # The root gate is the one on clk whose enable comes straight from a register.
@@ -36,25 +36,36 @@ proc enable_register_of {gate} {
     return ""
 }
 
+# Gates are looked for through the tree's buffers and inverters from the port.
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
 set root_gate ""
 set enable_register ""
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-    set register [enable_register_of $inst]
-    if {$register ne ""} {
-        if {$root_gate ne ""} {
-            utl::error FLW 933 "Two clock gates on clk take their enable from a register."
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            lappend nets [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            continue
         }
-        set root_gate $inst
-        set enable_register $register
+        if {![string match sg13g2_slgcp_* $master]} continue
+        set register [enable_register_of $inst]
+        if {$register ne ""} {
+            if {$root_gate ne ""} {
+                utl::error FLW 933 "Two clock gates take their enable from a register."
+            }
+            set root_gate $inst
+            set enable_register $register
+        }
     }
 }
 if {$root_gate eq ""} {
-    utl::error FLW 931 "No clock gate on clk takes its enable from a register."
+    utl::error FLW 931 "No clock gate on the tree of clk takes its enable from a register."
 }
+set clock_net [[$root_gate findITerm CLK] getNet]
 
 set enable_clock [$enable_register findITerm CLK]
 set old_net [$enable_clock getNet]
@@ -62,7 +73,7 @@ if {$old_net ne $clock_net} {
     $enable_clock disconnect
     $enable_clock connect $clock_net
 }
-utl::info FLW 932 "[$enable_register getName] clocked from the port beside [$root_gate getName]."
+utl::info FLW 932 "[$enable_register getName] clocked from [$clock_net getName] beside [$root_gate getName]."
 
 # -----------------------------------------------------------------------------
 # Timing repair
