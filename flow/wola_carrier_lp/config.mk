@@ -20,12 +20,18 @@ include $(LP_DIR)/../wola_carrier/config.mk
 export CTS_ARGS               = -sink_clustering_size 8 \
                                 -sink_clustering_max_diameter 100 \
                                 -max_slew 0.13 \
-                                -max_skew 0.25
+                                -max_skew 0.07
+
+# A buffer ahead of the tree gives back the latency that the shorter tree
+# saves. The tree as built is kept for the skew report, then release 1.0's
+# hook moves the enable register and repairs.
+export POST_CTS_TCL           = $(LP_DIR)/clock_tree.tcl
+export CLOCK_ROOT_DELAY_CELL ?= sg13g2_buf_8
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
-# Once timing is repaired on the global routes, every path with slack gives it
-# up for power.
-export RECOVER_POWER          = 100
+# Once timing is repaired on the global routes, paths with slack give it up
+# for power in the hook, ahead of release 1.0's antenna repair.
+export POST_GLOBAL_ROUTE_TCL  = $(LP_DIR)/global_route.tcl
