@@ -117,6 +117,14 @@ define export_layout
 	  || { tail -n 20 $(2).log; exit 1; }
 endef
 
+# A script of OpenROAD commands in a session of the router alone, with its
+# settings in the environment ahead of the call
+# $(call router_session,SCRIPT,LOG)
+define router_session
+	$(ROUTER_PATH) -exit -no_init -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -n 20 $(2); exit 1; }
+endef
+
 # The flow must stop on an unconstrained endpoint or a constraint that
 # matches nothing. check_setup runs in the floorplan step, and every step
 # reads the constraints.
