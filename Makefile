@@ -487,6 +487,9 @@ drc-top-extra: route-top
 # layout stage, sign-off and own checks
 include scripts/eco/eco.mk
 
+# The flow timer's worst slack by stage, timed as sign-off times
+include scripts/timing/timing.mk
+
 # Views of both levels from the final layouts and the sign-off runs, then the
 # power, BIST and scan reports beside them. Release 1.1 hands off the ECO top,
 # with the own checks that ran on it.
