@@ -146,12 +146,16 @@ endef
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. Scan is compared in
 # functional mode: scan_en and scan_mode are held at 0, and the scan outputs
-# leave the reference and a copy of the netlist.
-# $(call equivalence,TOP,WORK_DIR,NETLIST,SOURCES,STAGES,CLOCKS)
+# leave the reference and a copy of the netlist. Black boxes (the partitions
+# in the top) are compared at their pins. With more than one clock the
+# checker needs control_rule: off, so glitches on clocks and resets, and the
+# crossings, are not judged there.
+# $(call equivalence,TOP,WORK_DIR,NETLIST,SOURCES,STAGES,CLOCKS[,BLACKBOXES])
 define equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(SYNTH_EXE) ref --top $(1) --lib $(CELL_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+	  $(foreach box,$(7),--blackbox $(box)) \
 	  --remove-port scan_out --findings $(2)/in/reference.found \
 	  -o $(2)/in/reference.v $(4) > $(2)/reference.log 2>&1 \
 	  || { tail -n 20 $(2)/reference.log; exit 1; }
@@ -168,6 +172,7 @@ define equivalence
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]" \
+	  $(if $(word 2,$(6)),"control_rule: off") \
 	  "constants: {scan_en: 0, scan_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: $(EQUIV_SECONDS)" \
@@ -177,6 +182,14 @@ define equivalence
 	cd $(2) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
 	  || { tail -n 5 run.log; echo "not proved equal (exit code above)"; exit 1; }
 	grep 'Verdict' $(2)/run.log
+endef
+
+# A run on a planted fault must end on a difference, not on no answer.
+# $(call equivalence_refuted,WORK_DIR)
+define equivalence_refuted
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/run.log \
+	  || { tail -n 5 $(1)/run.log; echo "the checker found no difference"; exit 1; }
+	grep 'Verdict' $(1)/run.log
 endef
 
 empty :=
