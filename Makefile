@@ -10,7 +10,7 @@ include scripts/antenna/antenna.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff bench-signoff-top \
         bench-signoff-carrier bench-signoff-eco synth-eco route-eco picture-eco sim-verilator-eco \
-        own-checks own-checks-eco signoff-eco eco-views clip-paths \
+        own-checks own-checks-eco signoff-eco eco-views clip-paths prove-change prove-change-fault \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
         route-carrier route-top picture-carrier picture-top top-views signoff-carrier signoff drc-top-extra \

@@ -69,6 +69,43 @@ $(ECO_TOP)/change.tcl: $(ECO_TOP)/synth/synth.v $(TOP)/final.def scripts/eco/der
 	  --tcl $@ --report $(ECO_TOP)/change.txt
 
 # -----------------------------------------------------------------------------
+# Proof of the change list
+# -----------------------------------------------------------------------------
+# The frozen routed top with the change list and the scan stitch, the layout
+# stage's edits ahead of placement, is proved equal to the patched RTL, with
+# the partitions as boxes. A pass needs the checker's verdict, so an
+# undecided run fails too.
+PROVE_CHANGE_NAME ?= prove_change
+PROVE_CHANGE_LIST ?= $(ECO_TOP)/change.tcl
+PROVE_CHANGE      := $(BUILD)/$(PROVE_CHANGE_NAME)
+
+prove-change: $(PROVE_CHANGE_LIST) $(TOP)/final.def $(ECO_DESIGN) $(ECO_TOP)/synth/synth.v
+	rm -rf $(PROVE_CHANGE)
+	mkdir -p $(PROVE_CHANGE)
+	CHANGE_FROZEN_DB=$(TOP_RESULTS)/6_final.odb \
+	ECO_CHANGE_LIST=$(abspath $(PROVE_CHANGE_LIST)) \
+	CHANGE_NETLIST=$(abspath $(PROVE_CHANGE))/changed.v \
+	$(call router_session,flow/wola_top_eco/change_netlist.tcl,$(PROVE_CHANGE)/changed.log)
+	grep '^scan.tcl: ' $(PROVE_CHANGE)/changed.log
+	$(call equivalence,wola_top,$(realpath $(BUILD))/$(PROVE_CHANGE_NAME)/equiv,$(PROVE_CHANGE)/changed.v,$(ECO_RTL),$(ECO_TOP)/synth/stages,clk reg_clk,wola_carrier)
+
+# The same proof on a copy of the change list in which the AND gate added at
+# core_rdata[17] is an OR gate. The checker must find the two unequal.
+PROVE_FAULT_GATE := eco_and_u_register_bridge_core_rdata_17___DFFE_PP_D
+PROVE_FAULT_LIST := $(BUILD)/prove_change_fault.tcl
+
+prove-change-fault: $(PROVE_CHANGE_LIST) $(TOP)/final.def $(ECO_DESIGN) $(ECO_TOP)/synth/synth.v
+	sed 's/^\(odb::dbInst_create .*findMaster \)sg13g2_and2_1\(\] {$(PROVE_FAULT_GATE)}\)$$/\1sg13g2_or2_1\2/' \
+	  $(PROVE_CHANGE_LIST) > $(PROVE_FAULT_LIST)
+	! cmp -s $(PROVE_CHANGE_LIST) $(PROVE_FAULT_LIST) \
+	  || { echo "no AND gate $(PROVE_FAULT_GATE) in the change list"; exit 1; }
+	if $(MAKE) --no-print-directory -o $(PROVE_CHANGE_LIST) -o $(TOP)/final.def -o $(ECO_DESIGN) \
+	     -o $(ECO_TOP)/synth/synth.v prove-change \
+	     PROVE_CHANGE_LIST=$(PROVE_FAULT_LIST) PROVE_CHANGE_NAME=prove_change_fault; then \
+	  echo "the planted fault was proved equal"; exit 1; fi
+	$(call equivalence_refuted,$(BUILD)/prove_change_fault/equiv)
+
+# -----------------------------------------------------------------------------
 # Layout stage on the frozen routed top
 # -----------------------------------------------------------------------------
 # The stage runs in a work folder of its own from the frozen top's final
