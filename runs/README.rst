@@ -36,6 +36,8 @@ r11    wola_top_eco  sign-off, PASS        +0.187   0      +0.103  0         0  
 r12    wola_carrier  release, PASS         +0.678   0      +0.087  0         0      472,015
 r12    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
 r12    wola_top_eco  release, PASS         +0.187   0      +0.103  0         0      393,112
+r14    wola_carrier  sign-off slack only   +0.678   0      +0.087  -         -      -
+r14    wola_top_eco  sign-off slack only   +0.187   0      +0.103  -         -      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -69,3 +71,7 @@ The records are:
 * r12_release.rst: release 1.1, the partition, the frozen top and the ECO
   top at the release bars from a clean clone, the own checks on the ECO top
   and the hand-off
+* r14_timer_correlation.rst: why the ECO stage's timer read about 0.5 ns
+  more setup slack than sign-off (sign-off's corner capacitance and
+  extractor), the stage timing readings that agree with sign-off, and the
+  equivalence proof of the change list
