@@ -119,9 +119,11 @@ database. Both were seen to fail, on a results folder without ``3_place.odb``
 and on a final parasitics file cut short at its 12,000th net.
 
 The following table gives the release 1.0 partition's readings beside the
-flow's own (both corners in one session, the stage's written SDC and the
-platform's wire values, as the flow reports them) and sign-off's on the
-final DEF. The whole target took 23 s.
+flow's own timer setup (both corners in one session, the stage's written SDC
+and the platform's wire values) on the same stage databases, and sign-off's
+figures on the final DEF. The flow's report after the tree reads +0.43 ns,
+since it is written before the repair in the clock tree hook. The whole
+target took 23 s.
 
 ========  ==============  ==============  ==============  ===============  ==============
 Stage     Flow, setup     Flow, hold      stage-slack,    stage-slack,     Sign-off,
