@@ -71,6 +71,10 @@ No.  Timer setup                                   Setup, ns   Hold, ns    Worst
 \-   sign-off (``--only slack``)                   +0.187      +0.103      ``core_rdata[2]``
 ===  ============================================  ==========  ==========  ==============================
 
+Of the 0.552 ns between row 1 and sign-off, the corner's capacitance
+accounts for 0.582 ns and the placement estimates for 0.143 ns. The router's
+own extraction takes back 0.165 ns, and its timer 8 ps.
+
 Row 1 gives the stage's own figure (``worst slack max 0.74`` in its log,
 at the same endpoint). Row 3 has no hold figure because the flow's written
 SDC names the slow library in ``set_driving_cell`` and stops a session that
