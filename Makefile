@@ -11,7 +11,7 @@ include scripts/antenna/antenna.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff bench-signoff-top \
         bench-signoff-carrier bench-signoff-eco synth-eco route-eco picture-eco sim-verilator-eco \
-        own-checks own-checks-eco signoff-eco eco-views clip-paths \
+        own-checks own-checks-eco signoff-eco eco-views clip-paths prove-change prove-change-fault \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
         early early-carrier early-top check-floorplan check-floorplan-top test \
         route-carrier route-top picture-carrier picture-top top-views signoff-carrier signoff drc-top-extra \
@@ -500,6 +500,8 @@ include scripts/eco/eco.mk
 # release 1.1
 LP ?= build/lp
 include scripts/lp/layout.mk
+# The flow timer's worst slack by stage, timed as sign-off times
+include scripts/timing/timing.mk
 
 # Views of both levels from the final layouts and the sign-off runs, then the
 # power, BIST and scan reports beside them. Release 1.1 hands off the ECO top,

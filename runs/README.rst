@@ -37,6 +37,8 @@ r12    wola_carrier  release, PASS         +0.678   0      +0.087  0         0  
 r12    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
 r12    wola_top_eco  release, PASS         +0.187   0      +0.103  0         0      393,112
 r13    wola_top_eco  function checks       -        -      -       -         -      -
+r14    wola_carrier  sign-off slack only   +0.678   0      +0.087  -         -      -
+r14    wola_top_eco  sign-off slack only   +0.187   0      +0.103  -         -      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -74,6 +76,10 @@ The records are:
   a clear-wins copy that fails it, why the sign-off mutant check cannot run
   it, and the ECO top's function checks with the mutant table before and
   after
+* r14_timer_correlation.rst: why the ECO stage's timer read about 0.5 ns
+  more setup slack than sign-off (sign-off's corner capacitance and
+  extractor), the stage timing readings that agree with sign-off, and the
+  equivalence proof of the change list
 * r15_netlist_compare.rst: two partition netlists compared at every edge
   under the partition's and the top's testbenches, run on release 1.0's
   final netlist against itself, its synthesized netlist and planted

@@ -96,7 +96,7 @@ Verilator and passed the other 11 runs:
 
 The simulator of ``make sim`` gave the same testbench lines on ``fullscale``,
 with the RTL assertion left out by defining ``SYNTHESIS``, and again with it
-in, where the assertion also fired (Tools, section 4.4). With assertions,
+in, where the assertion also fired (Tools, section 4.5). With assertions,
 Verilator printed the monitor's two lines and then stopped on the RTL
 assertion. The true RTL passed ``fullscale`` with the monitor in both
 simulators, with and without assertions.
