@@ -70,3 +70,49 @@ $(LP_TOP)/final.def $(LP_TOP)/final.v $(LP_TOP)/final.gds &: $(LP_TOP)/layout.sh
 	  || { echo "the top's layout differs from release 1.1's"; exit 1; }
 
 route-lp-top: $(LP_TOP)/final.def
+
+# -----------------------------------------------------------------------------
+# Sign-off and own checks of release 1.2
+# -----------------------------------------------------------------------------
+# The partition runs whole first, since the top's levels check reads its
+# report.
+.PHONY: signoff-lp-carrier signoff-lp-top own-checks-lp
+
+signoff-lp-carrier: route-lp-carrier
+	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-lp-top: route-lp-top
+	signoff run signoff/wola_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The same own checks as on release 1.1's top, with the new partition's
+# layout, views, netlists and sign-off run, each in folders of its own
+LP_SIM := $(BUILD)/sim_lp
+
+LP_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_lp PARTITION_SIGNOFF=$(BUILD)/signoff/wola_carrier_lp \
+                     POWER_DIR=$(BUILD)/power_lp CHECK_WORK=$(BUILD)/checks_lp \
+                     CHECK_TOP_FINAL=$(LP_TOP)/final.v CHECK_TOP_SYNTH=$(ECO_TOP)/synth/synth.v \
+                     CHECK_CARRIER_FINAL=$(LP_CARRIER)/final.v CHECK_CARRIER_PLACED=$(LP_CARRIER)/placed.v \
+                     CHECK_CARRIER_SYNTH=$(LP_CARRIER)/synth/synth.v CHECK_TOP_DESIGN=$(LP)/designs/wola_top.json \
+                     PARTITION_LEF=$(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
+                     PARTITION_LIBERTY=$(LP_CARRIER_VIEW_DIR)/wola_carrier_typ.lib \
+                     IDLE_WINDOW_LOG=$(LP_SIM)/verilated_test_idle.log \
+                     ACTIVITY_BENCH=$(LP)/tb/wola_tb.sv ACTIVITY_CASES=$(LP)/tests/cases \
+                     $(LP_CARRIER_SETTINGS)
+LP_OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
+                 check-ir check-flat-ir check-taps check-em sim-verilator-lp activity check-idle \
+                 check-flat-timing
+
+own-checks-lp: $(LP)/designs/wola_top.json
+	$(MAKE) -k -j1 $(LP_OWN_CHECKS) $(LP_CHECK_SETTINGS)
+
+# The patched bench on the patched RTL of both changes, for the idle window
+LP_TOP_RTL = $(call json_field,$(LP)/designs/wola_top.json,files)
+
+$(LP_SIM)/bench.f: $(LP)/designs/wola_top.json
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL +define+WOLA_CLIP_MONITOR $(SIM_MODELS) $(LP_TOP_RTL) $(LP)/tb/wola_tb.sv > $@
+
+.PHONY: sim-verilator-lp
+sim-verilator-lp: $(LP_SIM)/bench.f
+	$(call verilate,$<,$(BENCH_TOP),$(LP_SIM)/verilated)
+	$(foreach run,$(BENCH_RUNS),$(call run_verilated,$(LP_SIM)/verilated/bench,$(run) +cases=$(LP)/tests/cases,$(LP_SIM)/verilated_$(call run_name,$(run)).log)$(newline))
