@@ -464,10 +464,20 @@ SIGNOFF_FLAGS ?= --release
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The partition, the frozen top of release 1.0 and the ECO top, then the own
-# checks on the ECO top. Every level and own check runs even where one before
-# it fails, so that one run shows every miss.
-signoff: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v route-top route-eco $(BUILD)/wola_top_eco/synth/synth.v
+# Release 1.2: releases 1.0 and 1.1 are built as the frozen starts, then the
+# new partition and its top are signed off and the own checks run on that top.
+# Every level and own check runs even where one before it fails, so that one
+# run shows every miss.
+signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top
+	status=0; \
+	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wola_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j1 own-checks-lp || status=1; \
+	exit $$status
+
+# Release 1.1: the partition, the frozen top of release 1.0 and the ECO top,
+# then the own checks on the ECO top
+signoff-release-1.1: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v route-top route-eco $(BUILD)/wola_top_eco/synth/synth.v
 	status=0; \
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wola_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

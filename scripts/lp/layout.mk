@@ -54,13 +54,14 @@ lp_top_flow = $(call flow_make,flow/wola_top/config.mk,$(LP_TOP)/flow,wola_top,$
 LP_TOP_INPUTS = $(ECO_TOP)/final.def $(LP_CARRIER)/final.gds $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
                 $(foreach corner,$(CARRIER_CORNERS),$(LP_CARRIER_VIEW_DIR)/wola_carrier_$(corner).lib)
 
-$(LP_TOP)/layout.sha256: FORCE
+# The partition's files have their rules in the partition's own make, so its
+# targets are named here to build them first.
+$(LP_TOP)/layout.sha256: route-lp-carrier lp-carrier-views $(ECO_TOP)/final.def FORCE
 	$(call stamp,$(LP_TOP_INPUTS),$(LAYOUT_THREADS))
 
 $(LP_TOP)/final.def $(LP_TOP)/final.v $(LP_TOP)/final.gds &: $(LP_TOP)/layout.sha256
 	rm -rf $(LP_TOP)/flow $(LP_TOP)/final.*
 	mkdir -p $(LP_TOP_RESULTS)
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(LP_TOP_RESULTS)/
 	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc $(LP_TOP_RESULTS)/
 	$(lp_top_flow) do-6_final.sdc do-6_report do-gds > $(LP_TOP)/finish.log 2>&1 \
 	  || { tail -n 40 $(LP_TOP)/finish.log; exit 1; }
