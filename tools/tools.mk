@@ -117,6 +117,11 @@ define export_layout
 	  || { tail -n 20 $(2).log; exit 1; }
 endef
 
+# One script in the router outside the flow, on one thread, its inputs in the
+# environment. Several can run side by side under a parallel make.
+# $(call router_script,SCRIPT)
+router_script = $(ROUTER_PATH) -no_splash -no_init -threads 1 -exit $(1)
+
 # The flow must stop on an unconstrained endpoint or a constraint that
 # matches nothing. check_setup runs in the floorplan step, and every step
 # reads the constraints.
