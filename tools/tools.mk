@@ -122,6 +122,10 @@ endef
 # $(call router_script,SCRIPT)
 router_script = $(ROUTER_PATH) -no_splash -no_init -threads 1 -exit $(1)
 
+# The router warns so where a mode ties a pin of a partition's view, since it
+# can't follow the constant inside the view.
+ROUTER_TIED_PIN_WARNING := \[WARNING STA-3793\] tied pins may make gates within a model switch as one
+
 # The flow must stop on an unconstrained endpoint or a constraint that
 # matches nothing. check_setup runs in the floorplan step, and every step
 # reads the constraints.
