@@ -2,7 +2,8 @@
 # handoff.mk : hand-off views and reports of both levels
 # =============================================================================
 
-.PHONY: handoff-carrier handoff-top handoff-reports handoff-checks-fail handoff-budgets handoff-budgets-fail
+.PHONY: handoff-carrier handoff-top handoff-reports handoff-checks-fail handoff-budgets handoff-budgets-fail \
+        handoff-liberty-carrier handoff-liberty-top handoff-liberty-fail handoff-liberty-signoff-views
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -18,6 +19,9 @@ handoff_kit = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAMS
 HANDOFF_KIT_slow := $(call handoff_kit,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_KIT_typ  := $(call handoff_kit,typ_1p20V_25C,typ_1p20V_25C)
 HANDOFF_KIT_fast := $(call handoff_kit,fast_1p32V_m40C,fast_1p32V_m55C)
+
+HANDOFF_KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
 # Extraction corner of each Liberty corner, as sign-off names them
 HANDOFF_CORNERS := slow typ fast
@@ -63,12 +67,14 @@ handoff_env = HANDOFF_DESIGN=$(1) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_N
 	  HANDOFF_SPEF_$(corner)=$(2)/$(1)_$(HANDOFF_RC_$(corner)).spef)
 
 # The timer reports a name that matches nothing only as a warning, so any
-# warning fails a session.
-# $(call handoff_session,LOG,WHAT)
+# warning fails a session, in the timer's form or the router's, but for those
+# that EXPECTED matches, which are shown.
+# $(call handoff_session,LOG,WHAT[,EXPECTED])
 handoff_session = > $(1) 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] || grep -qE '^(Warning|Error)' $(1); then \
-	  grep -E '^(Warning|Error|FAIL|differs)' $(1) | head -n 20; \
-	  echo "FAIL $(2) (exit $$status), see $(1)"; exit 1; fi
+	if [ $$status -ne 0 ] || grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(1) | grep -qvE '$(or $(3),^$$)'; then \
+	  grep -E '^(Warning|Error|\[WARNING|\[ERROR|FAIL|differs)' $(1) | head -n 20; \
+	  echo "FAIL $(2) (exit $$status), see $(1)"; exit 1; fi \
+	$(if $(3),; grep -E '$(3)' $(1) | cut -c1-160 | sed 's/^/expected: /')
 
 # $(call handoff_write_sdc,NAME,MODE)
 handoff_write_sdc = $(call handoff_env,$(1),$(HANDOFF_DIR)/$(1)) \
@@ -99,14 +105,17 @@ HANDOFF_CARRIER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_VIE
 HANDOFF_CARRIER_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_carrier_$(mode).sdc)
 HANDOFF_CARRIER_VIEW_NAMES = wola_carrier.gds wola_carrier.lef wola_carrier.v \
 	$(foreach corner,$(HANDOFF_CORNERS),wola_carrier_$(corner).lib wola_carrier_$(HANDOFF_RC_$(corner)).spef) \
-	$(foreach mode,$(HANDOFF_MODES),wola_carrier_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),wola_carrier_$(mode).sdc) \
+	$(call handoff_liberty_names,wola_carrier)
 
-# The netlist and the parasitics are those that the sign-off run timed.
+# The netlist and the parasitics are those that the sign-off run timed. The
+# Liberty views that the top's sign-off read keep their names, and the views
+# of each mode are written beside them.
 handoff-carrier:
 	$(call handoff_inputs,$(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef \
-	  $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER_SIGNOFF)/layout/final.v $(HANDOFF_CARRIER_SPEF) \
-	  $(HANDOFF_CARRIER_SDC) $(HANDOFF_CARRIER_SIGNOFF)/report.json)
-	rm -rf $(HANDOFF_CARRIER) $(HANDOFF_WORK)/wola_carrier_*
+	  $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER_SIGNOFF)/layout/final.v $(HANDOFF_CARRIER_SIGNOFF)/layout/final.def \
+	  $(HANDOFF_CARRIER_SPEF) $(HANDOFF_CARRIER_SDC) $(HANDOFF_CARRIER_SIGNOFF)/report.json)
+	rm -rf $(HANDOFF_CARRIER) $(HANDOFF_WORK)/wola_carrier_* $(HANDOFF_LIBERTY_WORK)/wola_carrier_*
 	mkdir -p $(HANDOFF_CARRIER) $(HANDOFF_WORK)
 	cp $(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER)/wola_carrier.gds
 	cp $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER)/
@@ -115,6 +124,7 @@ handoff-carrier:
 	  $(HANDOFF_CARRIER)/wola_carrier_$(HANDOFF_RC_$(corner)).spef$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_carrier,$(mode))$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_check_sdc,wola_carrier,$(mode),$(HANDOFF_CARRIER),$(HANDOFF_WORK)/wola_carrier_$(mode).check.log)$(newline))
+	$(MAKE) --no-print-directory handoff-liberty-carrier
 	python3 scripts/handoff/manifest.py --folder $(HANDOFF_CARRIER) --signoff $(HANDOFF_CARRIER_SIGNOFF) \
 	  --expect $(HANDOFF_CARRIER_VIEW_NAMES) --judged wola_carrier.gds=$(HANDOFF_JUDGED_CARRIER_GDS)
 
@@ -123,11 +133,11 @@ handoff-carrier:
 # -----------------------------------------------------------------------------
 HANDOFF_TOP      = $(HANDOFF_DIR)/wola_top
 HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef)
-HANDOFF_TOP_LIBS = $(foreach corner,slow fast,$(HANDOFF_TOP_VIEWS)/wola_top_$(corner).lib)
 HANDOFF_TOP_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_top_$(mode).sdc)
-HANDOFF_TOP_VIEW_NAMES = wola_top.gds wola_top.lef wola_top.v wola_top_slow.lib wola_top_fast.lib \
+HANDOFF_TOP_VIEW_NAMES = wola_top.gds wola_top.lef wola_top.v \
 	$(foreach corner,$(HANDOFF_CORNERS),wola_top_$(HANDOFF_RC_$(corner)).spef) \
-	$(foreach mode,$(HANDOFF_MODES),wola_top_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),wola_top_$(mode).sdc) \
+	$(call handoff_liberty_names,wola_top)
 
 # The top's sign-off run must have judged the same partition views and the
 # same merged GDS as are handed off.
@@ -136,20 +146,112 @@ HANDOFF_TOP_JUDGED = wola_top.gds=$(HANDOFF_JUDGED_TOP_GDS) \
 	../wola_carrier/wola_carrier.lef=$(HANDOFF_JUDGED_CARRIER_VIEWS)/wola_carrier.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),../wola_carrier/wola_carrier_$(corner).lib=$(HANDOFF_JUDGED_CARRIER_VIEWS)/wola_carrier_$(corner).lib)
 
+# The top's Liberty views of each mode take the partition's of the same mode.
 handoff-top: handoff-carrier
-	$(call handoff_inputs,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP_LIBS) \
-	  $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_SIGNOFF)/report.json)
-	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/wola_top_*
+	$(call handoff_inputs,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_VIEWS)/wola_top.lef \
+	  $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.def $(HANDOFF_TOP_SPEF) \
+	  $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_SIGNOFF)/report.json)
+	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/wola_top_* $(HANDOFF_LIBERTY_WORK)/wola_top_*
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP)/wola_top.gds
-	cp $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP)/
+	cp $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP)/
 	cp $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP)/wola_top.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef \
 	  $(HANDOFF_TOP)/wola_top_$(HANDOFF_RC_$(corner)).spef$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_top,$(mode))$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_check_sdc,wola_top,$(mode),$(HANDOFF_TOP),$(HANDOFF_WORK)/wola_top_$(mode).check.log)$(newline))
+	$(MAKE) --no-print-directory handoff-liberty-top
 	python3 scripts/handoff/manifest.py --folder $(HANDOFF_TOP) --signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --expect $(HANDOFF_TOP_VIEW_NAMES) --judged $(HANDOFF_TOP_JUDGED)
+
+# -----------------------------------------------------------------------------
+# Liberty views by mode and corner
+# -----------------------------------------------------------------------------
+# Each view is written in a router session of its own, one mode at one
+# corner, from the sign-off run's layout and the folder's parasitics. Each is
+# then read back in the timer as the one cell of a wrapper, with the mode's
+# constraints, and its slack at every port must lie within the limits of the
+# handed-off netlist's with the same parasitics, timed in a session of its
+# own. A parallel make runs the sessions side by side, each on one thread.
+#
+# A view may claim at most 5 ps more slack than the netlist, and at most 10 ps
+# less. The top's clock-to-output arcs on its longest output routes come out
+# up to 8 ps late at the slow corner, which errs on the safe side.
+HANDOFF_LIBERTY_MODES          ?= $(HANDOFF_MODES)
+HANDOFF_LIBERTY_CORNERS        ?= $(HANDOFF_CORNERS)
+HANDOFF_LIBERTY_OPTIMISTIC_PS  ?= 5
+HANDOFF_LIBERTY_PESSIMISTIC_PS ?= 10
+HANDOFF_LIBERTY_WORK           ?= $(HANDOFF_WORK)/liberty
+
+handoff_liberty_names = $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(1)_$(mode)_$(corner).lib))
+handoff_liberty_reads = $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_LIBERTY_WORK)/$(1)_$(mode)_$(corner).read))
+
+# The top's layout holds the partition by its LEF, and its timing by the
+# partition's view of the same mode and corner.
+handoff_liberty_lefs      = $(HANDOFF_KIT_LEFS) $(if $(filter wola_top,$(1)),$(HANDOFF_CARRIER)/wola_carrier.lef)
+handoff_liberty_partition = $(if $(filter wola_top,$(1)),$(HANDOFF_CARRIER)/wola_carrier_$(2)_$(3).lib)
+
+# $(call handoff_liberty_env,LEVEL,MODE,CORNER,SDC)
+handoff_liberty_env = LIBERTY_DESIGN=$(1) LIBERTY_SDC=$(4) \
+	LIBERTY_LIBS="$(HANDOFF_KIT_$(3)) $(call handoff_liberty_partition,$(1),$(2),$(3))" \
+	LIBERTY_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef
+
+# $(call handoff_check_liberty,LEVEL,SDC,REFERENCE,VIEW,LOG)
+handoff_check_liberty = LIBERTY_DESIGN=$(1) LIBERTY_VIEW=$(4) LIBERTY_SDC=$(2) LIBERTY_TABLE=$(3) \
+	LIBERTY_FOUND=$(5).tsv LIBERTY_WRAPPER=$(5).v LIBERTY_OPTIMISTIC_PS=$(HANDOFF_LIBERTY_OPTIMISTIC_PS) \
+	LIBERTY_PESSIMISTIC_PS=$(HANDOFF_LIBERTY_PESSIMISTIC_PS) \
+	sta -no_init -exit scripts/handoff/check_liberty.tcl \
+	$(call handoff_session,$(5),$(notdir $(4)) does not read back); \
+	grep '^READ ' $(5)
+
+# Where the top's mode ties a partition's pin (scan_in outside shift), the
+# router warns that it can't follow the constant inside the partition's view.
+# The top's writer sessions expect that warning.
+define handoff_liberty_rule
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef $(call handoff_liberty_partition,$(1),$(2),$(3))
+	mkdir -p $(HANDOFF_LIBERTY_WORK)
+	$$(call handoff_liberty_env,$(1),$(2),$(3),$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc) LIBERTY_LEFS="$$(call handoff_liberty_lefs,$(1))" \
+	  LIBERTY_DEF=$$(HANDOFF_SIGNOFF_$(1))/layout/final.def LIBERTY_LIBRARY=$(1)_$(2)_$(3) LIBERTY_OUT=$$@ \
+	  $$(call router_script,scripts/handoff/write_liberty.tcl) \
+	  $$(call handoff_session,$(HANDOFF_LIBERTY_WORK)/$(1)_$(2)_$(3).write.log,$(1) $(2) $(3) view not written,$$(if $$(filter wola_top,$(1)),$$(ROUTER_TIED_PIN_WARNING)))
+
+$(HANDOFF_LIBERTY_WORK)/$(1)_$(2)_$(3).reference.tsv: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_RC_$(3)).spef \
+  $(call handoff_liberty_partition,$(1),$(2),$(3))
+	mkdir -p $$(@D)
+	$$(call handoff_liberty_env,$(1),$(2),$(3),$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc) LIBERTY_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v LIBERTY_TABLE=$$@ \
+	  sta -no_init -exit scripts/handoff/liberty_reference.tcl \
+	  $$(call handoff_session,$$@.log,$(1) $(2) $(3) netlist not timed)
+
+$(HANDOFF_LIBERTY_WORK)/$(1)_$(2)_$(3).read: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib $(HANDOFF_LIBERTY_WORK)/$(1)_$(2)_$(3).reference.tsv
+	$$(call handoff_check_liberty,$(1),$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc,$$(word 2,$$^),$$<,$$@.log)
+	grep '^READ ' $$@.log > $$@
+endef
+$(foreach level,wola_carrier wola_top,$(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_LIBERTY_CORNERS),\
+  $(eval $(call handoff_liberty_rule,$(level),$(mode),$(corner))))))
+
+handoff-liberty-carrier: $(call handoff_liberty_reads,wola_carrier)
+	cat $^
+
+handoff-liberty-top: $(call handoff_liberty_reads,wola_top)
+	cat $^
+
+# The partition's views that the top's sign-off read were written by the
+# layout flow from its own extraction and with scan_en free, as the flow
+# times. They are read back here the same way against the sign-off run's
+# parasitics, which the hand-off's netlist carries.
+HANDOFF_LIBERTY_SIGNOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_$(corner).read)
+
+$(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_%.read: $(HANDOFF_CARRIER)/wola_carrier_%.lib $(HANDOFF_CARRIER)/wola_carrier.v
+	mkdir -p $(@D)
+	$(call handoff_liberty_env,wola_carrier,flow,$*,$(HANDOFF_SDC_DIR)/wola_carrier.sdc) \
+	  LIBERTY_NETLIST=$(HANDOFF_CARRIER)/wola_carrier.v LIBERTY_TABLE=$(@D)/wola_carrier_$*.reference.tsv \
+	  sta -no_init -exit scripts/handoff/liberty_reference.tcl \
+	  $(call handoff_session,$(@D)/wola_carrier_$*.reference.log,wola_carrier flow $* netlist not timed)
+	$(call handoff_check_liberty,wola_carrier,$(HANDOFF_SDC_DIR)/wola_carrier.sdc,$(@D)/wola_carrier_$*.reference.tsv,$<,$@.log)
+	grep '^READ ' $@.log > $@
+
+handoff-liberty-signoff-views: $(HANDOFF_LIBERTY_SIGNOFF_VIEWS)
+	cat $^
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -226,6 +328,28 @@ handoff-checks-fail:
 	$(call handoff_expect_fail,reports,python3 scripts/handoff/reports.py --power-dir $(HANDOFF_BAD)/power \
 	  --partition-signoff $(HANDOFF_CARRIER_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --bist-dir $(HANDOFF_BIST_DIR) --out $(HANDOFF_BAD)/reports,FAIL top: current density)
+
+# The partition's functional view at the slow corner with the setup time of
+# in_valid's rise 0.1 ns shorter, so that the view claims slack that the
+# netlist lacks, and its shift view in place of the functional one, each read
+# back against the functional netlist
+handoff-liberty-fail: HANDOFF_BAD = $(HANDOFF_WORK)/bad_liberty
+handoff-liberty-fail: $(HANDOFF_CARRIER)/wola_carrier_func_slow.lib $(HANDOFF_CARRIER)/wola_carrier_shift_slow.lib \
+  $(HANDOFF_LIBERTY_WORK)/wola_carrier_func_slow.reference.tsv
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^    pin\("in_valid"\)/ { pin = 1 } \
+	  pin && /timing_type : setup_rising/ { arc = 1 } \
+	  arc && /rise_constraint/ { table = 1 } \
+	  table && /"/ { rest = $$0; $$0 = ""; \
+	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
+	      $$0 = $$0 substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 0.1); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = $$0 rest; if (rest ~ /\);/) { pin = 0; arc = 0; table = 0 } } \
+	  { print }' $< > $(HANDOFF_BAD)/wola_carrier_func_slow.lib
+	test $$(diff $< $(HANDOFF_BAD)/wola_carrier_func_slow.lib | grep -c '^>') -ge 1
+	$(call handoff_expect_fail,shifted-arc,$(call handoff_check_liberty,wola_carrier,$(HANDOFF_SDC_DIR)/wola_carrier_func.sdc,$(word 3,$^),$(HANDOFF_BAD)/wola_carrier_func_slow.lib,$(HANDOFF_BAD)/shifted-arc.log),in_valid slack_max_rise)
+	$(call handoff_expect_fail,wrong-mode,$(call handoff_check_liberty,wola_carrier,$(HANDOFF_SDC_DIR)/wola_carrier_func.sdc,$(word 3,$^),$(word 2,$^),$(HANDOFF_BAD)/wrong-mode.log),rst_n slack_max_rise)
 
 # -----------------------------------------------------------------------------
 # Port budgets against sign-off's, corner by corner
