@@ -21,8 +21,12 @@ read_spef $::env(LIBERTY_SPEF)
 read_mode_constraints $::env(LIBERTY_SDC) latency_free
 
 # -----------------------------------------------------------------------------
-# Slacks
+# Slacks, and the mean clock arrival that the views' arcs hold
 # -----------------------------------------------------------------------------
+foreach clock [all_clocks] {
+    puts [format "ARRIVAL %s %.4f ns" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+
 set table $::env(LIBERTY_TABLE)
 set ports [port_slacks $table]
 puts "TIMED $design [file tail $::env(LIBERTY_SDC)]: $ports ports into [file tail $table]"
