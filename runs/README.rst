@@ -36,6 +36,8 @@ r11    wola_top_eco  sign-off, PASS        +0.187   0      +0.103  0         0  
 r12    wola_carrier  release, PASS         +0.678   0      +0.087  0         0      472,015
 r12    wola_top      release, PASS         +0.233   0      +0.103  0         0      389,615
 r12    wola_top_eco  release, PASS         +0.187   0      +0.103  0         0      393,112
+r12    wola_carrier  hand-off views        -        -      -       -         -      -
+r12    wola_top_eco  hand-off views        -        -      -       -         -      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -69,3 +71,6 @@ The records are:
 * r12_release.rst: release 1.1, the partition, the frozen top and the ECO
   top at the release bars from a clean clone, the own checks on the ECO top
   and the hand-off
+* r12_handoff_views.rst: the Liberty views of both levels in every mode and
+  corner from r12's layouts, their read-back limit, the bounds that a view
+  cannot hold and the partition's views of the top's sign-off
