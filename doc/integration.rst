@@ -288,8 +288,10 @@ View            ``wola_carrier``                ``wola_top``
 GDS             yes                             yes, with the four partitions
                                                 merged
 LEF abstract    yes                             yes
-Liberty         slow, typical and fast          slow and fast, ``func`` mode
-                corners
+Liberty         each mode at the slow,          each mode at the slow,
+                typical and fast corners, and   typical and fast corners
+                the views that the top's
+                sign-off read (section 10)
 Netlist         as timed by sign-off            as timed by sign-off
 SPEF            slow_1p08V_125C, typ_1p20V_25C  the same three corners
                 and fast_1p32V_m40C
@@ -305,10 +307,8 @@ names the checks that did not pass. At the top it also checks that the
 partition's GDS, LEF and Liberty in the partition's folder are those that the
 top's run used.
 
-Each Liberty view is written in a session of its own, from the constraints
-without their driving cell. The top's view leaves out the path exceptions
-that name ``-through`` or ``-to`` points, so its arcs err on the tight side,
-and holds ``scan_mode``, ``scan_en`` and ``mbist_en`` at 0.
+The Liberty views, and what they leave to the SDC files, are described in
+section 10.
 
 Each SDC is the mode's constraint file of the repository, sourced by the timer
 on the folder's netlist with the SPEF of all three corners, and written out
@@ -350,17 +350,227 @@ Variable                     Default
 ``HANDOFF_DIR``              build/handoff
 ``HANDOFF_CARRIER_BUILD``    build/wola_carrier (GDS, final_views/)
 ``HANDOFF_TOP_BUILD``        build/wola_top_eco (GDS, final_views/)
-``HANDOFF_CARRIER_SIGNOFF``  build/signoff/wola_carrier
-``HANDOFF_TOP_SIGNOFF``      build/signoff/wola_top_eco
+``HANDOFF_CARRIER_SIGNOFF``  build/signoff/wola_carrier (netlist, DEF, SPEF,
+                             verdict)
+``HANDOFF_TOP_SIGNOFF``      build/signoff/wola_top_eco (the same)
 ``HANDOFF_POWER_DIR``        build/power_eco
 ``HANDOFF_BIST_DIR``         build/checks_eco/bist_netlist
 ``HANDOFF_SCAN_LOG``         build/checks_eco/scan/run0.log
 ``HANDOFF_IDLE_WINDOW_LOG``  build/sim_eco/verilated_test_idle.log
 ``HANDOFF_SDC_DIR``          constraints
+``HANDOFF_LIBERTY_MODES``    func shift mbist
+``HANDOFF_LIBERTY_CORNERS``  slow typ fast
 ===========================  ==============================================
 
 
-10 What the block does not check
+10 Liberty views by mode
+========================
+
+The hand-off holds a Liberty view of each level for each mode and corner, so
+that the chip can time scan shift and memory BIST as well as functional
+traffic. Each view is one cell with the level's pins. It is written in a
+session of its own, for one mode at one corner, from the layout and
+parasitics of the level's sign-off run and the mode's constraint file without
+its driving cells. The top's views take the partition's view of the same mode
+and corner for its four instances. The files are given in the following
+table, where MODE is ``func``, ``shift`` or ``mbist`` and CORNER is ``slow``,
+``typ`` or ``fast``.
+
+================  ============================  ==================================
+Level             File                          Written from
+================  ============================  ==================================
+``wola_carrier``  wola_carrier_MODE_CORNER.lib  constraints/wola_carrier_MODE.sdc
+``wola_top``      wola_top_MODE_CORNER.lib      constraints/wola_top_MODE.sdc and
+                                                wola_carrier_MODE_CORNER.lib
+``wola_carrier``  wola_carrier_CORNER.lib       the partition's layout flow, as
+                                                the top's sign-off read them
+                                                (section 10.5)
+================  ============================  ==================================
+
+For example, wola_carrier_shift_slow.lib is the partition in scan shift at the
+slow corner. The top's functional views, which the hand-off of r12 named
+wola_top_slow.lib and wola_top_fast.lib, are now wola_top_func_slow.lib and
+wola_top_func_fast.lib, and wola_top_func_typ.lib is added.
+
+10.1 Content
+------------
+
+Each input has setup and hold arcs against its clock pin, and each output a
+clock-to-output arc. Both run through the block's own clock tree from the pin,
+with no source latency, so the chip gives its source latency at the pin and
+must not add the block's insertion delay again. A pin that the mode holds
+constant has no arcs. The setup and hold arcs include the 5% on-chip variation
+of the block's constraints. The clock-to-output arcs do not, and a timer
+applies its own derate to them, as it does with the hand-off SDC.
+
+The clock pins carry the tree's insertion delay, the minimum pulse width and
+the minimum period of the block's internal register paths. The following
+table gives these at the slow, typical and fast corners, with the mean clock
+arrival at the level's registers from which the port budgets of section 4
+count (r12's layouts, runs/r12_handoff_views.rst).
+
+================  ===========  ====================  ====================  ====================
+Level             Clock        Insertion, ns         Mean arrival, ns      Minimum period, ns
+================  ===========  ====================  ====================  ====================
+``wola_carrier``  ``clk``      1.15 / 0.73 / 0.48    1.10 / 0.70 / 0.47    7.46 / 4.81 / 3.24
+``wola_top``      ``clk``      2.75 / 1.73 / 1.17    2.63 / 1.68 / 1.13    7.96 / 5.43 / 3.93
+``wola_top``      ``reg_clk``  0.24 / 0.15 / 0.11    0.23 / 0.15 / 0.11    3.26 / 2.10 / 1.43
+================  ===========  ====================  ====================  ====================
+
+The insertion delay is the latest at a zero clock slew. The minimum period is
+that of the functional paths in every mode. The shift views give the same
+figure, and the 40 ns of shift is given by the SDC.
+
+10.2 Modes
+----------
+
+The modes differ in the pins that they hold and in the arcs that follow from
+that. They are given in the following table.
+
+=========  ======================================  ======================================
+Mode       ``wola_carrier``                        ``wola_top``
+=========  ======================================  ======================================
+``func``   ``scan_mode`` and ``scan_en`` held at   ``scan_mode``, ``scan_en``,
+           0                                       ``mbist_en`` and ``scan_in`` held at
+                                                   0, so 24 pins have no arcs
+``shift``  ``scan_mode`` and ``scan_en`` held at   ``scan_mode`` and ``scan_en`` held at
+           1. ``rst_n`` reaches every register's   1 and ``mbist_en`` at 0. ``scan_in``
+           reset pin around the synchronizer, and  has setup and hold arcs against
+           its arc is their recovery, 2.48 ns      ``clk`` (bits 0 to 19) and
+           longer than the synchronizer's setup    ``reg_clk`` (bit 20), and ``rst_n``
+           at the slow corner                      also has one against ``reg_clk``
+``mbist``  as ``func``, and equal to the           ``mbist_en`` held at 1, the scan pins
+           ``func`` views                          at 0, and equal to the ``func``
+                                                   views arc for arc
+=========  ======================================  ======================================
+
+Case analysis on ``scan_en`` does not remove the checks at the scan data
+input of the kit's scan flop, so every view of the partition has arcs at
+``scan_in``, and its shift view keeps the functional arcs. The top holds
+``scan_in`` at 0 outside shift for that reason, and the chip must hold it
+there too. ``mbist_en`` only steers the SRAMs' inputs inside the top, and the
+BIST status registers reach ``mbist_done`` and ``mbist_fail`` in either mode,
+so no arc of a port changes with it.
+
+10.3 What a view cannot carry
+-----------------------------
+
+The following items lie outside any Liberty view. Each is given with the
+files of the hand-off that carry it, where LEVEL_MODE.sdc is the written SDC
+of the level's folder (section 9) and constraints/LEVEL_MODE.sdc its source,
+which gives the reasons.
+
+=============================  ==========  =============================================
+Item                           Level       Carried by
+=============================  ==========  =============================================
+Clock periods (section 4),     both        LEVEL_MODE.sdc
+uncertainty and the 5% derate
+Port budgets and the           both        LEVEL_MODE.sdc, whose reference pins name
+register that each counts                  registers inside the block. On a view a
+from                                       budget counts from the clock pin, so the
+                                           mean arrival of section 10.1 must be added.
+Case analysis on               both        The view, as missing arcs, and
+``scan_mode``, ``scan_en``,                LEVEL_MODE.sdc, which repeats it. The chip
+``mbist_en`` and ``scan_in``               must hold the pins as the mode states.
+Bounds that ignore clock       both        LEVEL_MODE.sdc. The paths are judged on
+latency: ``rst_n`` of the                  the netlist with SPEF by the level's
+partition, ``rst_n``,                      sign-off run, and at the top also by the
+``reg_rst_n``,                             flat timing check.
+``mbist_done``,
+``mbist_fail``, and
+``scan_out`` outside shift at
+the top
+Exceptions that name ``-to``   top         wola_top_MODE.sdc. The view is written
+or ``-through``: the bounds                without them, and its write log lists
+between ``clk`` and                        them. A timer that reads the view alone
+``reg_clk``, and no hold to                checks hold at ``mbist_done``,
+``mbist_done``,                            ``mbist_fail`` and ``scan_out``, where the
+``mbist_fail`` and                         SDC checks none.
+``scan_out``
+The ``reg_clk`` crossings of   top         wola_top_MODE.sdc (one core period, no
+the register bridge                        hold) and the crossing schemes that the
+                                           top's sign-off checks. They lie inside
+                                           the top, between registers of the two
+                                           clocks.
+Gated clocks                   both        The partition's root gate is in the view,
+                                           as setup and hold arcs at ``clk_en`` and in
+                                           the insertion delay. The top's gates lie
+                                           inside it. No mode has a generated clock.
+Register paths inside the      both        Only their minimum period is in the view.
+block                                      Their setup and hold in each mode are
+                                           judged by the level's sign-off run.
+=============================  ==========  =============================================
+
+A bound that ignores clock latency cannot be applied to a view, whose arcs
+already hold the insertion delay to the capturing or launching register. A
+timer that applies it to a view counts that insertion delay as slack at the
+reset inputs, about the mean arrival of section 10.1. On r12's layouts this
+read the release of the partition's ``rst_n`` 1.02 ns and the top's ``rst_n``
+2.49 ns optimistic at the slow corner (runs/r12_handoff_views.rst). The views
+hold no arc for the assertion of a reset. At ``mbist_done``, ``mbist_fail``
+and the idle ``scan_out`` the timer errs the other way. These bounds are met
+inside the block, as its sign-off run and the flat timing check show, and a
+chip that times the block by its views must take them from the SDC.
+
+10.4 Read-back
+--------------
+
+Every view is read back at the end of its level's step. The timer reads it as
+the one cell of a wrapper with the same ports, applies the mode's constraints
+without their driving cells and without the bounds that ignore clock latency,
+and takes the setup and hold slack of a rise and of a fall at every port. A
+session of its own times the handed-off netlist with the SPEF of the same
+corner in the same way. The step fails where a port is timed on one and not on
+the other, where the view claims more than 5 ps of slack that the netlist
+lacks, or where it gives up more than 10 ps. The range of the view's slack
+less the netlist's, over every port and slack, is given in the following
+table for r12's layouts (runs/r12_handoff_views.rst).
+
+================  ===================  ================  ================  ================
+Level             Modes                Slow, ps          Typical, ps       Fast, ps
+================  ===================  ================  ================  ================
+``wola_carrier``  ``func``, ``mbist``  -1.85 to +0.47    -2.16 to +0.31    -1.17 to +0.13
+``wola_carrier``  ``shift``            -1.86 to +0.47    -2.16 to +0.32    -1.17 to +0.13
+``wola_top``      ``func``, ``mbist``  -7.74 to +1.03    -2.74 to +0.73    -2.06 to +0.74
+``wola_top``      ``shift``            -7.73 to +2.07    -2.73 to +2.23    -2.06 to +1.07
+================  ===================  ================  ================  ================
+
+The partition's views compare 917 slacks at 232 ports, and the top's 1,064 at
+303 ports (1,190 in shift). The largest differences are at the top's scan
+outputs 12 to 15 and 19 and at ``dac_valid``, at the slow corner, whose
+clock-to-output arcs come out 5 to 7.74 ps late, on the safe side. ``make
+handoff-liberty-fail`` shows the read-back failing on the partition's
+``func`` view at the slow corner with the setup time of ``in_valid``'s rise
+made 0.1 ns shorter (+99.96 ps at ``in_valid``), and on its ``shift`` view
+read as ``func`` (-2,477.92 ps at ``rst_n``).
+
+10.5 The partition's views of the top's sign-off
+------------------------------------------------
+
+wola_carrier_slow.lib, wola_carrier_typ.lib and wola_carrier_fast.lib are the
+views that the top's sign-off read. The hand-off keeps them, so that the
+top's manifest can show that. The partition's layout flow writes them with
+``scan_en`` free and ``scan_mode`` at 0, as the flow times, and from its own
+extraction. ``make handoff-liberty-signoff-views`` reads them back in the same
+way against the sign-off run's parasitics, and fails. The range of the view's
+slack less the netlist's is given in the following table.
+
+=======  ==================  ==================
+Corner   Setup, ps           Hold, ps
+=======  ==================  ==================
+Slow     -54.0 to +56.3      -51.8 to +59.4
+Typical  -32.6 to +29.5      -27.4 to +35.6
+Fast     -24.7 to +18.9      -17.7 to +26.4
+=======  ==================  ==================
+
+The top's sign-off therefore judged the partitions' ports on parasitics that
+differ from the partition's own sign-off by up to these figures. The flat
+timing check reads both levels' netlists with their sign-off parasitics and
+stands for the top's paths across the partitions' edges. Timing of the top
+with its partitions should use the partition's views of each mode.
+
+
+11 What the block does not check
 ================================
 
 Some items are not judged by the block's sign-off runs. Each is given in the
@@ -383,9 +593,11 @@ partitions' edges             pins in the top's GDS. ``make check-antenna-strict
                               judges them with a diode counted only where it
                               joins the net.
 Flat timing                   The sign-off command times the top with the
-                              partitions' Liberty views. The own flat timing
-                              check reads both levels' netlists and parasitics
-                              in every mode.
+                              partitions' Liberty views, which lie up to
+                              59.4 ps from the partition's sign-off parasitics
+                              (section 10.5). The own flat timing check reads
+                              both levels' netlists and parasitics in every
+                              mode.
 Drop and current density      Counted from ideal taps (section 5). The ring, the
 of the supply ring            pads and the difference between taps of one rail
                               belong to the chip.
