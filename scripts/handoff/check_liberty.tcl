@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] liberty_timing.tcl]
 
 set design $::env(LIBERTY_DESIGN)
 set view   $::env(LIBERTY_VIEW)
+
 # A view may claim less slack than the netlist by up to the pessimistic limit,
 # and more by up to the optimistic one.
 set optimistic  [expr {$::env(LIBERTY_OPTIMISTIC_PS) / 1000.0}]
