@@ -64,6 +64,19 @@ define simulate
 	  || { tail -n 20 $(4); echo "no BENCH PASS at the end: $(3)"; exit 1; }
 endef
 
+# Side-by-side comparison runs drive inputs that break the input protocol
+# which the RTL's assertions state. A failed assertion is reported there but
+# leaves the exit code alone, and the run is judged by its own comparison.
+# $(call simulate_compare,FILE_LIST,BENCH_TOP,PLUSARGS,LOG)
+define simulate_compare
+	$(SIM_EXE) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(THREADS) --error-exit 0 \
+	  $(3) +period_ns=$(CORE_PERIOD) > $(4) 2>&1 \
+	  || { tail -n 20 $(4); echo "simulation failed: $(3)"; exit 1; }
+	! grep -q 'BENCH FAIL' $(4)
+	tail -n 1 $(4) | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(4); echo "no BENCH PASS at the end: $(3)"; exit 1; }
+endef
+
 # The bench as sign-off builds it, for runs outside sign-off.
 # $(call verilate,FILE_LIST,BENCH_TOP,OUT_DIR)
 define verilate
