@@ -487,6 +487,10 @@ drc-top-extra: route-top
 # layout stage, sign-off and own checks
 include scripts/eco/eco.mk
 
+# The power change of the partition: patched copy of both levels and their
+# function checks
+include scripts/lp/lp.mk
+
 # Views of both levels from the final layouts and the sign-off runs, then the
 # power, BIST and scan reports beside them. Release 1.1 hands off the ECO top,
 # with the own checks that ran on it.
