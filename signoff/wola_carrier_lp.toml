@@ -1,0 +1,146 @@
+# =============================================================================
+# wola_carrier_lp.toml : sign-off of the partition with slot and symbol gates
+# =============================================================================
+
+include = "signoff/wola_carrier.limits.toml"
+design  = "$lp/designs/wola_carrier.json"
+
+# The patched copy of RTL, bench and model lies in build/lp, and the new
+# partition's layout in build/wola_carrier_lp.
+[vars]
+lp = "build/lp"
+
+# -----------------------------------------------------------------------------
+# Layout and its start
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/wola_carrier_lp/synth/synth.v"
+def   = "build/wola_carrier_lp/final.def"
+gds   = "build/wola_carrier_lp/final.gds"
+
+# The partition is laid out again inside release 1.0's outline, which the top
+# of release 1.1 places four times.
+[frozen]
+start  = "build/wola_carrier/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the routed top of release 1.1 keeps its layout and takes the new partition in place of release 1.0's, so the outline, pins and pin order stay"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+# 10% below release 1.0's 25.04 mW over the same workload window at the
+# typical corner
+[[goal]]
+figure = "power_mw"
+max    = 22.5
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wola_carrier_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wola_carrier_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/wola_carrier_mbist.sdc"]
+
+# -----------------------------------------------------------------------------
+# SRAMs
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously and released by the partition's own synchronizer on the ungated clock"
+
+# In shift mode scan_mode selects the reset pin around the synchronizer, and
+# the tester holds rst_n inactive while it shifts.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer in shift mode; rst_n is a static tester input there"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+# Port budgets of the partition, from the top's routes
+[[timing.port]]
+name      = ["in_*", "out_*", "sym_*", "cfg_*", "bist_*"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10.0
+
+# The enable of the root clock gate counts from the root arrival.
+[[timing.port]]
+name      = ["clk_en"]
+input_ns  = [0.0, 6.0]
+driver    = "sg13g2_buf_4"
+against   = "pin"
+
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = ["clk"]
+driver    = "sg13g2_buf_4"
+
+[[timing.offset]]
+name   = ["enable_retimed*"]
+reason = "the clock gates' shared enable is retimed on the ungated root branch, about one insertion delay ahead of the other port registers, so that the enable paths stay beside the gates; the clk_en budget counts from the root arrival"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The same workload window as release 1.0's partition: one carrier of the
+# top's sustained workload (15 kHz, W = 128, NCO at +45 MHz), from the first
+# to the last aligned output of that carrier's symbols
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"    # first aligned output of the carrier
+to_ns    = "workload_end_ns"
