@@ -656,10 +656,11 @@ Each partition's clock pin feeds a root clock gate (``wola_clock_gate`` around
 ``sg13g2_slgcp_1``, GATE from the retimed enable, SCE from ``scan_en``) placed
 beside the pin. The enable ``clk_en`` is retimed by one flop on the ungated
 clock, which resets to 1. Everything else in the partition except that flop and
-the reset synchronizer runs on the gated clock. If the retiming flop samples
-``clk_en`` = 1 at edge t, the gated clock delivers edges from t + 1 on. The top
-treats the partition clock as running from t + 2 on, to keep one cycle of
-margin.
+the reset synchronizer runs on the gated clock. From release 1.2 on, part of it
+runs on the group gates of section 8.5, which take the same retimed enable. If
+the retiming flop samples ``clk_en`` = 1 at edge t, the gated clock delivers
+edges from t + 1 on. The top treats the partition clock as running from t + 2
+on, to keep one cycle of margin.
 
 The retiming flop is clocked at the root, about one insertion delay ahead of the
 port registers (about 1.5 ns at the slow corner and 0.7 ns at the fast corner,
@@ -743,7 +744,7 @@ gates change no function. The input stages' port registers, the FIFO
 pointers, ``sym_start``, the symbol length counts and the phase accumulators
 stay on the free clock. The first three groups were gated after the idle
 measurement on the final netlists of run r06, which gave 15.4% of full load
-(over the limit of section 8.5), with the top's ungated registers taking 10.6
+(over the limit of section 8.6), with the top's ungated registers taking 10.6
 of the 16.4 mW in idle.
 
 The CLIP group exists from release 1.1 on. Its gate ``u_clip_gate`` sits on
@@ -753,7 +754,96 @@ edge that the combiner's gate passes (section 3.8), and at idle that gate is
 closed, so CLIP's flops take no clock at idle unless the host writes a clear
 to CLIP.
 
-8.5 Idle
+8.5 Partition group gates
+-------------------------
+
+From release 1.2 on, the partition's registers that load in one slot of the
+sample period, or once a symbol, run on clock gates of their own beside the
+root gate. Releases 1.0 and 1.1 have one partition gate, the root gate of
+section 8.1. The groups are given in the following table, where the slot is
+the value of ``slot`` in the cycle before the edge. The flop counts are those
+of the synthesized release 1.2 partition at ``HB1_TAPS`` = 19.
+
+============================  ===================================  =====  ==========================
+Gate instance                 Registers                            Flops  Load condition
+============================  ===================================  =====  ==========================
+``u_window_stage1_gate``      window difference stage              115    slot 1
+``u_window_stage2_gate``      window product stage                 42     slot 2
+``u_halfband1_delay_gate``    halfband 1 delay line                256    slot 3
+``u_halfband2_history_gate``  halfband 2 history                   96     slot 1 or 3
+``u_sample_control_gate``     input sample controls                31     slot 1
+``u_symbol_settings_gate``    input symbol settings                40     ``sym_start``
+``u_nco_symbol_gate``         NCO ``phase_hold``, ``step_hold``    64     ``sym_start``
+``u_nco_step_gate``           NCO ``step``                         32     ``countdown`` = 1
+============================  ===================================  =====  ==========================
+
+The window product stage keeps 21 of the 35 bits of each product, as in
+release 1.0, because the 14 lowest bits never reach the rounded window output
+of section 3.2. The delay line has 32 flops for each of its
+(``HB1_TAPS`` - 3) / 2 positions. The input symbol settings are the registers
+that ``wola_carrier_input`` loads only at ``sym_start``, which leaves out
+``symbol_active`` and ``sample_index``. The NCO's step loads 29 edges after
+the phase and step hold registers at ``HB1_TAPS`` = 19 and can meet a later
+symbol start, so it has a gate of its own. The group gates hold 676 of the
+partition's 1,881 flops and the root gate 1,202. The retiming flop and the two
+flops of the reset synchronizer stay on ``clk``.
+
+Each gate's GATE input is the retimed enable of section 8.1 ANDed with the
+group's load condition in the same cycle, and its SCE is ``scan_en``. The
+gated registers have no hold multiplexer, and the latch of the gate passes
+exactly the edges at which release 1.0's multiplexer took new data. The
+partition's pins are therefore those of release 1.0 in every cycle while
+``scan_en`` = 0, through resets, mutes, numerology changes, memory BIST and
+stops of ``clk_en``. While ``scan_en`` = 1 every gate passes every edge, as the
+root gate does, so every flop takes every shift edge. Note that the RTL, which
+has no scan path, then differs from release 1.0's, since a gated group loads
+at every edge instead of holding.
+
+Every gate sits on ``clk`` beside the root gate, not behind it, so every sink
+is one gate stage from the pin as in release 1.0, and a group stops whenever
+the root gate closes. Registers that load on most edges stay on the root gate.
+These are the window's 38 SRAM port registers, whose enables clear on the edge
+after they are set and whose addresses load in slots 2 and 0 (ramp table) or
+2 and 3 (tail buffer), and the NCO's accumulator and sine stage, the mixer,
+the halfband 1 accumulators and the halfband 2 output, which load at every
+edge.
+
+A gate of the window product stage or of the sample controls that passed
+every edge would change no pin, because an extra load there rewrites the
+value that the register holds whenever that value is read. The product is
+read only at slot 3 edges, and its inputs change only at slot 1 edges. The
+sample controls' inputs change only at slot 0 edges and symbol starts, and
+each of these edges is followed by a slot 1 edge. For the other groups an
+extra edge changes the function.
+
+The skew between the sinks of the group gates and those of the root gate must
+be at most 50 ps at each corner. It is read on the built clock tree before
+repair. The budget is set by two figures of 50 ps. The first is the window in
+which the clock arrival at the port registers, which stay on the root gate,
+must stay around release 1.0's arrival at each corner, so that the top's tree
+balance and port budgets hold. The tree therefore cannot balance a slower
+group branch by delaying the root branch. The second is the hold uncertainty
+of section 5.1. Paths between root and group sinks, such as ``window_data``
+into the delay line and the scan links between groups, see the skew on top of
+that uncertainty.
+
+The power targets of release 1.2 are given in the following table. Each is
+taken by the sign-off power check over the workload window at the typical
+corner, the window of release 1.0.
+
+=====================================  ===================  ===========================
+Figure                                 Target               Releases 1.0 and 1.1
+=====================================  ===================  ===========================
+Partition, own workload                at most 22.5 mW      25.04 mW (r10, r12)
+Top with four partitions               at most 110.0 mW     119.76 mW (r10), 119.81 mW
+                                                            (r12, ECO top)
+Idle against full-load cell power      at most 15%          7.6% (r10, r12)
+=====================================  ===================  ===========================
+
+The partition target is 10% below release 1.0's figure. The idle ratio is
+measured as section 8.6 states.
+
+8.6 Idle
 --------
 
 The block is idle when every carrier is muted and flushed. The frame scheduler,
