@@ -135,6 +135,34 @@ name   = ["enable_retimed*"]
 reason = "the clock gates' shared enable is retimed on the ungated root branch, about one insertion delay ahead of the other port registers, so that the enable paths stay beside the gates; the clk_en budget counts from the root arrival"
 
 # -----------------------------------------------------------------------------
+# Side-by-side bench
+# -----------------------------------------------------------------------------
+# Release 1.0's partition, renamed into build/compare_lp by make, beside the
+# gated one. The overlap and restart runs drive inputs that the interface
+# rules out (a second access while one is pending, a tail read of a suffix
+# cut by a restart or a reset), where the pins must still be release 1.0's.
+[[extra_bench]]
+top      = "wola_carrier_compare_tb"
+files    = ["build/compare_lp/frozen/wola_coefficients_pkg.sv",
+            "build/compare_lp/frozen/wola_sine_rom.sv",
+            "build/compare_lp/frozen/wola_sram_2p_256x32.sv",
+            "build/compare_lp/frozen/wola_sram_1p_256x32.sv",
+            "build/compare_lp/frozen/wola_sram_1p_256x16.sv",
+            "build/compare_lp/frozen/wola_reset_sync.sv",
+            "build/compare_lp/frozen/wola_clock_gate.sv",
+            "build/compare_lp/frozen/wola_carrier_input.sv",
+            "build/compare_lp/frozen/wola_window.sv",
+            "build/compare_lp/frozen/wola_halfband1.sv",
+            "build/compare_lp/frozen/wola_halfband2.sv",
+            "build/compare_lp/frozen/wola_nco.sv",
+            "build/compare_lp/frozen/wola_mixer.sv",
+            "build/compare_lp/frozen/wola_carrier_regs.sv",
+            "build/compare_lp/frozen/wola_bist_collar.sv",
+            "build/compare_lp/frozen/wola_carrier.sv",
+            "lp/compare/wola_carrier_compare_tb.sv"]
+plusargs = ["+test=overlap", "+test=restart"]
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # The same workload window as release 1.0's partition: one carrier of the

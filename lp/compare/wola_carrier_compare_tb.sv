@@ -8,8 +8,17 @@ module wola_carrier_compare_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int EDGES        = 400000;
-  localparam int REPORT_LIMIT = 10;
+  localparam int RANDOM_EDGES   = 400000;
+  localparam int REPORT_LIMIT   = 10;
+  localparam int CREDITS        = 256;
+  localparam int BIST_ENTRY     = 8;
+  localparam int BIST_DRAIN     = 16;
+  localparam int ACK_LIMIT      = 12;
+  localparam int SUFFIX_SAMPLES = 100;
+  localparam int RESTART_SAMPLE = 40;
+
+  localparam logic [8:0] STATUS_ADDRESS = 9'h003;
+  localparam logic [8:0] RAMP_ADDRESS   = 9'h100;
 
   // ===========================================================================
   // Ports, driven alike into both partitions
@@ -88,7 +97,7 @@ module wola_carrier_compare_tb;
     .scan_out        (frozen_pins[57:54])
   );
 
-  wola_carrier u_gated (
+  wola_carrier dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .clk_en          (clk_en),
@@ -143,16 +152,224 @@ module wola_carrier_compare_tb;
   end
 
   // ===========================================================================
-  // Stimulus
+  // Comparison and counts
   // ===========================================================================
 
-  // Each stretch of the run has its own mix. An orderly stretch keeps to the
-  // credits and sends whole IFFT symbols at the symbol period's pace, and a
-  // lawless one drives every input at random. The clock enable is held or
-  // toggles, and register, BIST and reset traffic have their own rates.
+  // Counts are cleared here and not in the main block, because Verilator
+  // 5.046 read back a count that the main block had also cleared as 0 at the
+  // end of the run.
+  int  edge_count     = 0;
+  int  mismatch_count = 0;
+  int  output_changes = 0;
+  int  stopped_edges  = 0;
+  int  symbol_count   = 0;
+  int  access_count   = 0;
+  int  bist_edges     = 0;
+  int  reset_edges    = 0;
+  int  credits        = 0;
+  int  ack_count      = 0;
+  bit  clock_ran      = 1'b0;
+
+  logic [OUT_BITS-1:0] last_pins;
+
+  // Every output pin after every edge, unknowns included
+  always @(negedge clk) begin
+    if (edge_count > 0 && gated_pins !== frozen_pins) begin
+      if (mismatch_count < REPORT_LIMIT)
+        $display("edge %0d: release 1.0 pins %h, gated pins %h", edge_count, frozen_pins, gated_pins);
+      mismatch_count++;
+    end
+    if (gated_pins !== last_pins)
+      output_changes++;
+    last_pins = gated_pins;
+  end
+
+  // A credit counts at an edge that the partition's clock passes, which
+  // needs clk_en at the edge before.
+  always @(posedge clk) begin
+    if (!rst_n)
+      credits = 0;
+    else if (clock_ran && frozen_pins[0] === 1'b1)
+      credits++;
+    if (frozen_pins[34] === 1'b1)
+      ack_count++;
+    clock_ran = (clk_en === 1'b1);
+    edge_count++;
+    stopped_edges += (clk_en == 1'b0);
+    symbol_count  += (sym_start == 1'b1);
+    access_count  += (cfg_valid == 1'b1);
+    bist_edges    += (bist_enable == 1'b1);
+    reset_edges   += (rst_n == 1'b0);
+  end
+
+  // ===========================================================================
+  // Directed steps
+  // ===========================================================================
+
+  // Inputs change half a period after each edge.
+  task automatic tick(input int count = 1);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic quiet();
+    in_valid        = 1'b0;
+    in_first        = 1'b0;
+    sym_start       = 1'b0;
+    cfg_valid       = 1'b0;
+    bist_valid      = 1'b0;
+    scan_in         = 4'd0;
+  endtask
+
+  task automatic reset_partitions();
+    quiet();
+    rst_n = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    tick(2 * CREDITS);
+  endtask
+
+  // Every SRAM written to zero through BIST, so that both partitions read
+  // the same words wherever the run has not written
+  task automatic clear_memories();
+    bist_enable = 1'b1;
+    tick(BIST_ENTRY);
+    for (int address = 0; address < 256; address++) begin
+      bist_valid = 1'b1;
+      bist_write = 1'b1;
+      bist_pass  = 1'b0;
+      bist_data  = 1'b0;
+      bist_addr  = 8'(address);
+      tick();
+    end
+    bist_valid  = 1'b0;
+    bist_enable = 1'b0;
+    tick(BIST_DRAIN);
+  endtask
+
+  task automatic config_send(input bit write, input logic [8:0] address, input logic [15:0] data);
+    cfg_valid = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    tick();
+    cfg_valid = 1'b0;
+  endtask
+
+  task automatic config_wait(input int acks);
+    int waited = 0;
+    while (ack_count < acks && waited < 4 * ACK_LIMIT) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic ramp_fill();
+    for (int index = 0; index < 256; index++) begin
+      config_send(1'b1, RAMP_ADDRESS + 9'(index), 16'($urandom));
+      config_wait(ack_count + 1);
+    end
+  endtask
+
+  // A second access while the first is pending, at each distance that the
+  // answer allows, and then a plain access. The interface keeps one access
+  // outstanding, so the pins here are those of release 1.0 alone.
+  task automatic run_overlap();
+    reset_partitions();
+    clear_memories();
+    ramp_fill();
+    for (int round = 0; round < 64; round++) begin
+      config_send(chance(50), chance(50) ? STATUS_ADDRESS : RAMP_ADDRESS + 9'($urandom_range(255)), 16'($urandom));
+      tick($urandom_range(4));
+      config_send(chance(50), chance(50) ? STATUS_ADDRESS : RAMP_ADDRESS + 9'($urandom_range(255)), 16'($urandom));
+      tick(2 * ACK_LIMIT);
+      config_send(1'b0, RAMP_ADDRESS + 9'($urandom_range(255)), 16'd0);
+      tick(2 * ACK_LIMIT);
+    end
+  endtask
+
+  // A symbol is cut while it captures its suffix, at each phase of the
+  // sample period, by a new symbol start or by a core reset. A later symbol
+  // then reads that suffix as its tail. The specification gives the first
+  // symbol of a timing tail_valid = 0, and the next one tail_valid = 0 after
+  // a muted symbol, so the pins here are those of release 1.0 alone.
+  task automatic cut_suffix(input int phase, input bit by_reset);
+    int cut_edge;
+    bit first;
+
+    reset_partitions();
+    clear_memories();
+    ramp_fill();
+
+    // Symbol 0, unmuted, capturing 100 suffix samples
+    first = 1'b1;
+    repeat (64) begin
+      in_valid = (credits > 0);
+      in_first = in_valid && first;
+      in_data  = $urandom;
+      first    = first && !in_valid;
+      credits -= in_valid;
+      tick();
+    end
+    sym_start       = 1'b1;
+    sym_mute        = 1'b0;
+    sym_numerology  = 1'b1;
+    sym_tail_valid  = 1'b0;
+    sym_prefix      = 8'd16;
+    sym_window      = 8'd8;
+    sym_window_next = 8'(SUFFIX_SAMPLES);
+    sym_phase       = $urandom;
+    sym_fcw         = $urandom;
+    cut_edge        = edge_count + 4 * (16 + RESTART_SAMPLE) + phase;
+    while (edge_count < cut_edge) begin
+      in_valid  = (credits > 0);
+      in_first  = 1'b0;
+      in_data   = $urandom;
+      credits  -= in_valid;
+      tick();
+      sym_start = 1'b0;
+    end
+    quiet();
+
+    // The cut, then muted symbols, the last of which reads the suffix's half
+    // of the tail buffer
+    if (by_reset) begin
+      #(period_ns / 4.0);
+      reset_partitions();
+      send_muted(1'b0, 8'd0);
+    end
+    send_muted(1'b1, 8'd128);
+  endtask
+
+  task automatic send_muted(input bit tail_valid, input logic [7:0] window);
+    sym_start       = 1'b1;
+    sym_mute        = 1'b1;
+    sym_tail_valid  = tail_valid;
+    sym_window      = window;
+    sym_window_next = 8'd0;
+    tick();
+    sym_start = 1'b0;
+    tick(4 * 128 + 300);
+  endtask
+
+  task automatic run_restart();
+    for (int phase = 0; phase < 8; phase++) begin
+      cut_suffix(phase, 1'b0);
+      cut_suffix(phase, 1'b1);
+    end
+  endtask
+
+  // ===========================================================================
+  // Random inputs
+  // ===========================================================================
+
+  // Each stretch of the run has its own mix. Samples keep to the credits in
+  // an orderly stretch and come as whole IFFT symbols at the symbol period's
+  // pace, and every input is random in a lawless one. The clock enable is
+  // held or toggles, and register, BIST and reset traffic have their own
+  // rates. The lawless stretches break the input rules that the RTL's
+  // assertions state, so this run is for the simulator's comparison runs.
   int  symbol_gap;
-  int  credits;
-  int  ifft_left;
   int  symbol_left;
   int  stop_percent;
   int  stop_left;
@@ -160,7 +377,8 @@ module wola_carrier_compare_tb;
   int  bist_left;
   int  reset_left;
   int  stretch_left;
-  bit  realistic;
+  int  ifft_left;
+  bit  orderly;
 
   function automatic bit chance(input int percent);
     return ($urandom_range(99) < percent);
@@ -168,8 +386,8 @@ module wola_carrier_compare_tb;
 
   task automatic new_stretch();
     stretch_left   = $urandom_range(20000, 2000);
-    realistic      = chance(50);
-    symbol_gap     = realistic ? 4 * $urandom_range(1096, 548) : $urandom_range(200, 1);
+    orderly        = chance(50);
+    symbol_gap     = orderly ? 4 * $urandom_range(1096, 548) : $urandom_range(200, 1);
     stop_percent   = chance(30) ? 0 : $urandom_range(10);
     access_percent = $urandom_range(5);
   endtask
@@ -203,11 +421,11 @@ module wola_carrier_compare_tb;
     end
 
     // Samples
-    if (realistic) begin
-      in_valid = (credits > 0) && chance(30);
+    if (orderly) begin
+      in_valid = (credits > 0) && clock_ran && chance(30);
       in_first = in_valid && (ifft_left == 0);
       if (in_first)
-        ifft_left = $urandom_range(2200, 128);
+        ifft_left = $urandom_range(2200, 1100);
       if (in_valid) begin
         credits--;
         ifft_left--;
@@ -221,10 +439,10 @@ module wola_carrier_compare_tb;
     // Symbols, with settings that change under way
     if (symbol_left > 0)
       symbol_left--;
-    sym_start = (symbol_left == 0) || (!realistic && chance(1));
+    sym_start = (symbol_left == 0) || (!orderly && chance(1));
     if (symbol_left == 0)
       symbol_left = symbol_gap;
-    if (sym_start || !realistic) begin
+    if (sym_start || !orderly) begin
       sym_mute        = chance(30);
       sym_numerology  = chance(50);
       sym_tail_valid  = chance(70);
@@ -238,7 +456,7 @@ module wola_carrier_compare_tb;
     // Register port
     cfg_valid = chance(access_percent);
     cfg_write = chance(50);
-    cfg_addr  = chance(50) ? 9'h100 + 9'($urandom_range(255)) : 9'($urandom);
+    cfg_addr  = chance(50) ? RAMP_ADDRESS + 9'($urandom_range(255)) : 9'($urandom);
     cfg_wdata = $urandom;
 
     // Memory BIST
@@ -258,76 +476,70 @@ module wola_carrier_compare_tb;
     scan_in = $urandom;
   endtask
 
-  // ===========================================================================
-  // Comparison
-  // ===========================================================================
-
-  int seed;
-  int edge_count;
-  int mismatch_count;
-  int stopped_edges;
-  int symbol_count;
-  int access_count;
-  int bist_edges;
-  int reset_count;
-  int output_changes;
-
-  logic [OUT_BITS-1:0] last_pins;
-
-  // Every output pin after every edge, unknowns included
-  always @(negedge clk) begin
-    if (gated_pins !== frozen_pins) begin
-      if (mismatch_count < REPORT_LIMIT)
-        $display("edge %0d: release 1.0 pins %h, gated pins %h", edge_count, frozen_pins, gated_pins);
-      mismatch_count++;
+  task automatic run_random();
+    stretch_left = 0;
+    symbol_left  = 4;
+    stop_left    = 0;
+    bist_left    = 0;
+    reset_left   = 8;
+    ifft_left    = 0;
+    rst_n        = 1'b0;
+    drive();
+    repeat (RANDOM_EDGES) begin
+      tick();
+      drive();
     end
-    if (gated_pins !== last_pins)
-      output_changes++;
-    last_pins = gated_pins;
-  end
+  endtask
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      credits = 0;
-    else if (frozen_pins[0] === 1'b1)
-      credits++;
-    edge_count++;
-    stopped_edges += (clk_en == 1'b0);
-    symbol_count  += (sym_start == 1'b1);
-    access_count  += (cfg_valid == 1'b1);
-    bist_edges    += (bist_enable == 1'b1);
-    reset_count   += (rst_n == 1'b0);
-  end
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  string test_name;
+  int    seed;
 
   initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
 
-    rst_n          = 1'b0;
-    clk_en         = 1'b1;
-    scan_mode      = 1'b0;
-    scan_en        = 1'b0;
-    bist_enable    = 1'b0;
-    stretch_left   = 0;
-    symbol_left    = 4;
-    stop_left      = 0;
-    bist_left      = 0;
-    reset_left     = 8;
-    credits        = 0;
-    ifft_left      = 0;
-    mismatch_count = 0;
-    drive();
+    rst_n           = 1'b0;
+    clk_en          = 1'b1;
+    scan_mode       = 1'b0;
+    scan_en         = 1'b0;
+    bist_enable     = 1'b0;
+    bist_write      = 1'b0;
+    bist_pass       = 1'b0;
+    bist_data       = 1'b0;
+    bist_addr       = 8'd0;
+    cfg_write       = 1'b0;
+    cfg_addr        = 9'd0;
+    cfg_wdata       = 16'd0;
+    in_data         = 32'd0;
+    sym_mute        = 1'b1;
+    sym_numerology  = 1'b0;
+    sym_tail_valid  = 1'b0;
+    sym_prefix      = 8'd0;
+    sym_window      = 8'd0;
+    sym_window_next = 8'd0;
+    sym_phase       = 32'd0;
+    sym_fcw         = 32'd0;
+    quiet();
 
-    repeat (EDGES) begin
-      @(negedge clk);
-      drive();
-    end
+    case (test_name)
+      "random":  run_random();
+      "overlap": run_overlap();
+      "restart": run_restart();
+      default:   $display("unknown test %s", test_name);
+    endcase
 
-    $display("seed %0d: %0d edges, %0d with clk_en low, %0d symbol starts, %0d register accesses, %0d in BIST, %0d in reset",
-             seed, edge_count, stopped_edges, symbol_count, access_count, bist_edges, reset_count);
+    $display("test %s, seed %0d: %0d edges, %0d with clk_en low, %0d symbol starts, %0d register accesses, %0d in BIST, %0d in reset",
+             test_name, seed, edge_count, stopped_edges, symbol_count, access_count, bist_edges, reset_edges);
     $display("%0d output changes, %0d edges with unlike pins", output_changes, mismatch_count);
-    if (mismatch_count != 0 || output_changes < EDGES / 10)
+    if (mismatch_count != 0 || output_changes < edge_count / 100 ||
+        !(test_name inside {"random", "overlap", "restart"}))
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");

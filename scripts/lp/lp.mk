@@ -127,7 +127,7 @@ compare-lp-carrier: $(LP_COMPARE_SEEDS:%=$(LP_COMPARE)/seed_%.log)
 # -----------------------------------------------------------------------------
 # The testbench, coverage and mutants of both levels on the patched RTL, each
 # run in a folder of its own
-bench-signoff-lp-carrier: lp-sources
+bench-signoff-lp-carrier: lp-sources $(LP_COMPARE)/compare.f
 	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/wola_carrier_lp.bench
 
