@@ -168,7 +168,7 @@ bench-signoff-eco: eco-sources
 	signoff run signoff/wola_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/wola_top_eco.bench
 
-bench-signoff: bench-signoff-top bench-signoff-carrier bench-signoff-eco
+bench-signoff: bench-signoff-top bench-signoff-carrier bench-signoff-eco bench-signoff-lp-carrier bench-signoff-lp-top
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -468,7 +468,8 @@ signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 # new partition and its top are signed off and the own checks run on that top.
 # Every level and own check runs even where one before it fails, so that one
 # run shows every miss.
-signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top
+signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
+         $(LP_COMPARE)/compare.f
 	status=0; \
 	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wola_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -506,10 +507,11 @@ drc-top-extra: route-eco
 # layout stage, sign-off and own checks
 include scripts/eco/eco.mk
 
-# Release 1.2: the partition laid out again for power, placed in the top of
-# release 1.1
-LP ?= build/lp
+# Release 1.2: the patched copy of both levels and its function checks, then
+# the partition laid out again for power and placed in the top of release 1.1
+include scripts/lp/lp.mk
 include scripts/lp/layout.mk
+
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk
 

@@ -87,8 +87,6 @@ signoff-lp-top: route-lp-top
 
 # The same own checks as on release 1.1's top, with the new partition's
 # layout, views, netlists and sign-off run, each in folders of its own
-LP_SIM := $(BUILD)/sim_lp
-
 LP_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_lp PARTITION_SIGNOFF=$(BUILD)/signoff/wola_carrier_lp \
                      POWER_DIR=$(BUILD)/power_lp CHECK_WORK=$(BUILD)/checks_lp \
                      CHECK_TOP_FINAL=$(LP_TOP)/final.v CHECK_TOP_SYNTH=$(ECO_TOP)/synth/synth.v \
@@ -107,8 +105,6 @@ own-checks-lp: $(LP)/designs/wola_top.json
 	$(MAKE) -k -j1 $(LP_OWN_CHECKS) $(LP_CHECK_SETTINGS)
 
 # The patched bench on the patched RTL of both changes, for the idle window
-LP_TOP_RTL = $(call json_field,$(LP)/designs/wola_top.json,files)
-
 $(LP_SIM)/bench.f: $(LP)/designs/wola_top.json
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL +define+WOLA_CLIP_MONITOR $(SIM_MODELS) $(LP_TOP_RTL) $(LP)/tb/wola_tb.sv > $@
