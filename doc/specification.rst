@@ -816,11 +816,13 @@ sample controls' inputs change only at slot 0 edges and symbol starts, and
 each of these edges is followed by a slot 1 edge. For the other groups an
 extra edge changes the function.
 
-The skew between the sinks of the group gates and those of the root gate must
-be at most 50 ps at each corner. It is read on the built clock tree before
-repair. The budget is set by two figures of 50 ps. The first is the window in
-which the clock arrival at the port registers, which stay on the root gate,
-must stay around release 1.0's arrival at each corner, so that the top's tree
+The mean clock arrival at each group gate's registers must lie within 50 ps
+of the mean arrival at the root gate's registers, at the slow and the fast
+corner. It is read on the built clock tree before repair. The budget is set by
+two figures of 50 ps. The first is the window in which the clock arrival at
+the port registers, which stay on the root gate, must stay around release
+1.0's arrival at each corner (1.232, 0.773 and 0.508 ns at the slow, typical
+and fast corners in sign-off's clock check of r12), so that the top's tree
 balance and port budgets hold. The tree therefore cannot balance a slower
 group branch by delaying the root branch. The second is the hold uncertainty
 of section 5.1. Paths between root and group sinks, such as ``window_data``
