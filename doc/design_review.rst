@@ -235,3 +235,83 @@ fixed before the patch was written.
      - own idle power check on the ECO top (see the run record of the release
        1.1 change), ``fullscale`` run, where a clear acts while every carrier
        is muted and the combiner's clock is stopped
+
+
+3 Power recovery in the partition of release 1.2
+================================================
+
+The plan to put the partition's slot-rate and symbol-rate registers on clock
+gates of their own was reviewed against the requirements, the release 1.0
+RTL, constraints and flow hooks, and the release records. The four faults in
+the following table were found and fixed in the plan before the patch was
+written. Gating at the root gate's opening and closing edges, the enables'
+gating margin, scan shift, resets, memory BIST, mute and numerology changes
+and the abstract gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The window's six SRAM enables are set for one cycle and clear on the
+       next edge, ``ramp_address`` loads in slot 2 and in slot 0 with a
+       pending configuration, and ``tail_address`` in slot 2 and in slot 3
+       with a pending suffix. On a slot-2 gate the tail read enables stay high
+       for four cycles, the slot-3 suffix write is never issued, a RAMP write
+       is acknowledged but not written, and a held memory enable can fall on
+       the edge where BIST takes the SRAM.
+     - high
+     - The 38 SRAM port registers stay on the root gate. The groups and their
+       full load conditions are those of specification section 8.5.
+     - The locked partition and top testbenches on the patched RTL in both
+       simulators (boundaries with stored tails, RAMP loads, BIST entry
+       during traffic), and the gate-level comparison of the release 1.0 and
+       release 1.2 partition netlists, every output at every edge, on every
+       partition case and on the top testbench's runs
+   * - LP-2
+     - The clock pin of ``sg13g2_sdfrbpq_1`` takes about 0.021 pJ a cycle with
+       its data held, 2.6 uW of a flop's 6.5 uW at 122.88 MHz. Gated flops
+       that still load once a sample save about 1.06 mW, not 2.3 mW, and the
+       first estimate counted the gated leaf buffers twice. The partition
+       would have missed a 21.3 mW goal.
+     - high
+     - The estimate is based per flop on the clock pin's share, the NCO's
+       and the input's symbol-rate registers join the groups, leaf buffers
+       count once, and the targets are 22.5 mW for the partition and
+       110.0 mW for the top.
+     - The sign-off power check on both levels, with the power by group and
+       by gate (flops behind each gate, share of edges passed) before and
+       after in the run record
+   * - LP-3
+     - ``sg13g2_slgcp_1`` takes 0.26 to 0.36 ns from CLK to GCLK at the slow
+       corner and 0.12 to 0.17 ns at the fast one. A gate nested under the
+       root gate either moves the port registers' clock far outside the 50 ps
+       window, so that hold into the partition from the frozen top can fail,
+       or leaves free-to-gated paths such as ``window_data`` into the delay
+       line short of hold at the fast corner by about that skew.
+     - high
+     - The group gates sit beside the root gate, each enabled by the retimed
+       enable ANDed with its load condition, so every sink is one gate from
+       the pin. The skew between gated and free sinks is read on the built
+       tree against the budget of specification section 8.5 before repair,
+       and the hooks that expected one gate on ``clk`` find every gate.
+     - The clock arrival report by gate on the tree as built, the sign-off
+       clocks and slack checks at every corner, the port registers' arrival
+       against release 1.0's, and flat timing over both levels with the
+       frozen top
+   * - LP-4
+     - The window's product stage and the sample controls take inputs that
+       change only at their own load edges, so an extra load rewrites the
+       same value. A mutant that holds either enable at 1 changes no pin, and
+       no testbench can catch it.
+     - low
+     - Such a mutant is argued as equivalent (specification section 8.5),
+       and the mutant checks run on the patched RTL before layout.
+     - The partition's and the top's mutant checks on the patched RTL, in CI.
+       The top's draw holds the sample controls' enable at 1 (survivor 90,
+       argued as equivalent), and no product-stage mutant was drawn.
