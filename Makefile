@@ -516,20 +516,24 @@ include scripts/lp/layout.mk
 include scripts/timing/timing.mk
 
 # Views of both levels from the final layouts and the sign-off runs, then the
-# power, BIST and scan reports beside them. Release 1.1 hands off the ECO top,
-# with the own checks that ran on it.
-HANDOFF_TOP_BUILD       := $(BUILD)/wola_top_eco
-HANDOFF_TOP_SIGNOFF     := $(BUILD)/signoff/wola_top_eco
-HANDOFF_JUDGED_TOP_GDS  := $(BUILD)/wola_top_eco/final.gds
-HANDOFF_POWER_DIR       := $(BUILD)/power_eco
-HANDOFF_BIST_DIR        := $(BUILD)/checks_eco/bist_netlist
-HANDOFF_SCAN_LOG        := $(BUILD)/checks_eco/scan/run0.log
-HANDOFF_IDLE_WINDOW_LOG := $(BUILD)/sim_eco/verilated_test_idle.log
+# power, BIST and scan reports beside them. Release 1.2 hands off the new
+# partition and the top that takes it, with the own checks that ran on them.
+HANDOFF_CARRIER_BUILD        := $(BUILD)/wola_carrier_lp
+HANDOFF_CARRIER_SIGNOFF      := $(BUILD)/signoff/wola_carrier_lp
+HANDOFF_JUDGED_CARRIER_GDS   := $(BUILD)/wola_carrier_lp/final.gds
+HANDOFF_JUDGED_CARRIER_VIEWS := $(BUILD)/wola_carrier_lp/final_views
+HANDOFF_TOP_BUILD            := $(BUILD)/wola_top_lp
+HANDOFF_TOP_SIGNOFF          := $(BUILD)/signoff/wola_top_lp
+HANDOFF_JUDGED_TOP_GDS       := $(BUILD)/wola_top_lp/final.gds
+HANDOFF_POWER_DIR            := $(BUILD)/power_lp
+HANDOFF_BIST_DIR             := $(BUILD)/checks_lp/bist_netlist
+HANDOFF_SCAN_LOG             := $(BUILD)/checks_lp/scan/run0.log
+HANDOFF_IDLE_WINDOW_LOG      := $(BUILD)/sim_lp/verilated_test_idle.log
 include scripts/handoff/handoff.mk
 
-# The top's views are written from its routed layout, which sign-off does not
-# need.
-handoff-top: $(ECO_VIEWS)
+# The top's abstract is written from its routed layout, which sign-off does
+# not need.
+handoff-top: $(LP_TOP_VIEWS)
 
 handoff: handoff-carrier handoff-top handoff-reports
 

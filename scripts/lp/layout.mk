@@ -113,3 +113,38 @@ $(LP_SIM)/bench.f: $(LP)/designs/wola_top.json
 sim-verilator-lp: $(LP_SIM)/bench.f
 	$(call verilate,$<,$(BENCH_TOP),$(LP_SIM)/verilated)
 	$(foreach run,$(BENCH_RUNS),$(call run_verilated,$(LP_SIM)/verilated/bench,$(run) +cases=$(LP)/tests/cases,$(LP_SIM)/verilated_$(call run_name,$(run)).log)$(newline))
+
+# -----------------------------------------------------------------------------
+# Clock arrival by gate
+# -----------------------------------------------------------------------------
+# On the tree as built, before repair, one corner to a session
+.PHONY: lp-gate-skew
+LP_SKEW := $(BUILD)/clock_skew
+skew_libs_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+skew_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+$(LP_SKEW)/release_1_2_%.txt: scripts/lp/gate_skew.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) SKEW_CORNER=$* SKEW_LIBS="$(skew_libs_$*)" \
+	SKEW_ODB=$(LP_CARRIER_RESULTS)/4_1_cts_tree.odb SKEW_SDC=$(CARRIER_SDC) SKEW_REPORT=$@ \
+	$(ROUTER_PATH) -no_init -exit scripts/lp/gate_skew.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+lp-gate-skew: $(LP_SKEW)/release_1_2_slow.txt $(LP_SKEW)/release_1_2_fast.txt
+	cat $^
+
+# -----------------------------------------------------------------------------
+# Abstract of the release 1.2 top
+# -----------------------------------------------------------------------------
+LP_TOP_VIEW_DIR := $(LP_TOP)/final_views
+LP_TOP_VIEWS    := $(LP_TOP_VIEW_DIR)/wola_top.lef
+
+$(LP_TOP_VIEWS): $(LP_TOP)/final.def flow/wola_top/abstract.tcl
+	rm -rf $(LP_TOP_VIEW_DIR)
+	mkdir -p $(LP_TOP_VIEW_DIR)
+	rm -f $(LP_TOP_RESULTS)/wola_top.lef
+	$(lp_top_flow) run RUN_SCRIPT=$(abspath flow/wola_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract \
+	  > $(LP_TOP_VIEW_DIR)/abstract.log 2>&1 || { tail -n 40 $(LP_TOP_VIEW_DIR)/abstract.log; exit 1; }
+	test -s $(LP_TOP_RESULTS)/wola_top.lef || { echo "abstract wrote no wola_top.lef"; exit 1; }
+	cp $(LP_TOP_RESULTS)/wola_top.lef $(LP_TOP_VIEW_DIR)/
