@@ -19,6 +19,13 @@ taken from release run r10 (runs/r10_release.rst) where the change leaves
 them as they were, and otherwise from the ECO's runs (runs/r11_eco.rst and
 runs/r12_release.rst), which the text names.
 
+Release 1.2 is release 1.1's routed top with a new partition, laid out again
+for power with clock gates of its own for the registers that load once a
+sample or once a symbol (specification, section 8.5). The partition keeps its
+outline, pins, pin order and power grid, and its pins are cycle for cycle
+those of release 1.0. The top's layout is release 1.1's byte for byte. What
+changes for the chip is given in section 11.
+
 
 1 Outline and pins
 ==================
@@ -570,7 +577,43 @@ stands for the top's paths across the partitions' edges. Timing of the top
 with its partitions should use the partition's views of each mode.
 
 
-11 What the block does not check
+11 Release 1.2 partition
+========================
+
+The partition of release 1.2 has nine clock gates on ``clk`` where releases
+1.0 and 1.1 have one. The root gate keeps 1,202 flops, among them the port
+registers and the window's SRAM port registers, and eight group gates hold
+the 676 flops that load in one slot of the sample period or once a symbol.
+Every gate takes its enable from ``clk_en`` through the same retiming
+register, so a stopped partition clock stops every group, and every gate's
+SCE is ``scan_en``.
+
+The figures that change at the partition's pins are given in the following
+table, from the partition's sign-off run of r16 (runs/r16_lp_partition.rst).
+
+=======================================  ==============  ==============
+Figure                                   Release 1.0     Release 1.2
+=======================================  ==============  ==============
+Power, partition workload, typical       25.04 mW        21.04 mW
+Clock arrival at the port registers,     1.232 ns        1.242 ns
+slow corner
+Clock arrival, typical corner            0.773 ns        0.778 ns
+Clock arrival, fast corner               0.508 ns        0.513 ns
+Clock slew at the registers, typical     80 ps           81 ps
+Scan chains at the pins (lengths)        471, 471, 471,  471, 471, 471,
+                                         468             468
+=======================================  ==============  ==============
+
+The clock arrival at the port registers stays within 10 ps of release 1.0's
+at each corner, so the top's tree and port budgets of section 4 hold as they
+are. The scan chains keep their count, pins and lengths, but the order of the
+flops within a chain follows the new placement, so a test program must be
+generated from the release 1.2 netlist. The partition's LEF abstract keeps
+the size, pins, pin shapes and obstructions of release 1.0, and differs only
+in the antenna figures of the pins, which describe the new routing inside.
+
+
+12 What the block does not check
 ================================
 
 Some items are not judged by the block's sign-off runs. Each is given in the

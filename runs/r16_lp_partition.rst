@@ -123,6 +123,52 @@ is the hold multiplexers that the gated registers lost: in release 1.0 each
 path into those registers passed one, and now the shortest of them need a
 delay cell instead.
 
+Power
+-----
+
+The sign-off power check of the release 1.2 partition gives 21.04 mW over
+the workload window at the typical corner, against 25.04 mW for release 1.0
+on the same window, 16.0% less. ``make lp-power-groups`` splits both runs by
+group in the following table.
+
+==================  ===========  ===========  =========
+Group               Release 1.0  Release 1.2  Change
+==================  ===========  ===========  =========
+sequential          12.44 mW     10.36 mW     -2.08 mW
+combinational       8.04 mW      7.49 mW      -0.55 mW
+clock network       3.88 mW      2.51 mW      -1.37 mW
+SRAMs               0.68 mW      0.68 mW      0
+total               25.04 mW     21.04 mW     -4.00 mW
+==================  ===========  ===========  =========
+
+The flops behind each gate, the share of clock edges that the gate passed on
+the workload, and the power of the same flops in both releases are given in
+the following table.
+
+============================  =====  ======  ===========  ===========
+Gate                          Flops  Edges   Release 1.0  Release 1.2
+============================  =====  ======  ===========  ===========
+``u_clock_gate`` (root)       1202   100%    8.685 mW     8.663 mW
+``u_halfband1_delay_gate``    256    25%     1.347 mW     0.589 mW
+``u_window_stage1_gate``      115    25%     0.605 mW     0.263 mW
+``u_halfband2_history_gate``  96     50%     0.606 mW     0.425 mW
+``u_nco_symbol_gate``         64     0.01%   0.343 mW     0.165 mW
+``u_window_stage2_gate``      42     25%     0.219 mW     0.093 mW
+``u_symbol_settings_gate``    40     0.01%   0.211 mW     0.098 mW
+``u_nco_step_gate``           32     0.01%   0.171 mW     0.001 mW
+``u_sample_control_gate``     31     25%     0.150 mW     0.052 mW
+============================  =====  ======  ===========  ===========
+
+The gated flops take 1.69 mW against 3.65 mW, which is more than the change
+plan's estimate of 1.4 mW. The symbol-rate groups keep part of their power on
+their data pins, since the partition testbench drives the symbol ports with
+new random values at about every second edge between symbol starts (0.5
+toggles a cycle on ``sym_phase``, ``sym_fcw`` and ``sym_prefix`` in the
+run's activity). The clock
+network lost 1.37 mW to the 220 leaf buffers fewer and the gated branches,
+and the combinational group 0.55 mW to the 676 hold multiplexers and the
+power recovery, less the 95 added hold cells.
+
 Timing correlation
 ------------------
 
@@ -139,6 +185,24 @@ Stage      Setup, slow / fast (ns)  Hold, slow / fast (ns)
 6_final    +0.432 / +1.521          +0.249 / +0.062
 sign-off   +0.433                   +0.062
 =========  =======================  =======================
+
+Function
+--------
+
+Before layout, the patched partition passed every run of both locked
+testbenches in Verilator (sign-off's bench check) and in the four-state
+simulator (``make sim-lp``, 24 runs). In the four-state simulator the
+partition bench first failed at the first clock edge, before the bench's
+first reset, on three assertions of ``wola_carrier_input`` whose
+``disable iff`` reads an unknown synchronized reset. Release 1.0's RTL fails
+there alike. The patch of release 1.2 holds those assertions off while the
+reset is unknown, and the 24 runs then pass.
+
+The final netlist of the release 1.2 partition was run beside release 1.0's
+with every output compared at every edge (runs/r15_netlist_compare.rst):
+12 partition runs, 465,836 edges (``make compare``), and the 12 top runs with
+the new netlist in all four instances, 2,040,897 edges, where ``clk_en``
+stops the partitions (``make compare-top``). No output differed.
 
 Abstract
 --------

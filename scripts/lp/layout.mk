@@ -148,3 +148,15 @@ $(LP_TOP_VIEWS): $(LP_TOP)/final.def flow/wola_top/abstract.tcl
 	  > $(LP_TOP_VIEW_DIR)/abstract.log 2>&1 || { tail -n 40 $(LP_TOP_VIEW_DIR)/abstract.log; exit 1; }
 	test -s $(LP_TOP_RESULTS)/wola_top.lef || { echo "abstract wrote no wola_top.lef"; exit 1; }
 	cp $(LP_TOP_RESULTS)/wola_top.lef $(LP_TOP_VIEW_DIR)/
+
+# -----------------------------------------------------------------------------
+# Power by group and by gate
+# -----------------------------------------------------------------------------
+# From the sign-off runs of both partitions, each flop's power in release 1.0
+# beside its own
+.PHONY: lp-power-groups
+lp-power-groups:
+	python3 scripts/lp/power_groups.py --run $(BUILD)/signoff/wola_carrier --out $(BUILD)/power_groups_1_0.txt
+	python3 scripts/lp/power_groups.py --run $(BUILD)/signoff/wola_carrier_lp --before $(BUILD)/signoff/wola_carrier \
+	  --out $(BUILD)/power_groups_1_2.txt
+	cat $(BUILD)/power_groups_1_0.txt $(BUILD)/power_groups_1_2.txt

@@ -71,6 +71,10 @@ def read_activity(path):
     return activity
 
 
+def register_name(name):
+    return name.split("$")[0]
+
+
 def is_sequential(cell):
     return re.match(r"sg13g2_(s?df|dll|dlh)", cell) is not None
 
@@ -82,8 +86,15 @@ def is_clock_cell(cell):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder of the partition")
+    parser.add_argument("--before", help="run of the release before, whose power of the same flops is given beside")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    # Release 1.0 names a register with a load enable $_DFFE_..., so the
+    # register's own name is matched.
+    before = None
+    if args.before:
+        before = {register_name(name): value
+                  for name, value in read_power(f"{args.before}/power/instances.tsv").items()}
 
     cells, pins, loads = read_netlist(f"{args.run}/layout/final.v")
     power = read_power(f"{args.run}/power/instances.tsv")
@@ -138,6 +149,12 @@ def main():
             macros = [name for name, source in owner.items()
                       if source == gate and cells[name].startswith("RM_IHPSG13")]
             flop_power = sum(power[name] for name in flops)
+            before_text = ""
+            if before is not None:
+                unmatched = [name for name in flops if register_name(name) not in before]
+                if unmatched:
+                    sys.exit(f"power_groups: {len(unmatched)} flops of {gate} are not in {args.before}, first {unmatched[0]}")
+                before_text = f" before {sum(before[register_name(name)] for name in flops) * 1e3:7.3f} mW"
             if gate == "clk":
                 passed = 1.0
             else:
@@ -146,7 +163,7 @@ def main():
                     sys.exit(f"power_groups: no activity for {key}")
                 passed = activity[key] / clock_rate
             report.write(f"gate {gate:<40} flops {len(flops):5d} srams {len(macros):2d} "
-                         f"edges {100 * passed:6.2f}% flop_power {flop_power * 1e3:7.3f} mW\n")
+                         f"edges {100 * passed:6.2f}% flop_power {flop_power * 1e3:7.3f} mW{before_text}\n")
 
 
 if __name__ == "__main__":
