@@ -789,7 +789,12 @@ partition's 1,881 flops and the root gate 1,202. The retiming flop and the two
 flops of the reset synchronizer stay on ``clk``.
 
 Each gate's GATE input is the retimed enable of section 8.1 ANDed with the
-group's load condition in the same cycle, and its SCE is ``scan_en``. The
+group's load condition in the same cycle, and its SCE is ``scan_en``. While
+the partition is in reset the load condition is taken as true, so every gate
+is open under reset, as the root gate is, and the gated registers take clock
+edges while their reset is asserted, as in release 1.0. Note that a
+simulation which starts with the reset already asserted sees no reset edge
+and clears such a register only at a clock edge. The
 gated registers have no hold multiplexer, and the latch of the gate passes
 exactly the edges at which release 1.0's multiplexer took new data. The
 partition's pins are therefore those of release 1.0 in every cycle while

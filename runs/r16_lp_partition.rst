@@ -214,6 +214,31 @@ antenna figures of the wires and gates behind it inside the partition
 and 750 of those lines differ, on most of the 233 pins, because the inside is
 routed anew. The top's antenna check reads these figures with its own wires.
 
+What failed
+-----------
+
+The first sign-off run of the release 1.2 top failed its gate-level check
+(``gatesim``, 0 of 24 runs) from the three random start states, while it
+passed from all ones:
+
+::
+
+   protocol error at cycle 15: dac_valid 0 dac_data c3eff9c9 before the timing runs
+
+The partitions run as RTL there. The bench asserts ``rst_n`` at time 0, so a
+run whose random start already holds the reset low has no reset edge, and an
+``always_ff`` with an asynchronous reset then clears its register at its
+first clock edge. In release 1.0 every register of the partition took edges
+under reset through the open root gate. The group gates were closed under
+reset (slot 0, no symbol start), so the first halfband's delay line kept its
+random start values and shifted them into the output after the reset ended.
+A traced run of the top testbench in Verilator from random starts showed
+the delay line's last tap at ``0x9950`` two edges after the reset. The
+layout and sign-off figures above are those of the partition with the fix,
+in which every group gate is open while the partition is in reset. Three
+random starts of the top testbench's ``latency`` run then passed in
+Verilator, and the 24 runs in the four-state simulator passed again.
+
 What was not run
 ----------------
 

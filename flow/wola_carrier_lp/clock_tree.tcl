@@ -4,42 +4,153 @@
 
 set here  [file dirname [info script]]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Registers within two buffers, inverters or multiplexers of a signal pin, as
+# the floorplan places them
+proc is_register {inst} {
+    return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+proc port_registers {block} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getName] in {clk rst_n} || [string match scan_* [$bterm getName]]} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] != $input} continue
+                    set inst [$iterm getInst]
+                    if {[is_register $inst]} {
+                        lappend found $inst
+                    } elseif {[regexp {^sg13g2_(buf|inv|mux2|mux4)_} [[$inst getMaster] getName]]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other getNet] eq "NULL" || [$other getNet] eq $net} continue
+                            if {[[$other getMTerm] getSigType] ne "SIGNAL"} continue
+                            if {[$other isOutputSignal] == $input} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# With both corners loaded the latest arrival is the slow corner's.
+proc mean_arrival {registers} {
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach inst $registers {
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $registers]}]
+}
 
 # -----------------------------------------------------------------------------
 # Root delay
 # -----------------------------------------------------------------------------
 
-# Leaves of up to eight registers take two levels out of the tree, so its
-# registers see the clock about 80 ps earlier at the slow corner than in
-# release 1.0. The frozen top's tree and port budgets count on release 1.0's
-# arrival at the port registers, so one buffer ahead of every gate and branch
-# gives that time back without changing the skew between them.
-set clock_port [$block findBTerm clk]
-set clock_net  [$clock_port getNet]
-set loads {}
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+# Leaves of up to eight registers take levels out of the tree, so its
+# registers see the clock earlier than in release 1.0. The frozen top's tree
+# and port budgets count on release 1.0's arrival at the port registers, so
+# buffers ahead of every gate and branch give that time back without changing
+# the skew between them. The target is release 1.0's mean arrival at the slow
+# corner on its own tree as built, read the same way. Buffers go in at the pin
+# one at a time, each the candidate that brings the arrival nearest the
+# target, until none brings it nearer.
+proc insert_root_buffer {block master_name index} {
+    set port [$block findBTerm clk]
+    set net  [$port getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set inst    [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_root_delay_$index]
+    set delayed [odb::dbNet_create $block clock_root_delayed_$index]
+    $delayed setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $delayed
+
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set anchor  [[[lindex $loads 0] getInst] getLocation]
+    $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [lindex $anchor 1]
+    $inst setPlacementStatus PLACED
+    global_connect
+    return [list $inst $delayed]
+}
+
+proc remove_root_buffer {inst delayed} {
+    set net [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach iterm [$delayed getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delayed
+}
+
+set registers [port_registers $block]
+set target    $::env(CLOCK_PORT_ARRIVAL_NS)
+set arrival   [mean_arrival $registers]
+utl::info FLW 961 [format "Port registers (%d) at %.3f ns on the tree as built, target %.3f ns." \
+    [llength $registers] $arrival $target]
+
+# One buffer or a pair, each tried at the pin, and the nearest kept
+set choices {}
+foreach first $::env(CLOCK_ROOT_DELAY_CELLS) {
+    lappend choices [list $first]
+    foreach second $::env(CLOCK_ROOT_DELAY_CELLS) {
+        lappend choices [list $first $second]
+    }
+}
+set best {}
+set best_arrival $arrival
+foreach choice $choices {
+    set inserted {}
+    set index 0
+    foreach master_name $choice {
+        lappend inserted [insert_root_buffer $block $master_name $index]
+        incr index
+    }
+    set trial [mean_arrival $registers]
+    foreach buffer [lreverse $inserted] {
+        remove_root_buffer {*}$buffer
+    }
+    utl::info FLW 962 [format "Trial %s at the clk pin: port registers at %.3f ns." [join $choice " then "] $trial]
+    if {abs($trial - $target) < abs($best_arrival - $target)} {
+        set best $choice
+        set best_arrival $trial
     }
 }
 
-set delay   [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_DELAY_CELL)] clock_root_delay]
-set delayed [odb::dbNet_create $block clock_root_delayed]
-$delayed setSigType CLOCK
-foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
+set index 0
+foreach master_name $best {
+    insert_root_buffer $block $master_name $index
+    incr index
 }
-[$delay findITerm A] connect $clock_net
-[$delay findITerm X] connect $delayed
-
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set gate_location [[[lindex $loads 0] getInst] getLocation]
-$delay setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [lindex $gate_location 1]
-$delay setPlacementStatus PLACED
-global_connect
-utl::info FLW 960 "clock_root_delay ($::env(CLOCK_ROOT_DELAY_CELL)) drives [llength $loads] loads of clk."
+utl::info FLW 960 [format "Root delay %s at the clk pin: port registers at %.3f ns." \
+    [expr {[llength $best] ? [join $best " then "] : "none"}] [mean_arrival $registers]]
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Tree as built

@@ -22,11 +22,15 @@ export CTS_ARGS               = -sink_clustering_size 8 \
                                 -max_slew 0.13 \
                                 -max_skew 0.07
 
-# A buffer ahead of the tree gives back the latency that the shorter tree
-# saves. The tree as built is kept for the skew report, then release 1.0's
-# hook moves the enable register and repairs.
+# Buffers ahead of the tree give back the latency that the shorter tree saves,
+# up to release 1.0's mean arrival at the port registers on its own tree as
+# built at the slow corner with placement parasitics (scripts/lp/gate_skew.tcl
+# on release 1.0's tree stage, runs/r16_lp_partition.rst). The tree as built
+# is kept for the skew report, then release 1.0's hook moves the enable
+# register and repairs.
 export POST_CTS_TCL           = $(LP_DIR)/clock_tree.tcl
-export CLOCK_ROOT_DELAY_CELL ?= sg13g2_buf_8
+export CLOCK_PORT_ARRIVAL_NS  = 1.302
+export CLOCK_ROOT_DELAY_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # -----------------------------------------------------------------------------
 # Repair
