@@ -161,3 +161,36 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 source [file join $here .. wola_carrier clock_tree.tcl]
+
+# -----------------------------------------------------------------------------
+# Clock cells left without a load
+# -----------------------------------------------------------------------------
+
+# The tree builder gives the root gate's enable register a leaf of its own on
+# clk, and release 1.0's hook then moves that register beside the gate. The
+# leaf's buffer is left driving nothing, so it is taken out.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        set output ""
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+        $input disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+    }
+}
+utl::info FLW 963 "Removed $removed clock cells left without a load."
