@@ -586,7 +586,7 @@ registers and the window's SRAM port registers, and eight group gates hold
 the 676 flops that load in one slot of the sample period or once a symbol.
 Every gate takes its enable from ``clk_en`` through the same retiming
 register, so a stopped partition clock stops every group, and every gate's
-SCE is ``scan_en``.
+SCE is ``scan_en``. Every gate is open while the partition is in reset.
 
 The figures that change at the partition's pins are given in the following
 table, from the partition's sign-off run of r16 (runs/r16_lp_partition.rst).
@@ -594,19 +594,19 @@ table, from the partition's sign-off run of r16 (runs/r16_lp_partition.rst).
 =======================================  ==============  ==============
 Figure                                   Release 1.0     Release 1.2
 =======================================  ==============  ==============
-Power, partition workload, typical       25.04 mW        21.04 mW
-Clock arrival at the port registers,     1.232 ns        1.242 ns
+Power, partition workload, typical       25.04 mW        21.15 mW
+Clock arrival at the port registers,     1.232 ns        1.235 ns
 slow corner
-Clock arrival, typical corner            0.773 ns        0.778 ns
-Clock arrival, fast corner               0.508 ns        0.513 ns
-Clock slew at the registers, typical     80 ps           81 ps
+Clock arrival, typical corner            0.773 ns        0.792 ns
+Clock arrival, fast corner               0.508 ns        0.531 ns
+Clock slew at the registers, typical     80 ps           77 ps
 Scan chains at the pins (lengths)        471, 471, 471,  471, 471, 471,
                                          468             468
 =======================================  ==============  ==============
 
-The clock arrival at the port registers stays within 10 ps of release 1.0's
-at each corner, so the top's tree and port budgets of section 4 hold as they
-are. The scan chains keep their count, pins and lengths, but the order of the
+The clock arrival at the port registers stays within 23 ps of release 1.0's
+at each corner, inside the 50 ps that the top's tree balance and the port
+budgets of section 4 allow, so they hold as they are. The scan chains keep their count, pins and lengths, but the order of the
 flops within a chain follows the new placement, so a test program must be
 generated from the release 1.2 netlist. The partition's LEF abstract keeps
 the size, pins, pin shapes and obstructions of release 1.0, and differs only

@@ -3,11 +3,12 @@ r16 release 1.2 partition: gates, clock tree and repair for power
 
 Release 1.2 lays the partition out again from the patched RTL (``lp/``,
 specification section 8.5) inside release 1.0's outline, pins and power grid.
-Synthesis of the patched copy gives 16,638 cells against release 1.0's
+Synthesis of the final patch gives 16,535 cells against release 1.0's
 18,054, since the hold multiplexers of the 676 gated flops are gone, and the
 same 1,881 registers. The flow settings are those of release 1.0 but for the
 clock tree and the repair on the global routes (``flow/wola_carrier_lp``).
-Every trial below ran on that netlist at four threads.
+Every layout ran at four threads. The final layout's DEF has sha256
+d1789fe4....
 
 Clock tree
 ----------
@@ -38,55 +39,71 @@ slew aim 130 ps, span 100 um      265     7.1 (8)                       321
 ================================  ======  ============================  =============
 
 An aim of 130 ps at the slow corner keeps the clock slew at the registers at
-81 ps at the typical corner in sign-off, against its limit of 150 ps. On the
-gated netlist the tree then has 278 leaves (6.8 sinks each) and 355 cells,
-the root buffer among them.
+77 ps at the typical corner in sign-off, against its limit of 150 ps. On the
+gated netlist the final tree has 308 leaves (6.1 sinks each, mean span
+55 um), mostly ``inv_2`` and ``inv_4``, and 398 tree cells, against 495
+leaves and 587 cells in release 1.0.
 
 The tree builder puts a buffer ahead of each group gate to balance it against
-the root gate's larger tree. With a skew bound of 250 ps (release 1.0's), the
+the root gate's larger tree. With release 1.0's skew bound of 250 ps, the
 slower groups came 38 to 44 ps after the root gate's registers at the slow
-corner. A bound of 70 ps brought every group's mean arrival within 23 ps of
-the root gate's at both corners, for 33 more tree cells than at 250 ps.
-
-The shallower tree brought the clock to the port registers 81 ps earlier at
-the slow corner (24 ps at the fast corner) than release 1.0's tree, as read by
-``scripts/lp/gate_skew.tcl`` on both trees as built. The frozen top's tree and
-port budgets count on release 1.0's arrival, so one buffer now drives every
-gate and branch from the ``clk`` pin. The cell was chosen from four trials.
-
-==============  ==========================  ==========================
-Root buffer     Port registers, slow (ps)   Port registers, fast (ps)
-==============  ==========================  ==========================
-none            -81                         -24
-``buf_2``       +84                         +38
-``buf_4``       +53                         +28
-``buf_8``       -5                          +6
-``buf_16``      -1                          +11
-==============  ==========================  ==========================
-
-The figures are differences from release 1.0's tree as built, both with
-placement parasitics. With ``buf_8`` sign-off's clock check gives the port
-registers 1.242, 0.778 and 0.513 ns at the slow, typical and fast corners,
-10, 5 and 4 ps after release 1.0's 1.232, 0.773 and 0.508 ns.
-
-The mean arrival by gate on the final tree as built is given in the following
-table (``make lp-gate-skew``). The offset is from the root gate's registers.
+corner on a trial layout. A bound of 70 ps brought every group within the
+budget. The mean arrival by gate on the final tree as built is given in the
+following table (``make lp-gate-skew``). The offset is from the mean of the
+root gate's registers.
 
 ============================  =====  =============  =============
 Gate                          Flops  Offset, slow   Offset, fast
 ============================  =====  =============  =============
-``u_clock_gate``              1202   0 (1.297 ns)   0 (0.573 ns)
-``u_halfband1_delay_gate``    256    -19.7 ps       -22.7 ps
-``u_window_stage1_gate``      115    +7.9 ps        -5.8 ps
-``u_halfband2_history_gate``  96     +4.2 ps        -8.4 ps
-``u_nco_symbol_gate``         64     -5.3 ps        -11.4 ps
-``u_window_stage2_gate``      42     -20.1 ps       -22.1 ps
-``u_symbol_settings_gate``    40     -22.1 ps       -20.7 ps
-``u_nco_step_gate``           32     -11.2 ps       -16.8 ps
-``u_sample_control_gate``     31     -13.4 ps       -17.1 ps
+``u_clock_gate`` (root)       1202   0 (1.295 ns)   0 (0.585 ns)
+``u_halfband1_delay_gate``    256    -13.6 ps       -14.1 ps
+``u_window_stage1_gate``      115    +8.7 ps        -7.6 ps
+``u_halfband2_history_gate``  96     -13.4 ps       -13.7 ps
+``u_nco_symbol_gate``         64     0.0 ps         -24.5 ps
+``u_window_stage2_gate``      42     -25.9 ps       -23.4 ps
+``u_symbol_settings_gate``    40     -5.4 ps        -25.3 ps
+``u_nco_step_gate``           32     -28.2 ps       -39.9 ps
+``u_sample_control_gate``     31     -5.7 ps        -6.0 ps
 ============================  =====  =============  =============
 
-Every group lies within the 50 ps budget of specification section 8.5.
+Every group lies within the 50 ps budget of specification section 8.5. The
+NCO step group at the fast corner has the least margin.
+
+Root delay
+----------
+
+The shallower tree brings the clock to the port registers earlier than
+release 1.0's. The frozen top's tree and port budgets count on release 1.0's
+arrival, so buffers at the ``clk`` pin, ahead of every gate and branch, give
+that time back without changing the skew between them. On the first gated
+netlist one fixed ``buf_8`` did it (5 ps early at the slow corner, 6 ps late
+at the fast one), but on the final netlist the same cell left the port
+registers 165 ps early at the slow corner. The hook now measures the mean
+arrival at the 221 port registers with placement parasitics, tries one
+buffer or a pair of ``buf_1`` to ``buf_16`` at the pin (30 trials), and keeps
+the one nearest release 1.0's 1.302 ns, read the same way on release 1.0's
+tree as built:
+
+::
+
+   [INFO FLW-0961] Port registers (221) at 1.126 ns on the tree as built, target 1.302 ns.
+   [INFO FLW-0960] Root delay sg13g2_buf_16 then sg13g2_buf_1 at the clk pin: port registers at 1.290 ns.
+
+Sign-off's clock check gives the port registers the arrivals in the following
+table.
+
+===========  ===========  ===========  ==========
+Corner       Release 1.0  Release 1.2  Difference
+===========  ===========  ===========  ==========
+slow         1.232 ns     1.235 ns     +3 ps
+typical      0.773 ns     0.792 ns     +19 ps
+fast         0.508 ns     0.531 ns     +23 ps
+===========  ===========  ===========  ==========
+
+The tree builder also gave the root gate's enable register a leaf of its own
+on ``clk``, which release 1.0's hook then empties by moving the register
+beside the gate. The hook takes that buffer out afterwards, since the stage
+timing readings below refuse a driver without a load.
 
 Repair
 ------
@@ -100,45 +117,71 @@ The flow's own power recovery after the global route stopped the first trial:
 
 It reports power with both corners loaded. Recovery now runs in the global
 route hook, ``repair_timing -recover_power 100 -setup_margin 0.3``, ahead of
-release 1.0's antenna repair. It resized 340 cells (317 of them down). The
-margin covers the flow timer's optimism at the global route, where it read
-about 0.15 ns above a reading set up as sign-off's (runs/r14). The hold margin
-stays at 0.15 ns, since the flow timer read hold 25 to 65 ps above sign-off
-on release 1.0 (runs/r14).
+release 1.0's antenna repair, and resized 303 cells on the final layout (251
+of them down). The hold margin stays at 0.15 ns, since the flow timer read
+hold 25 to 65 ps above sign-off on release 1.0 (runs/r14).
 
-The repair cells of both releases are counted in the following table.
+The repair cells of both releases are counted by name in the following
+table.
 
 ====================================  ===========  ===========
-Cells (final netlist, by name)        Release 1.0  Release 1.2
+Cells (final netlist)                 Release 1.0  Release 1.2
 ====================================  ===========  ===========
-``rebuffer`` buffers and inverters    1,178        898
-``load`` buffers (slew and load)      415          400
-``fanout`` buffers                    303          235
-``hold`` cells                        409          504
-clock tree cells                      587          355
+``rebuffer`` buffers and inverters    1,178        1,159
+``load`` buffers (slew and load)      415          220
+``fanout`` buffers                    303          221
+``hold`` cells                        409          637
+clock tree cells                      587          400
 ====================================  ===========  ===========
 
-Hold cells rose by 95. The likely cause, which was not traced path by path,
+Hold cells rose by 228. The likely cause, which was not traced path by path,
 is the hold multiplexers that the gated registers lost: in release 1.0 each
 path into those registers passed one, and now the shortest of them need a
-delay cell instead.
+delay cell instead. The first gated layout, whose tree was built of buffers,
+had 504.
+
+Sign-off
+--------
+
+The partition's sign-off run (build/signoff/wola_carrier_lp, run with
+``--record`` so that its figures entered runs/signoff.csv) ended in
+SIGNOFF PASS with 30 checks passed, the kit's extra DRC rules included, on
+the final layout. Its main figures are given in the following table beside
+release 1.0's (r12).
+
+==================================  ================  ================
+Figure                              Release 1.0       Release 1.2
+==================================  ================  ================
+Setup / hold slack, all modes       +0.678 / +0.087   +0.317 / +0.097
+Power, workload window, typical     25.04 mW          21.15 mW
+Synthesis cells                     18,054            16,532
+Cell area                           298,133 um2       283,860 um2
+Static drop at 1.0 x power          0.109%            0.122%
+Clock slew at the registers         80 ps             77 ps
+Mutants, all / control              90.0 / 95.0%      100 / 100%
+==================================  ================  ================
+
+The mutant figures of release 1.2 count the side-by-side runs against
+release 1.0 that the configuration adds as an extra bench. By the locked
+partition testbench alone, the function check before layout caught 29 of 30
+and 19 of 20 on the patch before the gates' reset term was added.
 
 Power
 -----
 
-The sign-off power check of the release 1.2 partition gives 21.04 mW over
+The sign-off power check of the release 1.2 partition gives 21.15 mW over
 the workload window at the typical corner, against 25.04 mW for release 1.0
-on the same window, 16.0% less. ``make lp-power-groups`` splits both runs by
+on the same window, 15.5% less. ``make lp-power-groups`` splits both runs by
 group in the following table.
 
 ==================  ===========  ===========  =========
 Group               Release 1.0  Release 1.2  Change
 ==================  ===========  ===========  =========
-sequential          12.44 mW     10.36 mW     -2.08 mW
-combinational       8.04 mW      7.49 mW      -0.55 mW
-clock network       3.88 mW      2.51 mW      -1.37 mW
+sequential          12.44 mW     10.40 mW     -2.04 mW
+combinational       8.04 mW      7.68 mW      -0.36 mW
+clock network       3.88 mW      2.40 mW      -1.48 mW
 SRAMs               0.68 mW      0.68 mW      0
-total               25.04 mW     21.04 mW     -4.00 mW
+total               25.04 mW     21.15 mW     -3.89 mW
 ==================  ===========  ===========  =========
 
 The flops behind each gate, the share of clock edges that the gate passed on
@@ -148,42 +191,41 @@ the following table.
 ============================  =====  ======  ===========  ===========
 Gate                          Flops  Edges   Release 1.0  Release 1.2
 ============================  =====  ======  ===========  ===========
-``u_clock_gate`` (root)       1202   100%    8.685 mW     8.663 mW
-``u_halfband1_delay_gate``    256    25%     1.347 mW     0.589 mW
-``u_window_stage1_gate``      115    25%     0.605 mW     0.263 mW
-``u_halfband2_history_gate``  96     50%     0.606 mW     0.425 mW
-``u_nco_symbol_gate``         64     0.01%   0.343 mW     0.165 mW
-``u_window_stage2_gate``      42     25%     0.219 mW     0.093 mW
-``u_symbol_settings_gate``    40     0.01%   0.211 mW     0.098 mW
-``u_nco_step_gate``           32     0.01%   0.171 mW     0.001 mW
-``u_sample_control_gate``     31     25%     0.150 mW     0.052 mW
+``u_clock_gate`` (root)       1202   100%    8.685 mW     8.709 mW
+``u_halfband1_delay_gate``    256    25%     1.347 mW     0.578 mW
+``u_window_stage1_gate``      115    25%     0.605 mW     0.261 mW
+``u_halfband2_history_gate``  96     50%     0.606 mW     0.428 mW
+``u_nco_symbol_gate``         64     0.01%   0.343 mW     0.166 mW
+``u_window_stage2_gate``      42     25%     0.219 mW     0.091 mW
+``u_symbol_settings_gate``    40     0.01%   0.211 mW     0.096 mW
+``u_nco_step_gate``           32     0.01%   0.171 mW     0.000 mW
+``u_sample_control_gate``     31     25%     0.150 mW     0.050 mW
 ============================  =====  ======  ===========  ===========
 
-The gated flops take 1.69 mW against 3.65 mW, which is more than the change
-plan's estimate of 1.4 mW. The symbol-rate groups keep part of their power on
+The gated flops take 1.67 mW against 3.65 mW, more than the change plan's
+estimate of 1.4 mW saved. The symbol-rate groups keep part of their power on
 their data pins, since the partition testbench drives the symbol ports with
 new random values at about every second edge between symbol starts (0.5
 toggles a cycle on ``sym_phase``, ``sym_fcw`` and ``sym_prefix`` in the
-run's activity). The clock
-network lost 1.37 mW to the 220 leaf buffers fewer and the gated branches,
-and the combinational group 0.55 mW to the 676 hold multiplexers and the
-power recovery, less the 95 added hold cells.
+run's activity). The clock network lost 1.48 mW to the 187 leaves fewer and
+the gated branches. The combinational group lost 0.36 mW to the 676 hold
+multiplexers and the power recovery, less the 228 added hold cells.
 
 Timing correlation
 ------------------
 
 ``make stage-slack`` times each stage database of the flow at both corners
-as sign-off times it. The readings on the release 1.2 partition are given in
-the following table beside sign-off's on the final layout.
+as sign-off times it (runs/r14). The readings on the final layout are given
+in the following table beside sign-off's.
 
 =========  =======================  =======================
 Stage      Setup, slow / fast (ns)  Hold, slow / fast (ns)
 =========  =======================  =======================
-3_place    +0.374 / +1.689          -0.503 / -0.224
-4_cts      +0.754 / +1.547          +0.398 / +0.105
-5_1_grt    +0.204 / +1.531          +0.388 / +0.121
-6_final    +0.432 / +1.521          +0.249 / +0.062
-sign-off   +0.433                   +0.062
+3_place    +0.764 / +1.685          -0.497 / -0.222
+4_cts      +0.592 / +1.566          +0.316 / +0.114
+5_1_grt    +0.246 / +1.569          +0.392 / +0.117
+6_final    +0.316 / +1.571          +0.308 / +0.097
+sign-off   +0.317 (slow)            +0.097 (fast)
 =========  =======================  =======================
 
 Function
@@ -211,8 +253,8 @@ The partition's LEF abstract equals release 1.0's in size, pins, pin shapes
 and obstructions, but not byte for byte. The writer also gives each pin the
 antenna figures of the wires and gates behind it inside the partition
 (partial metal areas, gate and diffusion areas, and the largest area ratios),
-and 750 of those lines differ, on most of the 233 pins, because the inside is
-routed anew. The top's antenna check reads these figures with its own wires.
+and 774 of those lines differ, because the inside is routed anew. The top's
+antenna check reads these figures with its own wires.
 
 What failed
 -----------
@@ -232,16 +274,9 @@ first clock edge. In release 1.0 every register of the partition took edges
 under reset through the open root gate. The group gates were closed under
 reset (slot 0, no symbol start), so the first halfband's delay line kept its
 random start values and shifted them into the output after the reset ended.
-A traced run of the top testbench in Verilator from random starts showed
-the delay line's last tap at ``0x9950`` two edges after the reset. The
-layout and sign-off figures above are those of the partition with the fix,
-in which every group gate is open while the partition is in reset. Three
+A traced run of the top testbench in Verilator from a random start showed
+the delay line's last tap at ``0x9950`` two edges after the reset. In the
+final patch every group gate is open while the partition is in reset. Three
 random starts of the top testbench's ``latency`` run then passed in
-Verilator, and the 24 runs in the four-state simulator passed again.
-
-What was not run
-----------------
-
-* The release 1.0 figures by tree setting come from a rerun of release 1.0's
-  tree stage on its own placement in a scratch folder, whose database equals
-  the build's byte for byte.
+Verilator, and the 24 runs in the four-state simulator passed again. The
+layout was redone on that patch, which is the one whose figures stand above.

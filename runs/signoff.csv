@@ -18,19 +18,19 @@ wola_carrier,wire_length_um,826512
 wola_carrier_lp,bench_cycles,29878
 wola_carrier_lp,bench_workload_end_ns,238008
 wola_carrier_lp,bench_workload_start_ns,23457.8
-wola_carrier_lp,cell_area_um2,284387
+wola_carrier_lp,cell_area_um2,283859
 wola_carrier_lp,core_area_um2,892032
 wola_carrier_lp,die_area_um2,905262
-wola_carrier_lp,excepted_endpoints,3550
+wola_carrier_lp,excepted_endpoints,3566
 wola_carrier_lp,exceptions,6
-wola_carrier_lp,hold_slack_ns,0.06201
+wola_carrier_lp,hold_slack_ns,0.096589
 wola_carrier_lp,max_delays_ns,8
 wola_carrier_lp,period_ns,8.138
-wola_carrier_lp,power_mw,21.0402
-wola_carrier_lp,setup_slack_ns,0.432731
-wola_carrier_lp,synth_cells,16635
+wola_carrier_lp,power_mw,21.1512
+wola_carrier_lp,setup_slack_ns,0.31671
+wola_carrier_lp,synth_cells,16532
 wola_carrier_lp,timed_endpoints,17624
-wola_carrier_lp,wire_length_um,778622
+wola_carrier_lp,wire_length_um,804698
 wola_top,bench_cycles,92319
 wola_top,bench_idle_end_ns,386234
 wola_top,bench_idle_start_ns,176037
@@ -71,3 +71,23 @@ wola_top_eco,setup_slack_ns,0.187045
 wola_top_eco,synth_cells,18941
 wola_top_eco,timed_endpoints,25787
 wola_top_eco,wire_length_um,2.57622e+06
+wola_top_lp,bench_cycles,92319
+wola_top_lp,bench_idle_end_ns,386234
+wola_top_lp,bench_idle_start_ns,176037
+wola_top_lp,bench_latency_cycles,43
+wola_top_lp,bench_output_samples_per_cycle,1
+wola_top_lp,bench_workload_end_ns,751540
+wola_top_lp,bench_workload_start_ns,524596
+wola_top_lp,cell_area_um2,393112
+wola_top_lp,core_area_um2,5.15894e+06
+wola_top_lp,die_area_um2,5.21078e+06
+wola_top_lp,excepted_endpoints,5798
+wola_top_lp,exceptions,21
+wola_top_lp,hold_slack_ns,0.102807
+wola_top_lp,max_delays_ns,8.138
+wola_top_lp,period_ns,8.138
+wola_top_lp,power_mw,103.78
+wola_top_lp,setup_slack_ns,0.187045
+wola_top_lp,synth_cells,18941
+wola_top_lp,timed_endpoints,25787
+wola_top_lp,wire_length_um,2.57622e+06
