@@ -594,17 +594,17 @@ table, from the partition's sign-off run of r16 (runs/r16_lp_partition.rst).
 =======================================  ==============  ==============
 Figure                                   Release 1.0     Release 1.2
 =======================================  ==============  ==============
-Power, partition workload, typical       25.04 mW        21.15 mW
-Clock arrival at the port registers,     1.232 ns        1.235 ns
+Power, partition workload, typical       25.04 mW        21.16 mW
+Clock arrival at the port registers,     1.232 ns        1.239 ns
 slow corner
-Clock arrival, typical corner            0.773 ns        0.792 ns
-Clock arrival, fast corner               0.508 ns        0.531 ns
+Clock arrival, typical corner            0.773 ns        0.794 ns
+Clock arrival, fast corner               0.508 ns        0.532 ns
 Clock slew at the registers, typical     80 ps           77 ps
 Scan chains at the pins (lengths)        471, 471, 471,  471, 471, 471,
                                          468             468
 =======================================  ==============  ==============
 
-The clock arrival at the port registers stays within 23 ps of release 1.0's
+The clock arrival at the port registers stays within 24 ps of release 1.0's
 at each corner, inside the 50 ps that the top's tree balance and the port
 budgets of section 4 allow, so they hold as they are. The scan chains keep their count, pins and lengths, but the order of the
 flops within a chain follows the new placement, so a test program must be

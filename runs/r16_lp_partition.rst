@@ -8,7 +8,7 @@ Synthesis of the final patch gives 16,535 cells against release 1.0's
 same 1,881 registers. The flow settings are those of release 1.0 but for the
 clock tree and the repair on the global routes (``flow/wola_carrier_lp``).
 Every layout ran at four threads. The final layout's DEF has sha256
-d1789fe4....
+d4075911....
 
 Clock tree
 ----------
@@ -95,9 +95,9 @@ table.
 ===========  ===========  ===========  ==========
 Corner       Release 1.0  Release 1.2  Difference
 ===========  ===========  ===========  ==========
-slow         1.232 ns     1.235 ns     +3 ps
-typical      0.773 ns     0.792 ns     +19 ps
-fast         0.508 ns     0.531 ns     +23 ps
+slow         1.232 ns     1.239 ns     +7 ps
+typical      0.773 ns     0.794 ns     +21 ps
+fast         0.508 ns     0.532 ns     +24 ps
 ===========  ===========  ===========  ==========
 
 The tree builder also gave the root gate's enable register a leaf of its own
@@ -117,7 +117,7 @@ The flow's own power recovery after the global route stopped the first trial:
 
 It reports power with both corners loaded. Recovery now runs in the global
 route hook, ``repair_timing -recover_power 100 -setup_margin 0.3``, ahead of
-release 1.0's antenna repair, and resized 303 cells on the final layout (251
+release 1.0's antenna repair, and resized 304 cells on the final layout (264
 of them down). The hold margin stays at 0.15 ns, since the flow timer read
 hold 25 to 65 ps above sign-off on release 1.0 (runs/r14).
 
@@ -131,6 +131,7 @@ Cells (final netlist)                 Release 1.0  Release 1.2
 ``load`` buffers (slew and load)      415          220
 ``fanout`` buffers                    303          221
 ``hold`` cells                        409          637
+``pin_drive`` buffers                 0            26
 clock tree cells                      587          400
 ====================================  ===========  ===========
 
@@ -152,10 +153,10 @@ release 1.0's (r12).
 ==================================  ================  ================
 Figure                              Release 1.0       Release 1.2
 ==================================  ================  ================
-Setup / hold slack, all modes       +0.678 / +0.087   +0.317 / +0.097
-Power, workload window, typical     25.04 mW          21.15 mW
+Setup / hold slack, all modes       +0.678 / +0.087   +0.329 / +0.097
+Power, workload window, typical     25.04 mW          21.16 mW
 Synthesis cells                     18,054            16,532
-Cell area                           298,133 um2       283,860 um2
+Cell area                           298,133 um2       284,095 um2
 Static drop at 1.0 x power          0.109%            0.122%
 Clock slew at the registers         80 ps             77 ps
 Mutants, all / control              90.0 / 95.0%      100 / 100%
@@ -169,7 +170,7 @@ and 19 of 20 on the patch before the gates' reset term was added.
 Power
 -----
 
-The sign-off power check of the release 1.2 partition gives 21.15 mW over
+The sign-off power check of the release 1.2 partition gives 21.16 mW over
 the workload window at the typical corner, against 25.04 mW for release 1.0
 on the same window, 15.5% less. ``make lp-power-groups`` splits both runs by
 group in the following table.
@@ -181,7 +182,7 @@ sequential          12.44 mW     10.40 mW     -2.04 mW
 combinational       8.04 mW      7.68 mW      -0.36 mW
 clock network       3.88 mW      2.40 mW      -1.48 mW
 SRAMs               0.68 mW      0.68 mW      0
-total               25.04 mW     21.15 mW     -3.89 mW
+total               25.04 mW     21.16 mW     -3.88 mW
 ==================  ===========  ===========  =========
 
 The flops behind each gate, the share of clock edges that the gate passed on
@@ -191,7 +192,7 @@ the following table.
 ============================  =====  ======  ===========  ===========
 Gate                          Flops  Edges   Release 1.0  Release 1.2
 ============================  =====  ======  ===========  ===========
-``u_clock_gate`` (root)       1202   100%    8.685 mW     8.709 mW
+``u_clock_gate`` (root)       1202   100%    8.685 mW     8.710 mW
 ``u_halfband1_delay_gate``    256    25%     1.347 mW     0.578 mW
 ``u_window_stage1_gate``      115    25%     0.605 mW     0.261 mW
 ``u_halfband2_history_gate``  96     50%     0.606 mW     0.428 mW
@@ -224,8 +225,8 @@ Stage      Setup, slow / fast (ns)  Hold, slow / fast (ns)
 3_place    +0.764 / +1.685          -0.497 / -0.222
 4_cts      +0.592 / +1.566          +0.316 / +0.114
 5_1_grt    +0.246 / +1.569          +0.392 / +0.117
-6_final    +0.316 / +1.571          +0.308 / +0.097
-sign-off   +0.317 (slow)            +0.097 (fast)
+6_final    +0.329 / +1.573          +0.309 / +0.097
+sign-off   +0.329 (slow)            +0.097 (fast)
 =========  =======================  =======================
 
 Function
@@ -253,7 +254,7 @@ The partition's LEF abstract equals release 1.0's in size, pins, pin shapes
 and obstructions, but not byte for byte. The writer also gives each pin the
 antenna figures of the wires and gates behind it inside the partition
 (partial metal areas, gate and diffusion areas, and the largest area ratios),
-and 774 of those lines differ, because the inside is routed anew. The top's
+and 784 of those lines differ, because the inside is routed anew. The top's
 antenna check reads these figures with its own wires.
 
 What failed
@@ -280,3 +281,17 @@ final patch every group gate is open while the partition is in reset. Three
 random starts of the top testbench's ``latency`` run then passed in
 Verilator, and the 24 runs in the four-state simulator passed again. The
 layout was redone on that patch, which is the one whose figures stand above.
+
+The next sign-off run of the top failed its electrical check at the
+boundary:
+
+::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_carrier3/scan_out[2] 324.1 fF (at most 300)
+
+Hold repair had left a one-unit hold buffer driving the partition's
+``scan_out[2]``, where release 1.0 had a cell with a 600 fF limit, and the
+top's wire to it takes 324 fF. The fix is in the partition: the global route
+hook puts a ``buf_2`` after any hold or delay cell that drives an output pin
+(26 pins), so that no pin of the partition's Liberty view allows less load
+than release 1.0's, which a comparison of both views confirmed.
