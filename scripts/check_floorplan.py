@@ -8,6 +8,7 @@ Exit 0 when every target holds, 1 when one fails, 2 when an input can't be read.
 """
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -166,14 +167,24 @@ def read_def(path):
     return design
 
 
-def read_config(path):
-    """Plain assignments of a make file; later ones win, except ?= over a set value."""
-    values = {}
+def read_config(path, values=None):
+    """Plain assignments of a make file and of the files it includes; later
+    ones win, except ?= over a set value. In an include line, a variable set
+    to the folder of a make file stands for the including file's folder."""
+    values = {} if values is None else values
     try:
         text = open(path).read().replace("\\\n", " ")
     except OSError as error:
         raise InputError(f"can't read flow settings {path}: {error}")
+    folder = os.path.dirname(os.path.abspath(path))
     for line in text.splitlines():
+        include = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if include:
+            target = re.sub(r"\$\([A-Z_]+_DIR\)", folder, include.group(1))
+            if "$" in target:
+                raise InputError(f"{path}: can't resolve the include {include.group(1)}")
+            read_config(os.path.join(folder, target), values)
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*([:?+]?=)\s*(.*?)\s*(?:#.*)?$", line)
         if not match:
             continue

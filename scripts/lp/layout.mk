@@ -95,14 +95,20 @@ LP_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_lp PARTITION_SIGNOFF=
                      PARTITION_LEF=$(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
                      PARTITION_LIBERTY=$(LP_CARRIER_VIEW_DIR)/wola_carrier_typ.lib \
                      IDLE_WINDOW_LOG=$(LP_SIM)/verilated_test_idle.log \
-                     ACTIVITY_BENCH=$(LP)/tb/wola_tb.sv ACTIVITY_CASES=$(LP)/tests/cases \
-                     $(LP_CARRIER_SETTINGS)
-LP_OWN_CHECKS := check-floorplan check-floorplan-top check-scan check-fourstate check-bist-netlist \
+                     ACTIVITY_BENCH=$(LP)/tb/wola_tb.sv ACTIVITY_CASES=$(LP)/tests/cases
+LP_OWN_CHECKS := check-floorplan-top check-scan check-fourstate check-bist-netlist \
                  check-ir check-flat-ir check-taps check-em sim-verilator-lp activity check-idle \
                  check-flat-timing
 
+# The partition's floorplan check runs in the partition's own make, on its
+# legalized placement. The top's floorplan is release 1.0's, with the same
+# partition pins, so its check keeps the release 1.0 build and views, which
+# the top's placement rule reads.
 own-checks-lp: $(LP)/designs/wola_top.json
-	$(MAKE) -k -j1 $(LP_OWN_CHECKS) $(LP_CHECK_SETTINGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j1 check-floorplan $(LP_CARRIER_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j1 $(LP_OWN_CHECKS) $(LP_CHECK_SETTINGS) || status=1; \
+	exit $$status
 
 # The patched bench on the patched RTL of both changes, for the idle window
 $(LP_SIM)/bench.f: $(LP)/designs/wola_top.json
