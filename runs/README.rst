@@ -41,6 +41,8 @@ r12    wola_top_eco  hand-off views        -        -      -       -         -  
 r13    wola_top_eco  function checks       -        -      -       -         -      -
 r14    wola_carrier  sign-off slack only   +0.678   0      +0.087  -         -      -
 r14    wola_top_eco  sign-off slack only   +0.187   0      +0.103  -         -      -
+r12    wola_top_eco  extra DRC, PASS       -        -      -       -         0      -
+r16    wola_carrier  release 1.2, PASS     +0.329   0      +0.097  0         0      457,977
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The records are:
@@ -74,6 +76,10 @@ The records are:
 * r12_release.rst: release 1.1, the partition, the frozen top and the ECO
   top at the release bars from a clean clone, the own checks on the ECO top
   and the hand-off
+* r12_release_check.rst: release 1.1 rebuilt and signed off from a clean
+  clone of commit 86ae3bb, with DEFs and figures equal to r12's
+* r12_drc_extra.rst: the kit's extra DRC rules on the ECO top that release
+  1.1 ships
 * r12_handoff_views.rst: the Liberty views of both levels in every mode and
   corner from r12's layouts, their read-back limit, the bounds that a view
   cannot hold and the partition's views of the top's sign-off
@@ -89,3 +95,9 @@ The records are:
   under the partition's and the top's testbenches, run on release 1.0's
   final netlist against itself, its synthesized netlist and planted
   differences
+* r16_lp_partition.rst: the release 1.2 partition: the clock tree's cause
+  and settings, the root delay, repair and power recovery, power by group
+  and by gate before and after, the flow timer beside sign-off, and the
+  failures of the top's first runs that were fixed in the partition
+* r17_lp_top.rst: release 1.1's routed top with four release 1.2
+  partitions, its sign-off and own checks

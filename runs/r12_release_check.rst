@@ -20,14 +20,14 @@ worst setup and hold slack of each sign-off report, and power is that of the
 workload window at the typical corner. They equal r12's
 (runs/r12_release.rst).
 
-=====================  ===================  ===================  ===================
-Figure                 wola_carrier         wola_top             wola_top_eco
-=====================  ===================  ===================  ===================
-Verdict, ``--release``  SIGNOFF PASS, 30     SIGNOFF PASS, 31     SIGNOFF PASS, 32
-Setup / hold slack     +0.678 / +0.087 ns   +0.233 / +0.103 ns   +0.187 / +0.103 ns
-Power                  25.04 mW             119.76 mW            119.81 mW
-Mutants, all / control  90.0 / 95.0%         93.3 / 95.0%         93.3 / 95.0%
-=====================  ===================  ===================  ===================
+========================  ===================  ===================  ===================
+Figure                    wola_carrier         wola_top             wola_top_eco
+========================  ===================  ===================  ===================
+Verdict, ``--release``    SIGNOFF PASS, 30     SIGNOFF PASS, 31     SIGNOFF PASS, 32
+Setup / hold slack        +0.678 / +0.087 ns   +0.233 / +0.103 ns   +0.187 / +0.103 ns
+Power                     25.04 mW             119.76 mW            119.81 mW
+Mutants, all / control    90.0 / 95.0%         93.3 / 95.0%         93.3 / 95.0%
+========================  ===================  ===================  ===================
 
 Own checks
 ----------
