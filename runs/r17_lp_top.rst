@@ -17,8 +17,10 @@ were closed under reset, and ``u_carrier3``'s ``scan_out[2]`` drove 324 fF of
 top wire against its view's 300 fF limit.
 
 The run on the final partition passed gate simulation (24 of 24 runs),
-slack in every mode and corner, electrical, antenna, power and the other
-layout and logic checks. It failed LVS on one item:
+slack in every mode and corner, electrical, antenna, power, drop and the
+mutant check (28 of 30, 18 of 20, survivor 90 being the sample controls'
+enable argued in specification section 8.5). Its DRC had not ended when the
+session stopped, so it wrote no figures. It failed LVS on one item:
 
 ::
 
