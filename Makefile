@@ -469,7 +469,7 @@ signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 # Every level and own check runs even where one before it fails, so that one
 # run shows every miss.
 signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
-         $(LP_COMPARE)/compare.f
+         lp-compare-list
 	status=0; \
 	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wola_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

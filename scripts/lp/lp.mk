@@ -111,6 +111,11 @@ $(LP_COMPARE)/compare.f: $(LP_DESIGNS) $(LP_COMPARE_BENCH)
 	$(foreach file,$(LP_FROZEN_CARRIER_RTL),sed 's/\<wola_/frozen_wola_/g' $(file) > $(LP_COMPARE)/frozen/$(notdir $(file))$(newline))
 	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(LP_FROZEN_RTL) $(LP_CARRIER_RTL) $(LP_COMPARE_BENCH) > $@
 
+# The Makefile's sign-off rule comes before this file, so it names the list
+# by this target.
+.PHONY: lp-compare-list
+lp-compare-list: $(LP_COMPARE)/compare.f
+
 $(LP_COMPARE)/seed_%.log: $(LP_COMPARE)/compare.f
 	$(call simulate_compare,$<,wola_carrier_compare_tb,+seed=$*,$@.run)
 	mv $@.run $@
