@@ -18,19 +18,19 @@ wola_carrier,wire_length_um,826512
 wola_carrier_lp,bench_cycles,29878
 wola_carrier_lp,bench_workload_end_ns,238008
 wola_carrier_lp,bench_workload_start_ns,23457.8
-wola_carrier_lp,cell_area_um2,284095
+wola_carrier_lp,cell_area_um2,283358
 wola_carrier_lp,core_area_um2,892032
 wola_carrier_lp,die_area_um2,905262
 wola_carrier_lp,excepted_endpoints,3566
 wola_carrier_lp,exceptions,6
-wola_carrier_lp,hold_slack_ns,0.097205
+wola_carrier_lp,hold_slack_ns,0.086958
 wola_carrier_lp,max_delays_ns,8
 wola_carrier_lp,period_ns,8.138
-wola_carrier_lp,power_mw,21.1597
-wola_carrier_lp,setup_slack_ns,0.329365
+wola_carrier_lp,power_mw,21.1034
+wola_carrier_lp,setup_slack_ns,0.26585
 wola_carrier_lp,synth_cells,16532
 wola_carrier_lp,timed_endpoints,17624
-wola_carrier_lp,wire_length_um,804865
+wola_carrier_lp,wire_length_um,807113
 wola_top,bench_cycles,92319
 wola_top,bench_idle_end_ns,386234
 wola_top,bench_idle_start_ns,176037

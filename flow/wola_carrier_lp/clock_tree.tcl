@@ -153,6 +153,103 @@ utl::info FLW 960 [format "Root delay %s at the clk pin: port registers at %.3f 
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Reset branch of the group gates' enables
+# -----------------------------------------------------------------------------
+
+# Each group gate is open while the partition is in reset, so the reset net
+# reaches the cells that form the gates' enables. In shift mode the rst_n pin
+# drives that net through the bypass multiplexer, within the top's bound of
+# one period from the pin. Taken from the leaves of the reset tree, which
+# lies behind the buffers that repair strings from the multiplexer, the
+# enables missed that bound by 0.402 ns at the slow corner in the flat timing
+# over both levels (runs/r18_release_1_2.rst), though the cells stand beside
+# the multiplexer. Their reset inputs move to a buffer of their own on the
+# multiplexer's output, held like the tree.
+proc reset_gate_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# True if the net is the reset net or lies behind it through buffers only
+proc behind_reset {net reset_net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq $reset_net} {
+            return 1
+        }
+        set driver [reset_gate_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+set bypass {}
+foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
+    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bypass [$iterm getInst]
+    }
+}
+if {[llength $bypass] != 1} {
+    utl::error FLW 970 "Expected one reset bypass multiplexer on scan_mode, found [llength $bypass]."
+}
+set bypass [lindex $bypass 0]
+set reset_net [[$bypass findITerm X] getNet]
+
+set enable_resets {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set enable_net [[$inst findITerm GATE] getNet]
+    if {$enable_net eq "NULL"} continue
+    set driver [reset_gate_driver $enable_net]
+    if {$driver eq ""} continue
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[behind_reset [$iterm getNet] $reset_net]} {
+            lappend enable_resets $iterm
+        }
+    }
+}
+set enable_resets [lsort -unique $enable_resets]
+# Eight group gates, some sharing one enable cell where their conditions are
+# equal; the root gate's enable takes no reset.
+if {[llength $enable_resets] < 1 || [llength $enable_resets] > 8} {
+    utl::error FLW 971 "Expected one to eight gate enables on the reset net, found [llength $enable_resets]."
+}
+
+set branch     [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] reset_gate_enable_buffer]
+set branch_net [odb::dbNet_create $block reset_gate_enable]
+# The tree's leaf nets are held against repair, so each is freed for the
+# move and held again.
+foreach iterm $enable_resets {
+    set leaf [$iterm getNet]
+    set held [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $branch_net
+    $leaf setDoNotTouch $held
+}
+[$branch findITerm A] connect $reset_net
+[$branch findITerm X] connect $branch_net
+# Beside the multiplexer; the hook's detailed placement legalizes it.
+set mux_location [$bypass getLocation]
+$branch setLocation [lindex $mux_location 0] [lindex $mux_location 1]
+$branch setPlacementStatus PLACED
+global_connect
+$branch setDoNotTouch 1
+$branch_net setDoNotTouch 1
+utl::info FLW 972 "Reset branch: [llength $enable_resets] gate enable inputs moved to a buffer on [$reset_net getName]."
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Tree as built
 # -----------------------------------------------------------------------------
 
