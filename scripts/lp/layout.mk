@@ -21,6 +21,11 @@ route-lp-carrier: $(LP)/designs/wola_carrier.json
 lp-carrier-views: route-lp-carrier
 	$(MAKE) --no-print-directory $(LP_CARRIER_SETTINGS) carrier-views
 
+# Picture of the routed partition, drawn as release 1.0's
+.PHONY: picture-lp-carrier
+picture-lp-carrier: route-lp-carrier
+	$(MAKE) --no-print-directory $(LP_CARRIER_SETTINGS) picture-carrier
+
 # -----------------------------------------------------------------------------
 # Clock tree report
 # -----------------------------------------------------------------------------
