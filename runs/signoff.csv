@@ -86,7 +86,7 @@ wola_top_lp,exceptions,21
 wola_top_lp,hold_slack_ns,0.102807
 wola_top_lp,max_delays_ns,8.138
 wola_top_lp,period_ns,8.138
-wola_top_lp,power_mw,104.234
+wola_top_lp,power_mw,104.009
 wola_top_lp,setup_slack_ns,0.187045
 wola_top_lp,synth_cells,18941
 wola_top_lp,timed_endpoints,25787
