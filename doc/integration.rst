@@ -589,28 +589,39 @@ register, so a stopped partition clock stops every group, and every gate's
 SCE is ``scan_en``. Every gate is open while the partition is in reset.
 
 The figures that change at the partition's pins are given in the following
-table, from the partition's sign-off run of r16 (runs/r16_lp_partition.rst).
+table, from the partition's sign-off run of r18 (runs/r18_release_1_2.rst).
 
 =======================================  ==============  ==============
 Figure                                   Release 1.0     Release 1.2
 =======================================  ==============  ==============
-Power, partition workload, typical       25.04 mW        21.16 mW
-Clock arrival at the port registers,     1.232 ns        1.239 ns
+Power, partition workload, typical       25.04 mW        21.10 mW
+Clock arrival at the port registers,     1.232 ns        1.235 ns
 slow corner
-Clock arrival, typical corner            0.773 ns        0.794 ns
-Clock arrival, fast corner               0.508 ns        0.532 ns
-Clock slew at the registers, typical     80 ps           77 ps
+Clock arrival, typical corner            0.773 ns        0.792 ns
+Clock arrival, fast corner               0.508 ns        0.531 ns
+Clock slew at the registers, typical     80 ps           76 ps
 Scan chains at the pins (lengths)        471, 471, 471,  471, 471, 471,
                                          468             468
 =======================================  ==============  ==============
 
-The clock arrival at the port registers stays within 24 ps of release 1.0's
+The clock arrival at the port registers stays within 23 ps of release 1.0's
 at each corner, inside the 50 ps that the top's tree balance and the port
-budgets of section 4 allow, so they hold as they are. The scan chains keep their count, pins and lengths, but the order of the
-flops within a chain follows the new placement, so a test program must be
-generated from the release 1.2 netlist. The partition's LEF abstract keeps
-the size, pins, pin shapes and obstructions of release 1.0, and differs only
-in the antenna figures of the pins, which describe the new routing inside.
+budgets of section 4 allow, so they hold as they are. The scan chains keep
+their count, pins and lengths, but the order of the flops within a chain
+follows the new placement, so a test program must be generated from the
+release 1.2 netlist. The partition's LEF abstract keeps the size, pins, pin
+shapes and obstructions of release 1.0, and differs only in the antenna
+figures of the pins, which describe the new routing inside.
+
+In shift mode ``rst_n`` reaches the gates' enables through the bypass
+multiplexer and one buffer beside it, so the path from the pin stays within
+the top's one-period bound on the resets: the flat timing over both levels
+reads +0.483 ns in shift mode at the slow corner, on a path of the top's own
+logic.
+
+The top of release 1.1 takes four such partitions without a change to its
+own layout. Its power over the workload window at the typical corner falls
+from 119.81 mW to 104.01 mW (r18), all of it in the partitions.
 
 
 12 What the block does not check

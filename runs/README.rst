@@ -43,7 +43,16 @@ r14    wola_carrier  sign-off slack only   +0.678   0      +0.087  -         -  
 r14    wola_top_eco  sign-off slack only   +0.187   0      +0.103  -         -      -
 r12    wola_top_eco  extra DRC, PASS       -        -      -       -         0      -
 r16    wola_carrier  release 1.2, PASS     +0.329   0      +0.097  0         0      457,977
+r18    wola_top      1.2 merge, OPEN       +0.187   0      +0.103  0         0      393,112
+r18    wola_carrier  1.2 fixed, PASS       +0.266   0      +0.087  0         0      457,243
+r18    wola_top      1.2 fixed, OPEN       +0.187   0      +0.103  0         0      393,112
+r18    wola_carrier  1.2 release, PASS     +0.266   0      +0.087  0         0      457,243
+r18    wola_top      1.2 release, FAIL     +0.187   0      +0.103  0         0      393,112
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
+
+The release 1.2 top's OPEN and FAIL verdicts come from the frozen check and
+the two goals that it measures alone, which refuse a start equal to the final
+layout (signoff/pending, rows beginning ``tool:``).
 
 The records are:
 
@@ -101,3 +110,6 @@ The records are:
   failures of the top's first runs that were fixed in the partition
 * r17_lp_top.rst: release 1.1's routed top with four release 1.2
   partitions, its sign-off and own checks
+* r18_release_1_2.rst: release 1.2's top on a fresh merge, the frozen check
+  tried again, the flat timing miss in shift mode fixed in the partition,
+  both levels recorded again and the release run from a clean clone
