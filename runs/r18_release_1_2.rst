@@ -240,6 +240,23 @@ clock pins and the clock wires to them toggle while the partitions are
 stopped. At the fast corner the partitions' boundary paths hold by 0.223 to
 0.424 ns in the flat timing (release 1.1: 0.275 to 0.389 ns).
 
+Hand-off
+--------
+
+``make -j4 handoff THREADS=4`` then ran in the same clone on the release run's
+layouts and sign-off runs, and ended with exit 0 in 13 minutes. It wrote both
+levels' folders with the per-mode Liberty views (func, shift, mbist at the
+slow, typical and fast corners), each read back against the netlist with
+SPEF: the partition's within -1.23 to +0.39 ps, the top's within -7.90 to
++2.11 ps, against limits of -10 and +5 ps. The three mode SDCs of each level
+read back with paths equal to their sources' at every corner, the scan trace
+found 21 chains and 10,141 flops, and the reports folder holds 7 maps and 14
+BIST runs. The top's manifest notes its sign-off verdict:
+
+::
+
+   NOTE manifest build/handoff/wola_top: build/signoff/wola_top_lp/report.json gives FAIL, not signed off (checks frozen, goals)
+
 What failed
 -----------
 
@@ -257,3 +274,17 @@ What failed
   partition, since tools/tools.mk had changed after that build, and was
   stopped; the clean clone rebuilt every level instead.
 * The flat timing miss, and the two failed tries of the fix, as above.
+
+What was not run
+----------------
+
+* ``make drc-top-extra`` on the release 1.2 top. Its layout is release 1.1's
+  byte for byte, on which it found no marker (runs/r12_drc_extra.rst), and the
+  partitions are black boxes there; the release 1.2 partition's record run
+  included the extra rules.
+* The strict antenna deck (``make check-antenna-strict``) on the release 1.2
+  top's GDS.
+* The planted-difference runs of the netlist comparison (``make
+  compare-fail``) were not repeated; r15 ran them on the same scripts.
+* The idle power was not split by instance, so the cause given above for its
+  rise is reasoned, not measured.
