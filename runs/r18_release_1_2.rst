@@ -257,6 +257,17 @@ BIST runs. The top's manifest notes its sign-off verdict:
 
    NOTE manifest build/handoff/wola_top: build/signoff/wola_top_lp/report.json gives FAIL, not signed off (checks frozen, goals)
 
+Strict antenna deck
+-------------------
+
+``make check-antenna-strict`` ran on the release run's merged top GDS (the
+release 1.2 partitions in release 1.1's top), where a diode counts only where
+it sits on the net as judged, in 24 minutes:
+
+::
+
+   PASS strict antenna wola_top: no marker
+
 What failed
 -----------
 
@@ -282,8 +293,6 @@ What was not run
   byte for byte, on which it found no marker (runs/r12_drc_extra.rst), and the
   partitions are black boxes there; the release 1.2 partition's record run
   included the extra rules.
-* The strict antenna deck (``make check-antenna-strict``) on the release 1.2
-  top's GDS.
 * The planted-difference runs of the netlist comparison (``make
   compare-fail``) were not repeated; r15 ran them on the same scripts.
 * The idle power was not split by instance, so the cause given above for its
