@@ -21,12 +21,17 @@ synth = "build/wola_top_eco/synth/synth.v"
 def   = "build/wola_top_lp/final.def"
 gds   = "build/wola_top_lp/final.gds"
 
-# The start is the routed top of release 1.1, which make rebuilds from the
-# frozen RTL, the ECO's patches and its scripts.
+# The start is the routed top of release 1.0, which make rebuilds from the
+# frozen RTL and scripts, as for release 1.1's ECO. The top of release 1.2 is
+# release 1.1's routed top byte for byte (make route-lp-top compares both
+# DEFs), so against release 1.0 the check shows that it still holds release
+# 1.0's placement, pins, pin order and outline, with release 1.1's ECO cells
+# alone added. A start of release 1.1's top would compare the layout with
+# itself, which shows nothing.
 [frozen]
-start  = "build/wola_top_eco/final.def"
+start  = "build/wola_top/final.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "the four partition instances take the new partition's views and GDS in the routed top of release 1.1, whose cells, pins and outline stay"
+reason = "release 1.2 keeps release 1.1's routed top, the clip status ECO on the routed release 1.0 top, whose every frozen cell, pin and the outline stay; the four partition instances take the new partition's views and GDS"
 
 # -----------------------------------------------------------------------------
 # Goals
@@ -37,15 +42,36 @@ reason = "the four partition instances take the new partition's views and GDS in
 figure = "power_mw"
 max    = 110.0
 
-# The top's layout does not change: the partition keeps its outline, pins
-# and abstract but for the antenna figures, so no top cell or wire moves.
+# Release 1.2 adds nothing to the top beyond release 1.1's ECO, whose bounds
+# stay: synthesis gives the clip status change 139 cells, its change list adds
+# 152, and the layout stage's taps, repeaters, clock buffers and repair about
+# 110 more (265 added in all on release 1.1's top); 400 bounds a change list
+# that copied frozen logic instead of reading it.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 400
 
+# Every frozen cell keeps its place and none is removed or resized: the ECO's
+# cells went into free sites only, repair touched new cells alone, and release
+# 1.2 moves no cell of the top.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The ECO's new wires moved frozen neighbours as well (649 nets rerouted on
+# release 1.1's top); release 1.2 reroutes none, and 1,000 bounds a route that
+# spread further.
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
 
 # -----------------------------------------------------------------------------
 # Modes
