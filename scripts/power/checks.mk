@@ -3,7 +3,7 @@
 # =============================================================================
 
 .PHONY: check-ir check-flat-ir check-taps check-em check-idle check-flat-timing \
-        power-tables activity power-checks-fail
+        power-tables activity power-checks-fail rail-item rail-item-fail
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -97,6 +97,29 @@ check-em:
 	$(call current_density,$(PARTITION_SIGNOFF),$(PARTITION_DEF),,partition) || status=1; \
 	$(call current_density,$(TOP_SIGNOFF),$(TOP_DEF),$(PARTITION_LEF),top) || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Cells behind one rail item of the current density check
+# -----------------------------------------------------------------------------
+# RAIL_ITEM is an item's net, layer and location as current_density.py prints
+# it. The table is written even where the cells do not account for the
+# solver's current at the item, which fails the target.
+RAIL_ITEM    ?= VSS Metal1 493.91 767.34
+RAIL_LAYOUT  ?= $(PARTITION_DEF)
+RAIL_CURRENT ?= $(PARTITION_SIGNOFF)/ir/$(word 1,$(RAIL_ITEM)).current.csv
+RAIL_POWER   ?= $(PARTITION_POWER)
+RAIL_SCALE   ?= $(POWER_SCALE)
+RAIL_RUN     ?=
+RAIL_TABLE   ?= $(POWER_DIR)/em/rail_item.txt
+
+rail_cells = python3 $(POWER_SCRIPTS)/rail_segment_cells.py --layout $(RAIL_LAYOUT) \
+	--lef $(TECH_LEF) --lefs $(POWER_CELL_LEFS) --net $(word 1,$(RAIL_ITEM)) --layer $(word 2,$(RAIL_ITEM)) \
+	--at $(word 3,$(RAIL_ITEM)) $(word 4,$(RAIL_ITEM)) --current $(RAIL_CURRENT) \
+	--scale $(RAIL_SCALE) --supply $(SUPPLY_V) --run "$(RAIL_RUN)"
+
+rail-item:
+	mkdir -p $(dir $(RAIL_TABLE))
+	$(rail_cells) --power $(RAIL_POWER) --out $(RAIL_TABLE)
 
 # -----------------------------------------------------------------------------
 # Power tables before sign-off's
@@ -277,5 +300,11 @@ power-checks-fail:
 	  POWER_DIR=$(BAD_DIR) FLAT_SDC_DIR=$(BAD_DIR)/constraints
 	grep '^FAIL flat timing func slow: worst' $(BAD_DIR)/timing/func_slow.result \
 	  || { cat $(BAD_DIR)/timing/func_slow.result; echo "check-flat-timing did not fail on its bad input"; exit 1; }
+
+# Every instance at 20 times its power, which the rail sum must refuse
+rail-item-fail:
+	mkdir -p $(BAD_DIR)
+	python3 $(POWER_SCRIPTS)/bad_inputs.py power $(RAIL_POWER) $(BAD_DIR)/rail_power.tsv
+	$(call expect_fail,rail-item,$(rail_cells) --power $(BAD_DIR)/rail_power.tsv)
 
 FORCE:
