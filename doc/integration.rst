@@ -589,7 +589,8 @@ register, so a stopped partition clock stops every group, and every gate's
 SCE is ``scan_en``. Every gate is open while the partition is in reset.
 
 The figures that change at the partition's pins are given in the following
-table, from the partition's sign-off run of r18 (runs/r18_release_1_2.rst).
+table, from the partition's sign-off run of r18 (runs/r18_release_1_2.rst),
+which release run r19 repeated with the same figures.
 
 =======================================  ==============  ==============
 Figure                                   Release 1.0     Release 1.2
@@ -621,7 +622,17 @@ logic.
 
 The top of release 1.1 takes four such partitions without a change to its
 own layout. Its power over the workload window at the typical corner falls
-from 119.81 mW to 104.01 mW (r18), all of it in the partitions.
+from 119.81 mW to 104.01 mW (r18, r19), all of it in the partitions. The
+sign-off command's frozen check compares the release 1.2 top with release
+1.0's routed top and finds the placement, pins, pin order and outline
+unchanged, with release 1.1's 265 ECO cells alone added (r19). An earlier
+configuration compared it with release 1.1's top, which is the same layout,
+and the check refused that comparison.
+
+In idle each partition of release 1.2 draws 0.39 mW of standard-cell power
+against 0.27 mW for release 1.0's, from the free-running clock buffers ahead
+of its eight group gates (runs/r19_release_1_2.rst). The block's idle power
+rises from 7.43 to 7.89 mW, 9.7% of full load.
 
 
 12 What the block does not check

@@ -871,6 +871,14 @@ workload runs on the final netlists of run r10, is given in the README's
 results table and runs/. That of release 1.1 is given in the run record of
 its change.
 
+The group gates of section 8.5 sit on the free clock, so the buffers that
+carry ``clk`` from the partition's pin to them keep running in idle, as the
+tree up to the root gate does. Release 1.2 therefore reads 7.89 mW in idle
+against release 1.1's 7.43 mW. The buffers ahead of the gates add 0.54 mW
+over the four partitions and the gates' clock pins 0.06 mW, less 0.14 mW
+that the gated flops, the smaller tree behind the root gate and the logic
+save (split by instance in run r19).
+
 
 9 Floorplan
 ===========

@@ -48,11 +48,16 @@ r18    wola_carrier  1.2 fixed, PASS       +0.266   0      +0.087  0         0  
 r18    wola_top      1.2 fixed, OPEN       +0.187   0      +0.103  0         0      393,112
 r18    wola_carrier  1.2 release, PASS     +0.266   0      +0.087  0         0      457,243
 r18    wola_top      1.2 release, FAIL     +0.187   0      +0.103  0         0      393,112
+r19    wola_top      1.2 record, PASS      +0.187   0      +0.103  0         0      393,112
+r19    wola_carrier  1.2 release, PASS     +0.266   0      +0.087  0         0      457,243
+r19    wola_top      1.2 release, PASS     +0.187   0      +0.103  0         0      393,112
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
-The release 1.2 top's OPEN and FAIL verdicts come from the frozen check and
-the two goals that it measures alone, which refuse a start equal to the final
-layout (signoff/pending, rows beginning ``tool:``).
+The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
+frozen check and the two goals that it measures alone. Their configuration
+took release 1.1's routed top, which is the final layout itself, as the
+frozen start, and the check refuses to compare a layout with itself. From
+r19 on the start is release 1.0's routed top.
 
 The records are:
 
@@ -113,3 +118,6 @@ The records are:
 * r18_release_1_2.rst: release 1.2's top on a fresh merge, the frozen check
   tried again, the flat timing miss in shift mode fixed in the partition,
   both levels recorded again and the release run from a clean clone
+* r19_release_1_2.rst: the top's frozen start moved to release 1.0's routed
+  top, the idle power and the current density peak traced by instance, and
+  the release run of release 1.2 from a clean clone

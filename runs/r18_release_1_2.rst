@@ -29,6 +29,11 @@ with 0 cells added, removed, resized or moved. The probe was not made part of
 the configuration, since it would only step round the refusal, and the three
 rows stay in signoff/pending with the probe in their reason.
 
+The refusal was right and the ``tool:`` reasons were not. The configuration
+took release 1.1's routed top, which is the final layout itself, as the
+frozen start, so the check had nothing to compare. r19 takes release 1.0's
+routed top as the start instead (runs/r19_release_1_2.rst).
+
 A boundary miss in shift mode
 -----------------------------
 
@@ -297,3 +302,5 @@ What was not run
   compare-fail``) were not repeated; r15 ran them on the same scripts.
 * The idle power was not split by instance, so the cause given above for its
   rise is reasoned, not measured.
+  r19 split it and measured the cause, and traced the current density
+  peak.
