@@ -3,7 +3,8 @@
 # =============================================================================
 
 .PHONY: check-ir check-flat-ir check-taps check-em check-idle check-flat-timing \
-        power-tables activity power-checks-fail rail-item rail-item-fail idle-split idle-split-fail
+        power-tables activity power-checks-fail rail-item rail-item-fail idle-split idle-split-fail \
+        rail-vias rail-vias-fail
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -120,6 +121,25 @@ rail_cells = python3 $(POWER_SCRIPTS)/rail_segment_cells.py --layout $(RAIL_LAYO
 rail-item:
 	mkdir -p $(dir $(RAIL_TABLE))
 	$(rail_cells) --power $(RAIL_POWER) --out $(RAIL_TABLE)
+
+# -----------------------------------------------------------------------------
+# Via stacks of the north-edge rails in two releases
+# -----------------------------------------------------------------------------
+# The split lies half a pitch west of the first stack at the 30 um pitch.
+VIA_RUNS  ?= build/signoff/wola_carrier build/signoff/wola_carrier_lp
+VIA_NAMES ?= 1.0 1.2
+VIA_RAILS ?= VSS 767.34 VDD 771.12
+VIA_SPLIT ?= 597.18
+VIA_RUN   ?=
+VIA_TABLE ?= $(POWER_DIR)/em/rail_vias.txt
+
+rail_vias = python3 $(POWER_SCRIPTS)/rail_via_split.py --runs $(1) --names $(VIA_NAMES) --rails $(VIA_RAILS) \
+	--split $(VIA_SPLIT) --lef $(TECH_LEF) --lefs $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--scale $(POWER_SCALE) --supply $(SUPPLY_V) --run "$(VIA_RUN)"
+
+rail-vias:
+	mkdir -p $(dir $(VIA_TABLE))
+	$(call rail_vias,$(VIA_RUNS)) --out $(VIA_TABLE)
 
 # -----------------------------------------------------------------------------
 # Power tables before sign-off's
@@ -332,5 +352,12 @@ rail-item-fail:
 	mkdir -p $(BAD_DIR)
 	python3 $(POWER_SCRIPTS)/bad_inputs.py power $(RAIL_POWER) $(BAD_DIR)/rail_power.tsv
 	$(call expect_fail,rail-item,$(rail_cells) --power $(BAD_DIR)/rail_power.tsv)
+
+rail-vias-fail:
+	mkdir -p $(BAD_DIR)
+	$(call rail_vias,$(word 1,$(VIA_RUNS)) $(BAD_DIR)/no_signoff) > $(BAD_DIR)/rail-vias.log 2>&1; status=$$?; \
+	cat $(BAD_DIR)/rail-vias.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL' $(BAD_DIR)/rail-vias.log; then \
+	  echo "rail-vias did not fail on a missing run (exit $$status)"; exit 1; fi
 
 FORCE:
