@@ -145,8 +145,22 @@ node, so this row current passes through the abutting flops' pins and
 appears on the rail only in the short gaps between them. In release 1.2 such
 a gap lies at 493.8 to 494.3 um and carries 144 uA, since the west via
 stacks there carry less (469 against 553 uA on VSS). In release 1.0 the same
-row current fell inside a flop's pin at that place. Why the west via stacks
-carry less in release 1.2 was not traced.
+row current fell inside a flop's pin at that place.
+
+``make rail-vias`` (scripts/power/rail_via_split.py,
+doc/generated/rail_peak_vias.txt) gives the reason why the west via stacks
+carry less in release 1.2. The rails, via stacks and TopMetal1 straps there
+are the same shapes in both layouts, and the straps sit at the source
+voltage. About half of the shift is cell current: the west cells on the rail
+draw 609.6 uA against 651.3 uA, 28.9 uA of it in the clock tree's leaf cells
+(seven ``inv_2`` against six ``buf_2`` and four ``buf_4``). The other half is
+bare rail: in release 1.0 nine pieces of 1 um or more lay between the cells'
+joined pins, three of them near 597 um, and in release 1.2 two remain, so
+the rows conduct east more easily. The row current east across 597 um rises
+from 98.7 to 140.3 uA. A rail model of the stacks and the two rows' cells
+reads 546.9 and 472.1 uA for the west stacks, within 1% of the analysis,
+and with the cells of each release on the other's rail it puts 35.1 uA of
+the shift on the cells and 39.7 uA on the joined pins.
 
 The rise is therefore a redistribution of row current in the analysis, not
 more current from the cells, which fell slightly at the item (30.3 to
@@ -265,10 +279,27 @@ What was not run
   since no sign-off run of release 1.1's top is kept. r10's flat peak, at
   (1762.1, 207.6) um, lies on the partition's north edge in the same
   instance, and the partition's item was traced.
-* ``make idle-split-fail`` and ``make rail-item-fail`` ran once each and
-  failed as planned. They are not part of ``make power-checks-fail``.
+* ``make idle-split-fail``, ``make rail-item-fail`` and ``make
+  rail-vias-fail`` ran once each and failed as planned. They are not part of
+  ``make power-checks-fail``.
 * ``make drc-top-extra`` on the release 1.2 top, as in r18: its layout is
   release 1.1's, on which the extra rules found no marker
   (runs/r12_drc_extra.rst).
 * The planted-difference runs of the netlist comparison (``make
   compare-fail``) were not repeated; r15 ran them.
+
+Weaknesses
+----------
+
+* The rail tables model the drop analysis' joined supply pins by a
+  reconstruction: each via stack is one point, and a cell's current is
+  spread over its pin's shapes. The model lies within 1% of the analysis on
+  the VSS rail and within 2.7 to 3.6% on the VDD rail at y = 771.12 um,
+  whose smaller shift (503.3 to 484.6 uA) is therefore not split by cause.
+  The split's boundary at 597.18 um and the cells served by each stack are
+  chosen, not derived.
+* The idle split's clock gates and groups are found by instance name, and
+  logic without a unit in its name is given the unit of what it feeds.
+* Release 1.0's partition run that the rail tables read is the development
+  build's sign-off run of the same layout (DEF content 45d234be...), not a
+  release clone's.

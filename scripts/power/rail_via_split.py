@@ -305,8 +305,11 @@ def report(args, data, say):
            f", while the clock tree's leaf cells on the rail draw {less(clock)}. ")
         + f"The joined supply pins of the cells leave {gap_old:.1f} um of the rail "
         f"bare ({gap_old * per_um:.1f} ohm of Metal1) between the first west stack and {args.split:g} um in "
-        f"release {older} and {gap_new:.1f} um ({gap_new * per_um:.1f} ohm) in release {newer}. Less bare rail "
-        f"lets more of the rows' current run east to the stacks at the 30 um pitch. The west stacks' share of "
+        f"release {older} and {gap_new:.1f} um ({gap_new * per_um:.1f} ohm) in release {newer}. "
+        + ("Less bare rail lets more of the rows' current run east to the stacks at the 30 um pitch. "
+           if gap_new < gap_old else "More bare rail holds more of the rows' current at the west stacks. "
+           if gap_new > gap_old else "")
+        + f"The west stacks' share of "
         f"the west cells' current is {100 * a['west_stacks'] / a['west_cells']:.1f}% in release {older} and "
         f"{100 * b['west_stacks'] / b['west_cells']:.1f}% in release {newer}. A model of the rail that joins "
         f"each cell's pin shapes as the solver does gives {uA(model_old):.1f} and {uA(model_new):.1f} uA for the "
