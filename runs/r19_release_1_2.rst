@@ -232,9 +232,8 @@ Flat timing, setup at slow: func, mbist / shift       +0.187 / +0.483 ns
 Flat timing, hold at fast                             +0.087 ns
 ====================================================  ================================
 
-CI's ``.ci/run`` ran on a clean clone of commit 5e7c0ff (the release commit
-with the idle split merged) with an empty environment and ended with exit 0
-in 15 minutes.
+CI's ``.ci/run`` ran on clean clones of commits 5e7c0ff and 91d3c2a with an
+empty environment, and ended with exit 0 in 15 and 11 minutes.
 
 Hand-off
 --------
@@ -255,6 +254,17 @@ carries the passing verdict:
    signoff  build/signoff/wola_top_lp (wola_top, PASS, release true)
    PASS manifest build/handoff/wola_carrier: 21 files
    PASS manifest build/handoff/wola_top: 18 files
+
+Strict antenna deck
+-------------------
+
+``make check-antenna-strict`` ran on the release run's merged top GDS (sha256
+5c14fc85..., which differs from r18's by its stream date), with a diode
+counted only where it sits on the net as judged, in 25 minutes:
+
+::
+
+   PASS strict antenna wola_top: no marker
 
 Partition timing views
 ----------------------
