@@ -18,6 +18,22 @@ if {$::sdc_mode eq "shift"} {
     set scan_port_budget 4.0
 }
 
+# Both layouts were built on 4.0 ns at every port. The top's routes to its
+# far partitions take longer at some of them (make check-port-budgets, on the
+# top of release 1.2), so sign-off's modes time those ports as the top
+# delivers them. The flow keeps its budgets, so that neither layout changes.
+if {$::sdc_mode in {flow view}} {
+    set sample_input_budget   4.0
+    set control_input_budget  4.0
+    set control_output_budget 4.0
+    set bist_output_budget    4.0
+} else {
+    set sample_input_budget   5.6
+    set control_input_budget  4.8
+    set control_output_budget 5.7
+    set bist_output_budget    4.2
+}
+
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
@@ -70,7 +86,7 @@ set outside [at_mean_arrival clk]
 # -----------------------------------------------------------------------------
 
 set sample_inputs [get_ports {in_valid in_first in_data[*]}]
-set_input_delay  {*}$outside -max 4.0 $sample_inputs
+set_input_delay  {*}$outside -max $sample_input_budget $sample_inputs
 set_input_delay  {*}$outside -min 0.0 $sample_inputs
 
 set sample_outputs [get_ports {in_credit out_data[*] out_active}]
@@ -82,11 +98,11 @@ set_output_delay {*}$outside -min 0.0 $sample_outputs
 # -----------------------------------------------------------------------------
 
 set control_inputs [get_ports {sym_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay  {*}$outside -max 4.0 $control_inputs
+set_input_delay  {*}$outside -max $control_input_budget $control_inputs
 set_input_delay  {*}$outside -min 0.0 $control_inputs
 
 set control_outputs [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay {*}$outside -max 4.0 $control_outputs
+set_output_delay {*}$outside -max $control_output_budget $control_outputs
 set_output_delay {*}$outside -min 0.0 $control_outputs
 
 # -----------------------------------------------------------------------------
@@ -97,7 +113,7 @@ set bist_inputs [get_ports {bist_enable bist_valid bist_write bist_pass bist_dat
 set_input_delay  {*}$outside -max 4.0 $bist_inputs
 set_input_delay  {*}$outside -min 0.0 $bist_inputs
 
-set_output_delay {*}$outside -max 4.0 [get_ports {bist_fail[*]}]
+set_output_delay {*}$outside -max $bist_output_budget [get_ports {bist_fail[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail[*]}]
 
 # -----------------------------------------------------------------------------

@@ -103,7 +103,7 @@ LP_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_lp PARTITION_SIGNOFF=
                      ACTIVITY_BENCH=$(LP)/tb/wola_tb.sv ACTIVITY_CASES=$(LP)/tests/cases
 LP_OWN_CHECKS := check-floorplan-top check-scan check-fourstate check-bist-netlist \
                  check-ir check-flat-ir check-taps check-em sim-verilator-lp activity check-idle \
-                 check-flat-timing
+                 check-flat-timing check-port-budgets
 
 # The partition's floorplan check runs in the partition's own make, on its
 # legalized placement. The top's floorplan is release 1.0's, with the same
