@@ -465,13 +465,15 @@ signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Release 1.2: releases 1.0 and 1.1 are built as the frozen starts, then the
-# new partition and its top are signed off and the own checks run on that top.
-# Every level and own check runs even where one before it fails, so that one
-# run shows every miss.
+# new partition is signed off, its views for the top are written from that
+# run, and the top is signed off on them. The own checks then run on that
+# top. Every level and own check runs even where one before it fails, so that
+# one run shows every miss.
 signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
          lp-compare-list
 	status=0; \
 	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-views || status=1; \
 	signoff run signoff/wola_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j1 own-checks-lp || status=1; \
 	exit $$status
@@ -529,6 +531,9 @@ HANDOFF_POWER_DIR            := $(BUILD)/power_lp
 HANDOFF_BIST_DIR             := $(BUILD)/checks_lp/bist_netlist
 HANDOFF_SCAN_LOG             := $(BUILD)/checks_lp/scan/run0.log
 HANDOFF_IDLE_WINDOW_LOG      := $(BUILD)/sim_lp/verilated_test_idle.log
+SIGNOFF_VIEW_DIR             := $(BUILD)/wola_carrier_lp/signoff_views
+HANDOFF_CARRIER_LIBERTY      := $(SIGNOFF_VIEW_DIR)
+HANDOFF_JUDGED_CARRIER_LIBERTY := $(SIGNOFF_VIEW_DIR)
 include scripts/handoff/handoff.mk
 
 # The top's abstract is written from its routed layout, which sign-off does

@@ -67,6 +67,14 @@ switch $::sdc_mode {
         # scan_mode only bypasses the reset synchronizer, a static test setting
         set_case_analysis 0 [get_ports scan_mode]
     }
+    view {
+        # One timing view serves every mode of the top, so scan_en stays free.
+        # With scan_mode free as well, the view writer made rst_n's arcs 19 ps
+        # longer than the netlist's own timing in any mode, past the read-back
+        # limit. Held at 1, it gives rst_n the bypass arc of shift mode, which
+        # is longer than the synchronizer's arc of the other modes.
+        set_case_analysis 1 [get_ports scan_mode]
+    }
     default {
         error "wola_carrier.sdc: unknown mode $::sdc_mode"
     }

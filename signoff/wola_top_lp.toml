@@ -9,9 +9,17 @@ design   = "$lp/designs/wola_top.json"
 # The copy in build/lp carries the clip status ECO and the partition's
 # gates, and the top's layout lies in build/wola_top_lp. The partitions are
 # black boxes in the top's synthesis, so its netlist is release 1.1's.
+#
+# The partition's LEF is the layout flow's, which the top's layout read. Its
+# Liberty views are written from the partition's sign-off run (make
+# signoff-views), on the parasitics that the partition was signed off with
+# and with scan_mode and scan_en free, so that one view per corner holds the
+# arcs of all three modes. The flow's own views, from its extraction and with
+# scan_mode held at 0, stay with the layout, which they built.
 [vars]
-carrier_views = "final_views"
-lp            = "build/lp"
+carrier_views   = "final_views"
+carrier_liberty = "signoff_views"
+lp              = "build/lp"
 
 # -----------------------------------------------------------------------------
 # Layout and its start
@@ -95,7 +103,7 @@ sdc  = ["constraints/wola_top_mbist.sdc"]
 name = "wola_carrier"
 lef  = "build/wola_carrier_lp/$carrier_views/wola_carrier.lef"
 gds  = "build/wola_carrier_lp/final.gds"
-lib  = { slow = "build/wola_carrier_lp/$carrier_views/wola_carrier_slow.lib", typical = "build/wola_carrier_lp/$carrier_views/wola_carrier_typ.lib", fast = "build/wola_carrier_lp/$carrier_views/wola_carrier_fast.lib" }
+lib  = { slow = "build/wola_carrier_lp/$carrier_liberty/wola_carrier_slow.lib", typical = "build/wola_carrier_lp/$carrier_liberty/wola_carrier_typ.lib", fast = "build/wola_carrier_lp/$carrier_liberty/wola_carrier_fast.lib" }
 report = "build/signoff/wola_carrier_lp/report.json"
 
 [[macro]]

@@ -3,7 +3,8 @@
 # =============================================================================
 
 .PHONY: handoff-carrier handoff-top handoff-reports handoff-checks-fail handoff-budgets handoff-budgets-fail \
-        handoff-liberty-carrier handoff-liberty-top handoff-liberty-fail handoff-liberty-signoff-views
+        handoff-liberty-carrier handoff-liberty-top handoff-liberty-fail handoff-liberty-signoff-views \
+        handoff-liberty-signoff-views-fail signoff-views
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -49,9 +50,13 @@ HANDOFF_IDLE_WINDOW_LOG ?= build/sim/verilated_test_idle.log
 HANDOFF_CARRIER_VIEWS = $(HANDOFF_CARRIER_BUILD)/final_views
 HANDOFF_TOP_VIEWS     = $(HANDOFF_TOP_BUILD)/final_views
 
+# The partition's Liberty views that the top's sign-off read
+HANDOFF_CARRIER_LIBERTY ?= $(HANDOFF_CARRIER_VIEWS)
+
 # Names under which the sign-off runs record the files that they judged
 HANDOFF_JUDGED_CARRIER_GDS   ?= build/wola_carrier/final.gds
 HANDOFF_JUDGED_CARRIER_VIEWS ?= build/wola_carrier/final_views
+HANDOFF_JUDGED_CARRIER_LIBERTY ?= $(HANDOFF_JUDGED_CARRIER_VIEWS)
 HANDOFF_JUDGED_TOP_GDS       ?= build/wola_top/final.gds
 
 # -----------------------------------------------------------------------------
@@ -101,7 +106,7 @@ handoff_inputs = missing=0; for file in $(1); do \
 # -----------------------------------------------------------------------------
 HANDOFF_CARRIER      = $(HANDOFF_DIR)/wola_carrier
 HANDOFF_CARRIER_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef)
-HANDOFF_CARRIER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_VIEWS)/wola_carrier_$(corner).lib)
+HANDOFF_CARRIER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_LIBERTY)/wola_carrier_$(corner).lib)
 HANDOFF_CARRIER_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_carrier_$(mode).sdc)
 HANDOFF_CARRIER_VIEW_NAMES = wola_carrier.gds wola_carrier.lef wola_carrier.v \
 	$(foreach corner,$(HANDOFF_CORNERS),wola_carrier_$(corner).lib wola_carrier_$(HANDOFF_RC_$(corner)).spef) \
@@ -124,7 +129,7 @@ handoff-carrier:
 	  $(HANDOFF_CARRIER)/wola_carrier_$(HANDOFF_RC_$(corner)).spef$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_carrier,$(mode))$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_check_sdc,wola_carrier,$(mode),$(HANDOFF_CARRIER),$(HANDOFF_WORK)/wola_carrier_$(mode).check.log)$(newline))
-	$(MAKE) --no-print-directory handoff-liberty-carrier
+	$(MAKE) --no-print-directory handoff-liberty-carrier handoff-liberty-signoff-views
 	python3 scripts/handoff/manifest.py --folder $(HANDOFF_CARRIER) --signoff $(HANDOFF_CARRIER_SIGNOFF) \
 	  --expect $(HANDOFF_CARRIER_VIEW_NAMES) --judged wola_carrier.gds=$(HANDOFF_JUDGED_CARRIER_GDS)
 
@@ -144,7 +149,7 @@ HANDOFF_TOP_VIEW_NAMES = wola_top.gds wola_top.lef wola_top.v \
 HANDOFF_TOP_JUDGED = wola_top.gds=$(HANDOFF_JUDGED_TOP_GDS) \
 	../wola_carrier/wola_carrier.gds=$(HANDOFF_JUDGED_CARRIER_GDS) \
 	../wola_carrier/wola_carrier.lef=$(HANDOFF_JUDGED_CARRIER_VIEWS)/wola_carrier.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),../wola_carrier/wola_carrier_$(corner).lib=$(HANDOFF_JUDGED_CARRIER_VIEWS)/wola_carrier_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),../wola_carrier/wola_carrier_$(corner).lib=$(HANDOFF_JUDGED_CARRIER_LIBERTY)/wola_carrier_$(corner).lib)
 
 # The top's Liberty views of each mode take the partition's of the same mode.
 handoff-top: handoff-carrier
@@ -235,23 +240,47 @@ handoff-liberty-carrier: $(call handoff_liberty_reads,wola_carrier)
 handoff-liberty-top: $(call handoff_liberty_reads,wola_top)
 	cat $^
 
-# The partition's views that the top's sign-off read were written by the
-# layout flow from its own extraction and with scan_en free, as the flow
-# times. They are read back here the same way against the sign-off run's
-# parasitics, which the hand-off's netlist carries.
+# The partition's views that the top's sign-off read, one for each corner,
+# are read back in the view mode in which they were written, against the
+# sign-off run's netlist and parasitics.
 HANDOFF_LIBERTY_SIGNOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_$(corner).read)
 
-$(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_%.read: $(HANDOFF_CARRIER)/wola_carrier_%.lib $(HANDOFF_CARRIER)/wola_carrier.v
+$(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_%.reference.tsv: $(HANDOFF_CARRIER)/wola_carrier.v
 	mkdir -p $(@D)
-	$(call handoff_liberty_env,wola_carrier,flow,$*,$(HANDOFF_SDC_DIR)/wola_carrier.sdc) \
-	  LIBERTY_NETLIST=$(HANDOFF_CARRIER)/wola_carrier.v LIBERTY_TABLE=$(@D)/wola_carrier_$*.reference.tsv \
+	$(call handoff_liberty_env,wola_carrier,view,$*,$(SIGNOFF_VIEW_SDC)) \
+	  LIBERTY_NETLIST=$(HANDOFF_CARRIER)/wola_carrier.v LIBERTY_TABLE=$@ \
 	  sta -no_init -exit scripts/handoff/liberty_reference.tcl \
-	  $(call handoff_session,$(@D)/wola_carrier_$*.reference.log,wola_carrier flow $* netlist not timed)
-	$(call handoff_check_liberty,wola_carrier,$(HANDOFF_SDC_DIR)/wola_carrier.sdc,$(@D)/wola_carrier_$*.reference.tsv,$<,$@.log)
+	  $(call handoff_session,$@.log,wola_carrier view $* netlist not timed)
+
+$(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_%.read: $(HANDOFF_CARRIER)/wola_carrier_%.lib \
+  $(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_%.reference.tsv
+	$(call handoff_check_liberty,wola_carrier,$(SIGNOFF_VIEW_SDC),$(word 2,$^),$<,$@.log)
 	grep '^READ ' $@.log > $@
 
 handoff-liberty-signoff-views: $(HANDOFF_LIBERTY_SIGNOFF_VIEWS)
 	cat $^
+
+# -----------------------------------------------------------------------------
+# Partition views for the top's sign-off
+# -----------------------------------------------------------------------------
+# Written from the partition's sign-off run, one corner to a session, in the
+# view mode of its constraints. That mode leaves scan_mode and scan_en free,
+# so one view holds the arcs of every mode of the top.
+SIGNOFF_VIEW_DIR ?= build/wola_carrier/signoff_views
+SIGNOFF_VIEW_SDC := $(HANDOFF_SDC_DIR)/wola_carrier_view.sdc
+SIGNOFF_VIEWS     = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_VIEW_DIR)/wola_carrier_$(corner).lib)
+
+$(SIGNOFF_VIEW_DIR)/wola_carrier_%.lib: $(HANDOFF_CARRIER_SIGNOFF)/report.json $(SIGNOFF_VIEW_SDC) \
+  $(HANDOFF_SDC_DIR)/wola_carrier.sdc scripts/handoff/write_liberty.tcl
+	mkdir -p $(@D)
+	LIBERTY_DESIGN=wola_carrier LIBERTY_SDC=$(SIGNOFF_VIEW_SDC) LIBERTY_LIBS="$(HANDOFF_KIT_$*)" \
+	  LIBERTY_LEFS="$(HANDOFF_KIT_LEFS)" LIBERTY_DEF=$(HANDOFF_CARRIER_SIGNOFF)/layout/final.def \
+	  LIBERTY_SPEF=$(HANDOFF_CARRIER_SIGNOFF)/parasitics/$(HANDOFF_RC_$*).spef \
+	  LIBERTY_LIBRARY=wola_carrier_$* LIBERTY_OUT=$@ \
+	  $(call router_script,scripts/handoff/write_liberty.tcl) \
+	  $(call handoff_session,$(@D)/wola_carrier_$*.log,wola_carrier $* view for the top's sign-off not written)
+
+signoff-views: $(SIGNOFF_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -329,6 +358,19 @@ handoff-checks-fail:
 	  --partition-signoff $(HANDOFF_CARRIER_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --bist-dir $(HANDOFF_BIST_DIR) --out $(HANDOFF_BAD)/reports,FAIL top: current density)
 
+# $(call shift_setup_arc,VIEW,OUT): the view with the setup time of
+# in_valid's rise 0.1 ns shorter
+shift_setup_arc = awk '/^    pin\("in_valid"\)/ { pin = 1 } \
+	  pin && /timing_type : setup_rising/ { arc = 1 } \
+	  arc && /rise_constraint/ { table = 1 } \
+	  table && /"/ { rest = $$0; $$0 = ""; \
+	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
+	      $$0 = $$0 substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 0.1); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = $$0 rest; if (rest ~ /\);/) { pin = 0; arc = 0; table = 0 } } \
+	  { print }' $(1) > $(2); \
+	test $$(diff $(1) $(2) | grep -c '^>') -ge 1
+
 # The partition's functional view at the slow corner with the setup time of
 # in_valid's rise 0.1 ns shorter, so that the view claims slack that the
 # netlist lacks, and its shift view in place of the functional one, each read
@@ -338,18 +380,19 @@ handoff-liberty-fail: $(HANDOFF_CARRIER)/wola_carrier_func_slow.lib $(HANDOFF_CA
   $(HANDOFF_LIBERTY_WORK)/wola_carrier_func_slow.reference.tsv
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
-	awk '/^    pin\("in_valid"\)/ { pin = 1 } \
-	  pin && /timing_type : setup_rising/ { arc = 1 } \
-	  arc && /rise_constraint/ { table = 1 } \
-	  table && /"/ { rest = $$0; $$0 = ""; \
-	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
-	      $$0 = $$0 substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 0.1); \
-	      rest = substr(rest, RSTART + RLENGTH) } \
-	    $$0 = $$0 rest; if (rest ~ /\);/) { pin = 0; arc = 0; table = 0 } } \
-	  { print }' $< > $(HANDOFF_BAD)/wola_carrier_func_slow.lib
-	test $$(diff $< $(HANDOFF_BAD)/wola_carrier_func_slow.lib | grep -c '^>') -ge 1
+	$(call shift_setup_arc,$<,$(HANDOFF_BAD)/wola_carrier_func_slow.lib)
 	$(call handoff_expect_fail,shifted-arc,$(call handoff_check_liberty,wola_carrier,$(HANDOFF_SDC_DIR)/wola_carrier_func.sdc,$(word 3,$^),$(HANDOFF_BAD)/wola_carrier_func_slow.lib,$(HANDOFF_BAD)/shifted-arc.log),in_valid slack_max_rise)
 	$(call handoff_expect_fail,wrong-mode,$(call handoff_check_liberty,wola_carrier,$(HANDOFF_SDC_DIR)/wola_carrier_func.sdc,$(word 3,$^),$(word 2,$^),$(HANDOFF_BAD)/wrong-mode.log),rst_n slack_max_rise)
+
+# The slow view that the top's sign-off read, with the setup time of
+# in_valid's rise 0.1 ns shorter, read back as above
+handoff-liberty-signoff-views-fail: HANDOFF_BAD = $(HANDOFF_WORK)/bad_signoff_views
+handoff-liberty-signoff-views-fail: $(HANDOFF_CARRIER)/wola_carrier_slow.lib \
+  $(HANDOFF_LIBERTY_WORK)/signoff_views/wola_carrier_slow.reference.tsv
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	$(call shift_setup_arc,$<,$(HANDOFF_BAD)/wola_carrier_slow.lib)
+	$(call handoff_expect_fail,shifted-arc,$(call handoff_check_liberty,wola_carrier,$(SIGNOFF_VIEW_SDC),$(word 2,$^),$(HANDOFF_BAD)/wola_carrier_slow.lib,$(HANDOFF_BAD)/shifted-arc.log),in_valid slack_max_rise)
 
 # -----------------------------------------------------------------------------
 # Port budgets against sign-off's, corner by corner

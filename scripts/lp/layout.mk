@@ -87,7 +87,7 @@ route-lp-top: $(LP_TOP)/final.def
 signoff-lp-carrier: route-lp-carrier
 	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-lp-top: route-lp-top
+signoff-lp-top: route-lp-top signoff-views
 	signoff run signoff/wola_top_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The same own checks as on release 1.1's top, with the new partition's
