@@ -14,3 +14,5 @@ of an LTE/NR small cell's transmit front end, built in IHP SG13G2 at
   block, and the hand-off views.
 * `Design review <design_review.rst>`_: faults found in the architecture, their
   fixes and the runs that cover them.
+* `Release notes <release_notes.rst>`_: the releases and what each changed,
+  the notes to the README's results table, and the checks left out.

@@ -1,0 +1,246 @@
+===========================
+Umbrette-WOLA release notes
+===========================
+
+Umbrette-WOLA has three releases. Release 1.0 is the first, and rtl/ and tb/
+stay as it was released. Release 1.1 adds the combiner's clip status register
+as an ECO on release 1.0's routed top, and release 1.2 lowers the power of the carrier partitions with a new layout of
+the partition inside its frozen outline and pins. The RTL and test changes of
+both later releases are patches (eco/, lp/) that ``make`` applies to copies
+under build/eco and build/lp.
+
+
+1 Releases
+==========
+
+The releases are given in the following table, newest first. Each release
+run built every level from a clean checkout or clone on an empty build
+folder.
+
+=======  =======  ===========  ========================  ====================================
+Release  Commit   Release run  Record                    Sign-off target
+=======  =======  ===========  ========================  ====================================
+1.2      3a8cd1e  r19          runs/r19_release_1_2.rst  ``make signoff``
+1.1      6e2f99b  r12          runs/r12_release.rst      ``make signoff-release-1.1``
+1.0      60c9878  r10          runs/r10_release.rst      ``make signoff-release-1.1`` (its
+                                                         partition and frozen top)
+=======  =======  ===========  ========================  ====================================
+
+1.1 Release 1.2
+---------------
+
+Release 1.2 lowers the power of the four carrier partitions with the same
+function, outline, pins and top layout as release 1.1. Its partition (patch
+lp/rtl.patch, layout flow/wola_carrier_lp) puts the registers that load once
+a sample or once a symbol on eight clock gates of their own beside the root
+gate (specification, section 8.5), builds the clock tree with leaves of up to
+eight registers, and gives up spare slack for power on the global routes. The
+routed top of release 1.1 takes four such partitions without a change to its
+own layout, and ``make route-lp-top`` compares the top's DEF with release
+1.1's byte for byte. What changes for the chip is given in the integration
+notes, section 11.
+
+Power over the workload window at the typical corner, from the sign-off runs
+of release 1.1 (r12) and release 1.2 (r19), is given in the following table.
+
+==========================  =================  =================  ==========
+Level                       Release 1.1 (r12)  Release 1.2 (r19)  Change
+==========================  =================  =================  ==========
+Partition, own workload     25.04 mW           21.10 mW           -15.7%
+Top, with four partitions   119.81 mW          104.01 mW          -13.2%
+==========================  =================  =================  ==========
+
+Release 1.2 is signed off. Release run r19 built every level from a clean
+clone of commit 3a8cd1e on an empty build folder with ``make -j4 signoff
+THREADS=8``, and both configurations ended in SIGNOFF PASS at the release
+bars, the partition (build/signoff/wola_carrier_lp) with 31 checks and the
+top (build/signoff/wola_top_lp) with 32. The top's frozen check starts from
+release 1.0's routed top and finds its placement, pins, pin order and outline
+unchanged, with release 1.1's 265 ECO cells alone added. Every own check of
+``make own-checks-lp`` passed on the release 1.2 top, and signoff/pending is
+empty. The same run rebuilt releases 1.0 and 1.1 byte for byte in their DEFs
+(partition 45d234be..., frozen top e7a0c06b..., ECO top 5ba04a2b...).
+``make handoff`` then wrote the hand-off folders from that run's layouts and
+sign-off runs (integration notes, sections 9 and 10), and ``make
+check-antenna-strict`` found no marker on its merged top GDS.
+
+The partition was laid out in r16 and placed in release 1.1's top in r17.
+Run r18 fixed a flat timing miss in shift mode in the partition, and its
+release run from a clean clone of commit 9120cfc signed off the partition but
+failed the top at the frozen check alone. That configuration took release
+1.1's routed top, which is the final layout itself, as the frozen start, and
+the check refuses to compare a layout with itself. From r19 on the start is
+release 1.0's routed top.
+
+1.2 Release 1.1
+---------------
+
+Release 1.1 adds the combiner's clip status register CLIP at top address
+0x003 (flags of each saturated rail and a count of saturated samples, for the
+radio's gain control) to release 1.0. It is made as an ECO on the frozen
+routed top, so rtl/ and the release 1.0 scripts stay as they were. The RTL
+and test changes are patches in eco/ that ``make`` applies to a copy under
+build/eco. A change list derived from the resynthesized patched top and
+proved by SAT (scripts/eco) is placed and routed on the frozen database by
+flow/wola_top_eco, with no frozen cell moved, removed or resized. The
+partitions, their GDS and their sign-off do not change. The change list and
+the layout stage were first run in r11 (runs/r11_eco.rst).
+
+Release run r12 built every level from a clean clone of commit 6e2f99b on an
+empty build folder with ``make -j4 signoff``, and ended in SIGNOFF PASS with
+``--release`` for the partition (30 checks), the frozen top of release 1.0
+(31 checks) and the ECO top of release 1.1 (32 checks), each with the lock
+check against the locked limits. Every own check passed on the ECO top in the
+same run, and ``make handoff`` then wrote the hand-off folders, the top's from
+the ECO top. The kit's extra DRC rules found no marker on the ECO top
+(runs/r12_drc_extra.rst). A clean clone of commit 86ae3bb gave the same DEFs
+and figures (runs/r12_release_check.rst).
+
+Release 1.1 stays signed off. ``make signoff-release-1.1`` signs off its
+partition, frozen top and ECO top at the release bars, then runs the own
+checks on the ECO top.
+
+1.3 Release 1.0
+---------------
+
+Release 1.0 is the first release of the design, built from the RTL and
+testbenches that rtl/ and tb/ hold. Release run r10 built both levels from a
+clean checkout of commit 60c9878 on an empty build folder with ``make -j4
+signoff``, and the sign-off command ended in SIGNOFF PASS with ``--release``
+for the partition (29 checks) and for the top with all four partitions in
+place (30 checks). Every own check passed in the same run, and ``make
+handoff`` then wrote the hand-off folders from that database (integration
+notes, section 9). The lock check was not applicable in that checkout. A
+clean clone of commit 1257c99 beside the locked copy of the limits gave the
+same DEFs, and both levels passed with the lock check as well
+(runs/r10_release_check.rst).
+
+The release run was built by a parallel make. Every stage names the files
+that it reads, so independent stages run side by side, while each call of the
+layout flow runs its own steps in order at the fixed four threads.
+Built so from an empty build folder, both levels gave final DEFs equal byte
+for byte to those of the sequential build.
+
+Release 1.1 ships release 1.0's partition and keeps its routed top as the
+frozen start, so ``make signoff-release-1.1`` signs off both again.
+
+
+2 Notes to the results table
+============================
+
+The README's results table gives each target of the specification against
+release run r19. Every figure in the notes to its rows is from r19 unless
+another run is named. The goals of release 1.2 stand in
+signoff/wola_carrier_lp.toml and signoff/wola_top_lp.toml, each with its
+reason.
+
+2.1 Current density
+-------------------
+
+The worst item of the flat grid, which runs from the taps through the
+partitions' TopMetal1 to every cell, is a VSS Metal1 rail at (1716.5, 211.3) um
+of the top. It is the partition's own worst item, at (493.9, 767.3) um and
+32.7% of the limit, in ``u_carrier3``. The top's own analysis peaks at 22.3%
+(Metal1). The cells on that rail, the partition's input registers along its
+north edge, put 6.2% of the limit through the item. The rest is current along
+the north-edge rows, which the drop analysis passes through the joined supply
+pins of abutting flops and which shows on the rail only in the gaps between
+them (runs/r19_release_1_2.rst, ``make rail-item``). Releases 1.0 and 1.1
+read 28.5% (partition) and 35.0% (flat) by the same check in r10 and r12.
+
+The maps of the flat check on the release 1.2 top in r18 (``make
+own-checks-lp``, drawn by scripts/power/flat_grid.py and committed as
+generated files) are doc/images/wola_flat_drop_vss.png, the drop of VSS on a
+scale of 0 to 24 mV (2% of 1.2 V), and
+doc/images/wola_flat_current_density.png, the worst share of the LEF limit at
+each place on a scale of 0 to 70%.
+
+2.2 Idle power
+--------------
+
+Idle and full-load power come from gate-level idle and workload runs on the
+final netlists of both levels, at the typical corner, in Verilator with the
+cells from Liberty (build/power_lp/idle). Idle keeps the frame scheduler, the
+register bridge, the phase accumulators and the clock tree up to the gates
+running. The partitions', the combiner's and the BIST controller's root
+gates, the top's nine local gates and CLIP's gate (specification, section
+8.4) hold the rest.
+
+Release 1.1 read 7.43 / 97.74 mW (7.6%) in r12. Full load fell by the gated
+flops' and the shorter tree's power, and idle rose by 0.46 mW. Split by
+instance (``make idle-split``, doc/generated/idle_split_1_1.txt and
+idle_split_1_2.txt), the rise is the partitions' free-running clock buffers
+ahead of the eight group gates (+0.54 mW over four partitions) and the gates'
+clock pins (+0.06 mW), less 0.14 mW saved behind the gates. No gate passes an
+edge in idle outside the windows around the symbol boundaries.
+
+2.3 DRC of the top
+------------------
+
+The top's DRC runs the kit's main rules with the partitions as black boxes,
+which the partition's own run signs off, and leaves out the deck's extra
+rules, as a release run does above 10,000 cells. The top's layout is release
+1.1's, on which ``make drc-top-extra`` ran them with no marker
+(runs/r12_drc_extra.rst). The release 1.2 partition's record run in r18
+included them with no marker.
+
+2.4 Mutants of the partition
+----------------------------
+
+The partition's mutants are counted by its own testbench, which is its main
+bench and checks its pins against the reference model. With the side-by-side
+bench against release 1.0's netlist, the record run of r18 counts 30 and 20.
+
+2.5 Frozen check of the top
+---------------------------
+
+The top's frozen check compares it with release 1.0's routed top. Placement,
+pins, pin order and outline are unchanged, and release 1.1's ECO cells are
+the only ones added. The limits of that row are the goals of
+signoff/wola_top_lp.toml. ``make route-lp-top`` also compares the top's DEF
+with release 1.1's byte for byte.
+
+
+3 Checks left out
+=================
+
+The following items were not checked, or were checked only in part, with the
+reason for each.
+
+* Metal density is not checked. The sign-off command notes that it did not
+  check it, and no metal fill is drawn. The chip must fill the block's area.
+* The sign-off command's lock check is not applicable in a checkout that has
+  no locked copy of the limits beside it. r19 ran beside one, and the check
+  passed for both configurations.
+* Two of the release 1.2 top's 30 mutants and two of its 20 control mutants
+  survive r19. Three of them change no output (release 1.1's survivors,
+  argued in runs/r10_release.rst and r12). The fourth, the sample controls'
+  enable held at 1, changes only power (design review, LP-4). A mutant that
+  inverts CLIP's clip-wins priority would survive, since the mutant check
+  runs without the RTL's assertions and the CLIP monitor of the patched
+  bench, which catch it. No such mutant was drawn.
+* The hand-off's Liberty views of each mode and corner read back within
+  10 ps of the netlist with SPEF (r19), but no view can hold the bounds that
+  ignore clock latency on the resets, the BIST status pins and the idle scan
+  outputs (integration notes, section 10). The partition's views that the
+  top's sign-off read come from the layout flow's extraction and lie up to
+  59.4 ps from the partition's sign-off parasitics (r12,
+  runs/r12_handoff_views.rst), where the flat timing check reads the sign-off
+  parasitics. The partition's own constraints give ``rst_n`` 4.0 ns of input
+  delay, where the top delivers it at 5.1 ns in shift mode, and only the flat
+  timing check sees that path (r18). The hand-off SDCs resolve each budget to
+  one reference register over all corners, at most 3.13 ps (r10) from
+  sign-off's choice at each corner.
+* The own current density check reads the drop analysis' current as given.
+  That analysis joins each cell's supply pin shapes into one node, so current
+  along a row of abutting flops shows on the rail only in the gaps between
+  their pins. The check therefore overstates the rail's current in such gaps
+  and reads little inside a pin's span (runs/r19_release_1_2.rst).
+* The release 1.2 partition's LEF abstract equals release 1.0's in size,
+  pins, shapes and obstructions, but not byte for byte. 784 lines of antenna
+  figures differ, since the inside is routed anew (r16,
+  runs/r16_lp_partition.rst).
+* The partition's signed-off GDS carries its stream date, and the top's
+  sign-off accepts the partition only with the GDS that the partition's own
+  run judged. After the partition is streamed again, its sign-off must be
+  run again before the top's.
