@@ -169,7 +169,12 @@ $(DELIVERY_WORK)/flat_%.tsv: $(DELIVERY_WORK)/partition_%.tsv
 port_budgets = python3 scripts/timing/port_delivery.py --work $(1) --runs $(2) --out $(1)/port_budgets.tsv \
 	--summary $(1)/summary.txt
 
-check-port-budgets: $(foreach run,$(DELIVERY_RUNS),$(DELIVERY_WORK)/flat_$(run).tsv)
+# The sessions run side by side, one thread each, however the own checks are
+# called.
+DELIVERY_JOBS ?= 6
+
+check-port-budgets:
+	$(MAKE) --no-print-directory -j$(DELIVERY_JOBS) $(foreach run,$(DELIVERY_RUNS),$(DELIVERY_WORK)/flat_$(run).tsv)
 	$(call port_budgets,$(DELIVERY_WORK),$(DELIVERY_RUNS))
 
 # The summary of the last check, as the documents show it
