@@ -452,3 +452,13 @@ handoff-budgets-fail: $(HANDOFF_BUDGETS)/wola_carrier_func_slow_sourced.tsv
 	  > $(HANDOFF_BUDGETS_BAD)/verdict.txt 2>&1; status=$$?; cat $(HANDOFF_BUDGETS_BAD)/verdict.txt; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL wola_carrier: largest budget difference' $(HANDOFF_BUDGETS_BAD)/verdict.txt; then \
 	  echo "port budgets did not fail on their bad input (exit $$status)"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Arcs of the views for the top's sign-off against the views of each mode
+# -----------------------------------------------------------------------------
+.PHONY: handoff-view-arcs
+
+handoff-view-arcs:
+	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/handoff/view_arcs.py \
+	  --view $(HANDOFF_CARRIER)/wola_carrier_$(corner).lib \
+	  --others $(HANDOFF_CARRIER)/wola_carrier_func_$(corner).lib $(HANDOFF_CARRIER)/wola_carrier_shift_$(corner).lib$(newline))
