@@ -315,3 +315,72 @@ and the abstract gave no failing case.
      - The partition's and the top's mutant checks on the patched RTL, in CI.
        The top's draw holds the sample controls' enable at 1 (survivor 90,
        argued as equivalent), and no product-stage mutant was drawn.
+
+
+4 Timing hand-off between the levels in release 1.2.1
+=====================================================
+
+The way the top's sign-off reads the partitions and the way the partition's
+port budgets are judged against the top were reviewed against release 1.2's
+hand-off, its constraints and the records of r18 and r19. The three findings
+in the following table shaped release 1.2.1. None changes a cell or a wire
+of either level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HO-1
+     - A check of the partition's budgets against the top's delivery finds
+       no arrival at a pin that the top's mode holds constant (``scan_mode``
+       and ``scan_en`` in every mode, ``scan_in`` outside shift). Failing
+       those pins would fail every run, and skipping every pin without an
+       arrival would also pass a pin that the top leaves unconnected or
+       unconstrained.
+     - medium
+     - A pin whose cells behind it are all constant in the flat timing is
+       reported as held and passes. A side that neither level times, or an
+       input that the top does not time, fails. A side that only one level
+       declares unchecked passes when the pin's other side is timed.
+     - ``make check-port-budgets`` (6 pins held in ``func`` and ``mbist``,
+       2 in shift, r20) and ``make check-port-budgets-fail``
+   * - HO-2
+     - The top's sign-off takes one Liberty view of the partition per corner
+       for all three modes. The flow's views hold ``scan_mode`` at 0, so
+       they give the top's shift mode the synchronizer's ``rst_n`` arc,
+       2.33 ns shorter at the slow corner than the bypass that shift uses,
+       and they come from the flow's extraction, up to 59.4 ps from the
+       partition's sign-off parasitics.
+     - high
+     - Views for the top's sign-off are written from the partition's
+       sign-off run in a view mode that leaves ``scan_en`` free and holds
+       ``scan_mode`` at 1, so each arc is the worse of the modes'. ``rst_n``
+       then holds shift's arc, pessimistic in ``func`` and ``mbist``, whose
+       reset path the flat timing check times.
+     - The top's sign-off in r20 on these views, ``make
+       handoff-liberty-signoff-views`` (-1.23 to +0.39 ps at the slow
+       corner) and its ``-fail`` target, and the arc comparison with the
+       ``func`` and ``shift`` views in runs/r20_release_1_2_1.rst
+   * - HO-3
+     - r18 read the top's ``rst_n`` in shift mode at 5.113 ns behind the
+       partition's own port buffer and set it against the partition's 4.0 ns
+       of input delay. That time counts from the top's clock source and
+       includes the partition's buffer, where the budget counts from the
+       partition's clock pin and ends at the pin. Outside shift the
+       partition's ``rst_n`` is not the top's port at all but the output of
+       the top's reset synchronizer, a path from a top register with its own
+       late and early arrival.
+     - medium
+     - The arrival is read at the first cell behind the pin and moved into
+       the partition's frame by the top's clock arrival at the partition's
+       clock cell, in each mode: from the top's port through its bypass in
+       shift mode, and from ``u_core_reset``'s register in ``func`` and
+       ``mbist``.
+     - ``make check-port-budgets``: ``rst_n`` arrives at 3.501 ns in shift
+       mode and 3.270 ns in ``func`` and ``mbist`` at the slow corner,
+       within 4.0 ns (r20)

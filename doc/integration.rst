@@ -357,6 +357,8 @@ Variable                     Default
 ``HANDOFF_DIR``              build/handoff
 ``HANDOFF_CARRIER_BUILD``    build/wola_carrier (GDS, final_views/)
 ``HANDOFF_TOP_BUILD``        build/wola_top_eco (GDS, final_views/)
+``HANDOFF_CARRIER_LIBERTY``  final_views/ of ``HANDOFF_CARRIER_BUILD`` (the
+                             views that the top's sign-off read)
 ``HANDOFF_CARRIER_SIGNOFF``  build/signoff/wola_carrier (netlist, DEF, SPEF,
                              verdict)
 ``HANDOFF_TOP_SIGNOFF``      build/signoff/wola_top_eco (the same)
@@ -389,8 +391,9 @@ Level             File                          Written from
 ``wola_carrier``  wola_carrier_MODE_CORNER.lib  constraints/wola_carrier_MODE.sdc
 ``wola_top``      wola_top_MODE_CORNER.lib      constraints/wola_top_MODE.sdc and
                                                 wola_carrier_MODE_CORNER.lib
-``wola_carrier``  wola_carrier_CORNER.lib       the partition's layout flow, as
-                                                the top's sign-off read them
+``wola_carrier``  wola_carrier_CORNER.lib       the partition's sign-off run in
+                                                the view mode, as the top's
+                                                sign-off reads them
                                                 (section 10.5)
 ================  ============================  ==================================
 
@@ -555,26 +558,121 @@ read as ``func`` (-2,477.92 ps at ``rst_n``).
 ------------------------------------------------
 
 wola_carrier_slow.lib, wola_carrier_typ.lib and wola_carrier_fast.lib are the
-views that the top's sign-off read. The hand-off keeps them, so that the
-top's manifest can show that. The partition's layout flow writes them with
-``scan_en`` free and ``scan_mode`` at 0, as the flow times, and from its own
-extraction. ``make handoff-liberty-signoff-views`` reads them back in the same
-way against the sign-off run's parasitics, and fails. The range of the view's
-slack less the netlist's is given in the following table.
+views that the top's sign-off reads from release 1.2.1 on, one for each
+corner and the same for all three modes. ``make signoff-views`` writes them
+between the partition's sign-off run and the top's, one corner to a session,
+from that run's netlist and parasitics and the partition's constraints in
+their view mode (constraints/wola_carrier_view.sdc) without the driving
+cells. The view mode leaves ``scan_en`` free and holds ``scan_mode`` at 1, so
+``rst_n`` carries the recovery arc of the bypass that shift mode uses. That
+arc is 2.33 ns longer at the slow corner than the synchronizer's setup, which
+is ``rst_n``'s arc in ``func`` and ``mbist`` (r20). The top's sign-off thus
+times the reset into each partition pessimistically in those modes, and only
+the flat timing check times it as it is. With ``scan_mode`` free as well, the
+view writer gave ``rst_n`` arcs 19 ps longer than the netlist's own timing in
+any mode, which the read-back refused. Every other arc equals the worse of
+the ``func`` and ``shift`` views within 0.2 ps, and ``scan_en`` keeps its
+setup and hold arcs, which the top's modes hold by case analysis.
 
-=======  ==================  ==================
-Corner   Setup, ps           Hold, ps
-=======  ==================  ==================
-Slow     -54.0 to +56.3      -51.8 to +59.4
-Typical  -32.6 to +29.5      -27.4 to +35.6
-Fast     -24.7 to +18.9      -17.7 to +26.4
-=======  ==================  ==================
+The hand-off copies these views into the partition's folder, and the top's
+manifest checks that they are the files that the top's sign-off read. ``make
+handoff-liberty-signoff-views`` reads each back in the view mode against the
+sign-off run's netlist and parasitics, within the limits of section 10.4. The
+range of the view's slack less the netlist's over every port is given in the
+following table (r20).
 
-The top's sign-off therefore judged the partitions' ports on parasitics that
-differ from the partition's own sign-off by up to these figures. The flat
-timing check reads both levels' netlists with their sign-off parasitics and
-stands for the top's paths across the partitions' edges. Timing of the top
-with its partitions should use the partition's views of each mode.
+=======  ========================  ==================================
+Corner   View less netlist, ps     Extremes
+=======  ========================  ==================================
+Slow     -1.23 to +0.39            ``scan_out[1]``, ``rst_n``
+Typical  -1.20 to +0.22            ``scan_out[1]``, ``sym_window_next[7]``
+Fast     -0.64 to +0.14            ``out_data[13]``, ``rst_n``
+=======  ========================  ==================================
+
+``make handoff-liberty-signoff-views-fail`` shows the read-back failing on the
+slow view with the setup time of ``in_valid``'s rise made 0.1 ns shorter
+(+100.11 ps at ``in_valid``).
+
+The layout flow's own views, written from its extraction with ``scan_mode``
+at 0, stay in build/wola_carrier_lp/final_views with the LEF abstract. The
+top's layout was built on them, and ``make route-lp-top`` still compares the
+top's DEF with release 1.1's. Releases 1.0 and 1.1 keep their configurations
+as released, with the flow's views, which lay up to 59.4 ps from the
+partition's sign-off parasitics (r12, runs/r12_handoff_views.rst).
+
+The top's worst slack at the partitions' pins on release 1.2's top, with the
+flow's views and with the views of the partition's sign-off run, is given in
+the following table (``make partition-pin-slack``, r20). Setup is read at
+the slow corner and hold at the fast one.
+
+=========  ====================  ====================  ====================  ====================
+Mode       Into, setup, ns       Into, hold, ns        Out of, setup, ns     Out of, hold, ns
+=========  ====================  ====================  ====================  ====================
+``func``   1.531 / 1.588         0.257 / 0.223         1.306 / 1.241         0.305 / 0.327
+``shift``  3.926 / 1.486         0.257 / 0.223         26.126 / 26.060       0.305 / 0.327
+``mbist``  1.531 / 1.588         0.257 / 0.223         1.306 / 1.241         0.305 / 0.327
+=========  ====================  ====================  ====================  ====================
+
+Each cell gives the flow's view first. The worst path into the partitions in
+shift mode is the top's ``rst_n`` into ``u_carrier3``, which the flow's
+views timed against the synchronizer. Outside shift the worst paths run
+from ``clk_en_settled[1]`` into ``u_carrier1/in_data[23]``, from
+``sym_start`` of the frame scheduler into ``u_carrier2``, and from
+``u_carrier3``'s ``cfg_rdata`` and ``out_data[17]`` into the register bridge
+and the combiner. The top's worst paths lie inside its own logic and keep
+their slack, +0.187 ns setup and +0.103 ns hold.
+
+
+10.6 The partitions' port budgets
+---------------------------------
+
+The partition is signed off against its own port budgets, which count from
+the mean clock arrival at its registers (its constraints' reference pin) and,
+for ``clk_en`` and ``rst_n``, from its clock pin. ``make check-port-budgets``
+compares each budget with what the top delivers there. It times the
+partition's sign-off netlist alone with each mode's constraints, and the
+top's netlist with all four partitions linked as netlists, with the sign-off
+parasitics of both levels, at the slow and fast corners. Both sessions read
+the same cells behind each pin: the arrival at an input's first cells and the
+required time at an output's driver. The flat times are moved into the
+partition's frame by the top's clock arrival at the partition's first clock
+cell less the partition's own. The early arrival is taken where the
+partition's registers capture in a setup check or launch in a hold check,
+and the late one otherwise, so that a budget that the top keeps cannot make
+the flat slack worse than the partition's. Common path credit is not taken.
+
+A pin whose cells the top's mode holds constant (``scan_mode``, ``scan_en``,
+and ``scan_in`` outside shift) passes as held. A side that the partition does
+not check (the hold of ``rst_n``, a false path) passes when its other side is
+timed by both levels, and an output side that the top does not check (the
+hold of ``scan_out`` outside shift) passes when the top times its other side.
+Any other pin that the top does not time fails.
+
+On release 1.2's top the check found 48 budgets in every mode at the slow
+corner that the top did not keep. The sign-off modes of the partition's
+constraints were therefore set to what the top delivers, rounded up to
+0.1 ns, as the following table gives. The flow mode keeps 4.0 ns, so that
+neither layout changes.
+
+========================================  ========  ==============  ===================
+Ports                                     Flow      Sign-off modes  Top delivers (slow)
+========================================  ========  ==============  ===================
+``in_valid``, ``in_first``, ``in_data``   4.0 ns    5.6 ns          5.520 ns
+``sym_*``, ``cfg_valid``, ``cfg_write``,  4.0 ns    4.8 ns          4.739 ns
+``cfg_addr``, ``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                4.0 ns    5.7 ns          5.628 ns
+``bist_fail``                             4.0 ns    4.2 ns          4.181 ns
+========================================  ========  ==============  ===================
+
+For the outputs the figure is the output delay that the top's required time
+stands for. ``rst_n`` reaches the first cell behind the pin 3.270 ns after
+the partition's clock in ``func`` and ``mbist``, from the register of the
+top's reset synchronizer, and 3.501 ns in shift mode, from the top's port
+through its bypass, both within the 4.0 ns of the partition's constraints.
+With the new budgets every budget is kept, by 19 ps at least in setup
+(``bist_fail[1]``) and 8 ps in hold (``sym_start``), over 2,784 budgets in
+six runs (r20). ``make check-port-budgets-fail`` cuts the sample input budget
+by 1 ns and fails on 15 ``in_data`` budgets.
 
 
 11 Release 1.2 partition
@@ -658,11 +756,15 @@ partitions' edges             pins in the top's GDS. ``make check-antenna-strict
                               judges them with a diode counted only where it
                               joins the net.
 Flat timing                   The sign-off command times the top with the
-                              partitions' Liberty views, which lie up to
-                              59.4 ps from the partition's sign-off parasitics
+                              partitions' Liberty views, which hold
+                              ``rst_n``'s shift arc in every mode
                               (section 10.5). The own flat timing check reads
                               both levels' netlists and parasitics in every
                               mode.
+Partition port budgets        The partition's sign-off judges its pins against
+                              its own budgets. ``make check-port-budgets``
+                              compares them with the top's delivery
+                              (section 10.6).
 Drop and current density      Counted from ideal taps (section 5). The ring, the
 of the supply ring            pads and the difference between taps of one rail
                               belong to the chip.

@@ -416,6 +416,12 @@ the period. The top has 4.0 ns for its launch register and route, and the
 partition keeps 8.138 - 4.0 - 0.25 = 3.89 ns for its pin-to-register path,
 which leaves room for the top's share to grow once its routes are known.
 
+The routed top took more than 4.0 ns on some of these paths. The partition's
+sign-off modes therefore give the sample inputs 5.6 ns, the control inputs
+4.8 ns, ``cfg_ack`` and ``cfg_rdata`` 5.7 ns and ``bist_fail`` 4.2 ns, as the
+top delivers them (integration notes, section 10.6). The layout flow keeps
+4.0 ns on every port, on which both levels were built.
+
 ``clk_en`` is captured by the retiming flop at the root, which is clocked about
 one insertion delay (an estimate of 1.5 ns at the slow corner) before the top's
 registers. Its budget is counted from the root arrival. A budget of 6.0 ns from

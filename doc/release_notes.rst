@@ -2,10 +2,12 @@
 Umbrette-WOLA release notes
 ===========================
 
-Umbrette-WOLA has three releases. Release 1.0 is the first, and rtl/ and tb/
+Umbrette-WOLA has four releases. Release 1.0 is the first, and rtl/ and tb/
 stay as it was released. Release 1.1 adds the combiner's clip status register
-as an ECO on release 1.0's routed top, and release 1.2 lowers the power of the carrier partitions with a new layout of
-the partition inside its frozen outline and pins. The RTL and test changes of
+as an ECO on release 1.0's routed top, and release 1.2 lowers the power of
+the carrier partitions with a new layout of the partition inside its frozen
+outline and pins. Release 1.2.1 changes how the two levels' timing is handed
+to each other and leaves both layouts as they are. The RTL and test changes of
 both later releases are patches (eco/, lp/) that ``make`` applies to copies
 under build/eco and build/lp.
 
@@ -17,16 +19,50 @@ The releases are given in the following table, newest first. Each release
 run built every level from a clean checkout or clone on an empty build
 folder.
 
-=======  =======  ===========  ========================  ====================================
-Release  Commit   Release run  Record                    Sign-off target
-=======  =======  ===========  ========================  ====================================
-1.2      3a8cd1e  r19          runs/r19_release_1_2.rst  ``make signoff``
-1.1      6e2f99b  r12          runs/r12_release.rst      ``make signoff-release-1.1``
-1.0      60c9878  r10          runs/r10_release.rst      ``make signoff-release-1.1`` (its
-                                                         partition and frozen top)
-=======  =======  ===========  ========================  ====================================
+=======  =======  ===========  ==========================  ====================================
+Release  Commit   Release run  Record                      Sign-off target
+=======  =======  ===========  ==========================  ====================================
+1.2.1    b63d458  r20          runs/r20_release_1_2_1.rst  ``make signoff``
+1.2      3a8cd1e  r19          runs/r19_release_1_2.rst    ``make signoff`` at its commit
+1.1      6e2f99b  r12          runs/r12_release.rst        ``make signoff-release-1.1``
+1.0      60c9878  r10          runs/r10_release.rst        ``make signoff-release-1.1`` (its
+                                                           partition and frozen top)
+=======  =======  ===========  ==========================  ====================================
 
-1.1 Release 1.2
+1.1 Release 1.2.1
+-----------------
+
+Release 1.2.1 keeps every cell and wire of release 1.2. The partition's and
+the top's DEF and GDS are r19's (partition 5319642c..., top 5ba04a2b...), and
+the flow mode of the constraints is unchanged. Three things change in the
+hand-off between the levels.
+
+* The top's sign-off reads Liberty views of the partition that ``make
+  signoff-views`` writes from the partition's sign-off run, one per corner
+  for all three modes, in a view mode of the constraints that leaves
+  ``scan_en`` free and holds ``scan_mode`` at 1 (integration notes, section
+  10.5). The flow's views stay with the layout. The hand-off ships and
+  reads back the new views.
+* ``make check-port-budgets`` compares every port budget of the partition
+  with what the top delivers, and the partition's sign-off modes now budget
+  what the top delivers at the ports where it took longer than 4.0 ns
+  (integration notes, section 10.6).
+* The README is short, and the history, the notes to its results table and
+  the checks left out are in this document.
+
+Release 1.2.1 is signed off. Release run r20 built every level from a clean
+clone of commit b63d458 on an empty build folder with ``make -j4 signoff
+THREADS=8`` in 63 minutes. The partition (31 checks) and the top (32 checks)
+ended in SIGNOFF PASS at the release bars, the top on the new views. Every
+own check of ``make own-checks-lp`` passed, the port budget check among them
+with 2,784 budgets kept, and signoff/pending is empty. Releases 1.0 and 1.1
+rebuilt byte for byte in their DEFs (45d234be..., e7a0c06b..., 5ba04a2b...),
+and the release 1.2 partition and top equal r19's. The main figures equal
+r19's, and runs/signoff.csv did not change. ``make handoff`` then passed from
+that run, with the read-back of the partition's per-mode views and of the
+views for the top's sign-off.
+
+1.2 Release 1.2
 ---------------
 
 Release 1.2 lowers the power of the four carrier partitions with the same
@@ -72,7 +108,7 @@ failed the top at the frozen check alone. That configuration took release
 the check refuses to compare a layout with itself. From r19 on the start is
 release 1.0's routed top.
 
-1.2 Release 1.1
+1.3 Release 1.1
 ---------------
 
 Release 1.1 adds the combiner's clip status register CLIP at top address
@@ -100,7 +136,7 @@ Release 1.1 stays signed off. ``make signoff-release-1.1`` signs off its
 partition, frozen top and ECO top at the release bars, then runs the own
 checks on the ECO top.
 
-1.3 Release 1.0
+1.4 Release 1.0
 ---------------
 
 Release 1.0 is the first release of the design, built from the RTL and
@@ -220,17 +256,24 @@ reason for each.
   runs without the RTL's assertions and the CLIP monitor of the patched
   bench, which catch it. No such mutant was drawn.
 * The hand-off's Liberty views of each mode and corner read back within
-  10 ps of the netlist with SPEF (r19), but no view can hold the bounds that
+  10 ps of the netlist with SPEF (r20), but no view can hold the bounds that
   ignore clock latency on the resets, the BIST status pins and the idle scan
   outputs (integration notes, section 10). The partition's views that the
-  top's sign-off read come from the layout flow's extraction and lie up to
-  59.4 ps from the partition's sign-off parasitics (r12,
-  runs/r12_handoff_views.rst), where the flat timing check reads the sign-off
-  parasitics. The partition's own constraints give ``rst_n`` 4.0 ns of input
-  delay, where the top delivers it at 5.1 ns in shift mode, and only the flat
-  timing check sees that path (r18). The hand-off SDCs resolve each budget to
-  one reference register over all corners, at most 3.13 ps (r10) from
-  sign-off's choice at each corner.
+  top's sign-off reads are one per corner for all three modes, and hold
+  shift mode's ``rst_n`` arc, 2.33 ns longer at the slow corner than the
+  ``func`` and ``mbist`` arc, so the top's sign-off times the reset into the
+  partitions pessimistically in those modes and only the flat timing check
+  times it as it is (integration notes, section 10.5, r20). Releases 1.0 and
+  1.1 keep the flow's views, which lie up to 59.4 ps from the partition's
+  sign-off parasitics (r12, runs/r12_handoff_views.rst). The hand-off SDCs
+  resolve each budget to one reference register over all corners, at most
+  3.13 ps (r10) from sign-off's choice at each corner.
+* The port budget check takes no common path credit between the top's launch
+  and the partition's capture, so it can flag a budget that flat timing
+  keeps. The budgets that it led to are the top's delivery on release 1.2's
+  layout rounded up to 0.1 ns, and hold as little as 19 ps of margin
+  (``bist_fail[1]``, r20). A new top layout must be checked again before the
+  partition's sign-off can stand for it.
 * The own current density check reads the drop analysis' current as given.
   That analysis joins each cell's supply pin shapes into one node, so current
   along a row of abutting flops shows on the rail only in the gaps between

@@ -51,6 +51,8 @@ r18    wola_top      1.2 release, FAIL     +0.187   0      +0.103  0         0  
 r19    wola_top      1.2 record, PASS      +0.187   0      +0.103  0         0      393,112
 r19    wola_carrier  1.2 release, PASS     +0.266   0      +0.087  0         0      457,243
 r19    wola_top      1.2 release, PASS     +0.187   0      +0.103  0         0      393,112
+r20    wola_carrier  1.2.1 release, PASS   +0.266   0      +0.087  0         0      457,243
+r20    wola_top      1.2.1 release, PASS   +0.187   0      +0.103  0         0      393,112
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -121,3 +123,7 @@ The records are:
 * r19_release_1_2.rst: the top's frozen start moved to release 1.0's routed
   top, the idle power and the current density peak traced by instance, and
   the release run of release 1.2 from a clean clone
+* r20_release_1_2_1.rst: the top signed off on views written from the
+  partition's sign-off run, the partition's port budgets against the top's
+  delivery and set to it, and the release run of release 1.2.1 from a clean
+  clone
