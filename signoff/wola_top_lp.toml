@@ -12,10 +12,12 @@ design   = "$lp/designs/wola_top.json"
 #
 # The partition's LEF is the layout flow's, which the top's layout read. Its
 # Liberty views are written from the partition's sign-off run (make
-# signoff-views), on the parasitics that the partition was signed off with
-# and with scan_mode and scan_en free, so that one view per corner holds the
-# arcs of all three modes. The flow's own views, from its extraction and with
-# scan_mode held at 0, stay with the layout, which they built.
+# signoff-views), on the parasitics that the partition was signed off with,
+# one per corner for all three modes. scan_en is free in them and scan_mode
+# held at 1, so rst_n carries shift mode's bypass arc, which is longer than
+# the synchronizer's arc of func and mbist; only the flat timing check times
+# those two modes' reset path as it is. The flow's own views, from its
+# extraction and with scan_mode at 0, stay with the layout, which they built.
 [vars]
 carrier_views   = "final_views"
 carrier_liberty = "signoff_views"
