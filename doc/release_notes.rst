@@ -60,7 +60,9 @@ rebuilt byte for byte in their DEFs (45d234be..., e7a0c06b..., 5ba04a2b...),
 and the release 1.2 partition and top equal r19's. The main figures equal
 r19's, and runs/signoff.csv did not change. ``make handoff`` then passed from
 that run, with the read-back of the partition's per-mode views and of the
-views for the top's sign-off.
+views for the top's sign-off. The new budgets also apply to release 1.0's
+partition, and ``make signoff-release-1.1`` passed again in the same clone
+with the figures of r12 (r20).
 
 1.2 Release 1.2
 ---------------
@@ -273,7 +275,12 @@ reason for each.
   keeps. The budgets that it led to are the top's delivery on release 1.2's
   layout rounded up to 0.1 ns, and hold as little as 19 ps of margin
   (``bist_fail[1]``, r20). A new top layout must be checked again before the
-  partition's sign-off can stand for it.
+  partition's sign-off can stand for it. On release 1.1's top with release
+  1.0's partition, where the same budgets apply, the check finds
+  ``cfg_rdata[12]`` required 71 ps earlier than its 5.7 ns budget in every
+  mode at the slow corner (r20, run by hand). Release 1.1's flat timing
+  passes, and the budget was not raised, since that would move release
+  1.2.1's constraints.
 * The own current density check reads the drop analysis' current as given.
   That analysis joins each cell's supply pin shapes into one node, so current
   along a row of abutting flops shows on the rail only in the gaps between

@@ -181,6 +181,50 @@ Release 1.2 partition    5319642c    r19
 Release 1.2 top          5ba04a2b    r19, release 1.1
 =======================  ==========  ====================
 
+Releases 1.0 and 1.1 on the new budgets
+---------------------------------------
+
+Release 1.0's partition is signed off with the same mode files, so the new
+budgets move its sign-off too. ``make signoff-release-1.1 THREADS=8`` ran in
+the same clone after the release run (88 minutes, exit 0), on the layouts
+that the release run had rebuilt byte for byte:
+
+::
+
+   SIGNOFF PASS wola_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wola_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS wola_top_eco: 32 passed; not applicable: rebuilt, faults
+   PASS flat timing func slow: worst setup 0.187 ns, worst hold 0.321 ns
+   PASS idle standard-cell power 7.6% of full load (limit 15%)
+
+Every own check of ``make own-checks-eco`` passed. The main figures equal
+r12's (release 1.0 partition +0.678 / +0.087 ns, frozen top +0.233 /
++0.103 ns, ECO top +0.187 / +0.103 ns), and the record checks passed against
+runs/signoff.csv. Releases 1.0 and 1.1 keep their top configurations as
+released, with the flow's views of the partition.
+
+The budget check also ran by hand on release 1.1's top with release 1.0's
+partition in the same clone (doc/generated/port_budgets_1_1.txt). Its first
+run stopped, since release 1.0's clock pin reaches three cells (the first
+clock buffer, the enable's retiming flop and the root gate) where release
+1.2's reaches one root delay cell. The check now takes the top's clock shift
+at each of them and uses the earliest for the early arrival and the latest
+for the late one (a spread of 2.3 ps here). Release 1.2's figures did not
+change. On release 1.1 it finds one budget that the top does not keep:
+
+::
+
+   FAIL port budgets func_slow cfg_rdata[12] max: budget 5.700 from u_halfband1.outer_product_q[18]$_DFFE_PP0P_/CLK,
+        partition 2.187, top 2.116, margin -0.071 ns (worst in u_carrier3)
+
+The same miss stands in shift and ``mbist``. Release 1.1's top requires
+``cfg_rdata[12]`` of release 1.0's partition 71 ps earlier than the new
+5.7 ns budget allows, where release 1.2's partition keeps it by 125 ps. The
+flat timing of release 1.1 passes (+0.187 / +0.087 ns), and release 1.1 keeps
+its sign-off. A control output budget of 5.8 ns would cover both releases,
+but would move the constraints of the signed-off release 1.2.1, and was left
+open.
+
 Hand-off
 --------
 

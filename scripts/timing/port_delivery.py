@@ -53,25 +53,35 @@ def read_session(path, kind):
 
 
 def clock_shift(partition, flat, run):
-    """The flat clock's arrival at the partition's first clock cell less the
-    partition's own, early and late, for each instance."""
+    """The flat clock's arrival at the partition's first clock cells less the
+    partition's own, for each instance. Where the clock pin reaches several
+    cells, the earliest shift stands for the early arrival and the latest for
+    the late one, which errs on the safe side in every comparison."""
     own = {}
     for _, port, role, leaf, _, times in partition:
         if role == "clock":
+            if None in times.values():
+                raise DeliveryError(f"{run}: no clock arrival at {leaf} in the partition")
             own[leaf] = times
-    if len(own) != 1:
-        raise DeliveryError(f"{run}: the partition's clock port reaches {len(own)} cells, not one")
-    leaf, own_times = next(iter(own.items()))
+    if not own:
+        raise DeliveryError(f"{run}: the partition's clock port reaches no cell")
     shifts = {}
     for _, pin, role, flat_leaf, _, times in flat:
         if role != "clock":
             continue
-        instance = flat_leaf[: -len(leaf)]
-        if not flat_leaf.endswith(leaf) or None in times.values() or None in own_times.values():
+        leaf = next((name for name in own if flat_leaf.endswith("/" + name)), None)
+        if leaf is None or None in times.values():
             raise DeliveryError(f"{run}: no clock arrival at {flat_leaf}")
-        shifts[instance] = {side: times[side] - own_times[side] for side in SIDES}
+        instance = flat_leaf[: -len(leaf)]
+        found = shifts.setdefault(instance, {"leaves": 0})
+        found["leaves"] += 1
+        found["min"] = min(found.get("min", float("inf")), times["min"] - own[leaf]["min"])
+        found["max"] = max(found.get("max", float("-inf")), times["max"] - own[leaf]["max"])
     if not shifts:
         raise DeliveryError(f"{run}: the top gives no clock arrival at any partition")
+    for instance, found in shifts.items():
+        if found["leaves"] != len(own):
+            raise DeliveryError(f"{run}: {instance} has {found['leaves']} of the {len(own)} clock cells")
     return shifts
 
 
