@@ -33,8 +33,8 @@ free. The read-back of that slow view failed at ``rst_n``:
 The netlist's own timing of ``rst_n`` in that mode equals shift mode's
 (2.2761 ns, with the 40 ns period taken off), and the writer's session timed
 the same paths, so the 19 ps arise in the writer alone. A view written with
-``scan_en`` also held gave the same arcs, and one written with ``scan_mode``
-held at 1 gave shift's. The view mode therefore holds ``scan_mode`` at 1 and
+``scan_en`` held at 1 as well still carried them, and one with ``scan_mode``
+held at 1 gave shift's arcs. The view mode therefore holds ``scan_mode`` at 1 and
 leaves ``scan_en`` free. ``make handoff-view-arcs`` compares each view with
 the hand-off's ``func`` and ``shift`` views of the same corner:
 
