@@ -514,6 +514,9 @@ include scripts/eco/eco.mk
 include scripts/lp/lp.mk
 include scripts/lp/layout.mk
 
+# Release 1.3: spare groups on release 1.2's routed partition and top
+include scripts/spares/spares.mk
+
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk
 
