@@ -9,7 +9,7 @@ include scripts/power/checks.mk
 include scripts/antenna/antenna.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all tables cases model-check sim sim-verilator bench-signoff bench-signoff-top \
+.PHONY: FORCE all tables signoff-release-1.2 cases model-check sim sim-verilator bench-signoff bench-signoff-top \
         bench-signoff-carrier bench-signoff-eco synth-eco route-eco picture-eco sim-verilator-eco \
         own-checks own-checks-eco signoff-eco eco-views clip-paths prove-change prove-change-fault \
         synth-carrier synth-top place-carrier place-top carrier-views equiv \
@@ -464,12 +464,24 @@ SIGNOFF_FLAGS ?= --release
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Release 1.2: releases 1.0 and 1.1 are built as the frozen starts, then the
-# new partition is signed off, its views for the top are written from that
-# run, and the top is signed off on them. The own checks then run on that
-# top. Every level and own check runs even where one before it fails, so that
-# one run shows every miss.
+# Release 1.3: releases 1.0, 1.1 and 1.2 are built as the frozen starts, the
+# spare groups are added to release 1.2's partition and top, the new
+# partition is signed off, its views for the top are written from that run,
+# and the top is signed off on them. The own checks then run on that top.
+# Every level and own check runs even where one before it fails, so that one
+# run shows every miss.
 signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
+         route-sp-carrier route-sp-top lp-compare-list
+	status=0; \
+	signoff run signoff/wola_carrier_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-views $(SP_VIEW_SETTINGS) || status=1; \
+	signoff run signoff/wola_top_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j1 own-checks-sp || status=1; \
+	exit $$status
+
+# Release 1.2.1 as released: the partition of release 1.2, its views for the
+# top, the top, and the own checks on that top
+signoff-release-1.2: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
          lp-compare-list
 	status=0; \
 	signoff run signoff/wola_carrier_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -521,27 +533,30 @@ include scripts/spares/spares.mk
 include scripts/timing/timing.mk
 
 # Views of both levels from the final layouts and the sign-off runs, then the
-# power, BIST and scan reports beside them. Release 1.2 hands off the new
-# partition and the top that takes it, with the own checks that ran on them.
-HANDOFF_CARRIER_BUILD        := $(BUILD)/wola_carrier_lp
-HANDOFF_CARRIER_SIGNOFF      := $(BUILD)/signoff/wola_carrier_lp
-HANDOFF_JUDGED_CARRIER_GDS   := $(BUILD)/wola_carrier_lp/final.gds
-HANDOFF_JUDGED_CARRIER_VIEWS := $(BUILD)/wola_carrier_lp/final_views
-HANDOFF_TOP_BUILD            := $(BUILD)/wola_top_lp
-HANDOFF_TOP_SIGNOFF          := $(BUILD)/signoff/wola_top_lp
-HANDOFF_JUDGED_TOP_GDS       := $(BUILD)/wola_top_lp/final.gds
-HANDOFF_POWER_DIR            := $(BUILD)/power_lp
-HANDOFF_BIST_DIR             := $(BUILD)/checks_lp/bist_netlist
-HANDOFF_SCAN_LOG             := $(BUILD)/checks_lp/scan/run0.log
+# power, BIST and scan reports beside them. Release 1.3 hands off the
+# partition and the top with spares, with the own checks that ran on them and
+# each level's list of spares.
+HANDOFF_CARRIER_BUILD        := $(BUILD)/wola_carrier_sp
+HANDOFF_CARRIER_SIGNOFF      := $(BUILD)/signoff/wola_carrier_sp
+HANDOFF_JUDGED_CARRIER_GDS   := $(BUILD)/wola_carrier_sp/final.gds
+HANDOFF_JUDGED_CARRIER_VIEWS := $(BUILD)/wola_carrier_sp/final_views
+HANDOFF_TOP_BUILD            := $(BUILD)/wola_top_sp
+HANDOFF_TOP_SIGNOFF          := $(BUILD)/signoff/wola_top_sp
+HANDOFF_JUDGED_TOP_GDS       := $(BUILD)/wola_top_sp/final.gds
+HANDOFF_POWER_DIR            := $(BUILD)/power_sp
+HANDOFF_BIST_DIR             := $(BUILD)/checks_sp/bist_netlist
+HANDOFF_SCAN_LOG             := $(BUILD)/checks_sp/scan/run0.log
 HANDOFF_IDLE_WINDOW_LOG      := $(BUILD)/sim_lp/verilated_test_idle.log
+HANDOFF_CARRIER_SPARES       := $(BUILD)/wola_carrier_sp/spares.tsv
+HANDOFF_TOP_SPARES           := $(BUILD)/wola_top_sp/spares.tsv
 SIGNOFF_VIEW_DIR             := $(BUILD)/wola_carrier_lp/signoff_views
-HANDOFF_CARRIER_LIBERTY      := $(SIGNOFF_VIEW_DIR)
-HANDOFF_JUDGED_CARRIER_LIBERTY := $(SIGNOFF_VIEW_DIR)
+HANDOFF_CARRIER_LIBERTY      := $(BUILD)/wola_carrier_sp/signoff_views
+HANDOFF_JUDGED_CARRIER_LIBERTY := $(BUILD)/wola_carrier_sp/signoff_views
 include scripts/handoff/handoff.mk
 
 # The top's abstract is written from its routed layout, which sign-off does
 # not need.
-handoff-top: $(LP_TOP_VIEWS)
+handoff-top: $(SP_TOP_VIEWS)
 
 handoff: handoff-carrier handoff-top handoff-reports
 

@@ -46,6 +46,8 @@ HANDOFF_TOP_SIGNOFF     ?= build/signoff/wola_top
 HANDOFF_POWER_DIR       ?= build/power
 HANDOFF_BIST_DIR        ?= build/checks/bist_netlist
 HANDOFF_IDLE_WINDOW_LOG ?= build/sim/verilated_test_idle.log
+HANDOFF_CARRIER_SPARES  ?=
+HANDOFF_TOP_SPARES      ?=
 
 HANDOFF_CARRIER_VIEWS = $(HANDOFF_CARRIER_BUILD)/final_views
 HANDOFF_TOP_VIEWS     = $(HANDOFF_TOP_BUILD)/final_views
@@ -108,7 +110,7 @@ HANDOFF_CARRIER      = $(HANDOFF_DIR)/wola_carrier
 HANDOFF_CARRIER_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef)
 HANDOFF_CARRIER_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CARRIER_LIBERTY)/wola_carrier_$(corner).lib)
 HANDOFF_CARRIER_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_carrier_$(mode).sdc)
-HANDOFF_CARRIER_VIEW_NAMES = wola_carrier.gds wola_carrier.lef wola_carrier.v \
+HANDOFF_CARRIER_VIEW_NAMES = wola_carrier.gds wola_carrier.lef wola_carrier.v $(if $(HANDOFF_CARRIER_SPARES),wola_carrier_spares.tsv) \
 	$(foreach corner,$(HANDOFF_CORNERS),wola_carrier_$(corner).lib wola_carrier_$(HANDOFF_RC_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),wola_carrier_$(mode).sdc) \
 	$(call handoff_liberty_names,wola_carrier)
@@ -117,7 +119,7 @@ HANDOFF_CARRIER_VIEW_NAMES = wola_carrier.gds wola_carrier.lef wola_carrier.v \
 # Liberty views that the top's sign-off read keep their names, and the views
 # of each mode are written beside them.
 handoff-carrier:
-	$(call handoff_inputs,$(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef \
+	$(call handoff_inputs,$(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef $(HANDOFF_CARRIER_SPARES) \
 	  $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER_SIGNOFF)/layout/final.v $(HANDOFF_CARRIER_SIGNOFF)/layout/final.def \
 	  $(HANDOFF_CARRIER_SPEF) $(HANDOFF_CARRIER_SDC) $(HANDOFF_CARRIER_SIGNOFF)/report.json)
 	rm -rf $(HANDOFF_CARRIER) $(HANDOFF_WORK)/wola_carrier_* $(HANDOFF_LIBERTY_WORK)/wola_carrier_*
@@ -125,6 +127,7 @@ handoff-carrier:
 	cp $(HANDOFF_CARRIER_BUILD)/final.gds $(HANDOFF_CARRIER)/wola_carrier.gds
 	cp $(HANDOFF_CARRIER_VIEWS)/wola_carrier.lef $(HANDOFF_CARRIER_LIBS) $(HANDOFF_CARRIER)/
 	cp $(HANDOFF_CARRIER_SIGNOFF)/layout/final.v $(HANDOFF_CARRIER)/wola_carrier.v
+	$(if $(HANDOFF_CARRIER_SPARES),cp $(HANDOFF_CARRIER_SPARES) $(HANDOFF_CARRIER)/wola_carrier_spares.tsv)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_CARRIER_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef \
 	  $(HANDOFF_CARRIER)/wola_carrier_$(HANDOFF_RC_$(corner)).spef$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_carrier,$(mode))$(newline))
@@ -139,7 +142,7 @@ handoff-carrier:
 HANDOFF_TOP      = $(HANDOFF_DIR)/wola_top
 HANDOFF_TOP_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef)
 HANDOFF_TOP_SDC  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/wola_top_$(mode).sdc)
-HANDOFF_TOP_VIEW_NAMES = wola_top.gds wola_top.lef wola_top.v \
+HANDOFF_TOP_VIEW_NAMES = wola_top.gds wola_top.lef wola_top.v $(if $(HANDOFF_TOP_SPARES),wola_top_spares.tsv) \
 	$(foreach corner,$(HANDOFF_CORNERS),wola_top_$(HANDOFF_RC_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),wola_top_$(mode).sdc) \
 	$(call handoff_liberty_names,wola_top)
@@ -153,7 +156,7 @@ HANDOFF_TOP_JUDGED = wola_top.gds=$(HANDOFF_JUDGED_TOP_GDS) \
 
 # The top's Liberty views of each mode take the partition's of the same mode.
 handoff-top: handoff-carrier
-	$(call handoff_inputs,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_VIEWS)/wola_top.lef \
+	$(call handoff_inputs,$(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP_SPARES) \
 	  $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.def $(HANDOFF_TOP_SPEF) \
 	  $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_SIGNOFF)/report.json)
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/wola_top_* $(HANDOFF_LIBERTY_WORK)/wola_top_*
@@ -161,6 +164,7 @@ handoff-top: handoff-carrier
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP)/wola_top.gds
 	cp $(HANDOFF_TOP_VIEWS)/wola_top.lef $(HANDOFF_TOP)/
 	cp $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP)/wola_top.v
+	$(if $(HANDOFF_TOP_SPARES),cp $(HANDOFF_TOP_SPARES) $(HANDOFF_TOP)/wola_top_spares.tsv)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_RC_$(corner)).spef \
 	  $(HANDOFF_TOP)/wola_top_$(HANDOFF_RC_$(corner)).spef$(newline))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_write_sdc,wola_top,$(mode))$(newline))

@@ -8,7 +8,7 @@ SP_CARRIER         := $(BUILD)/wola_carrier_sp
 SP_CARRIER_RESULTS := $(call flow_results,$(SP_CARRIER),wola_carrier)
 SP_TOP             := $(BUILD)/wola_top_sp
 SP_TOP_RESULTS     := $(call flow_results,$(SP_TOP),wola_top)
-SP_SCRIPTS         := $(wildcard scripts/spares/*.py scripts/spares/*.tcl)
+SP_SCRIPTS         := $(addprefix scripts/spares/,sites.py insert.tcl route_spares.tcl splice.py finish_spares.tcl)
 SP_TIGHT_PINS      := doc/generated/spare_tight_pins.txt
 SP_CELL_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
@@ -91,13 +91,18 @@ SP_CARRIER_SITES = --def $(LP_CARRIER)/final.def --guide $(LP_CARRIER_RESULTS)/r
 	--bound $(SP_CARRIER_BOUND) --halo 10 $(SP_SITE_OPTIONS)
 
 SP_CARRIER_INPUTS = $(LP_CARRIER)/final.def $(LP_CARRIER)/final.gds $(LP_CARRIER_RESULTS)/route.guide \
-	$(SP_SCRIPTS) $(SP_TIGHT_PINS) scripts/spares/spares.mk tools/tools.mk tools/export_layout.tcl
+	$(SP_SCRIPTS) $(SP_TIGHT_PINS) tools/tools.mk tools/export_layout.tcl
 
 $(SP_CARRIER)/layout.sha256: route-lp-carrier FORCE
 	$(call stamp,$(SP_CARRIER_INPUTS),$(LAYOUT_THREADS) $(SP_CARRIER_SITES))
 
+# The partition keeps release 1.2's abstract, since size, pins, pin shapes and
+# obstructions stay; its folder of views starts with a copy of it.
 $(SP_CARRIER)/final.def $(SP_CARRIER)/final.v $(SP_CARRIER)/final.gds &: $(SP_CARRIER)/layout.sha256
 	$(call spare_stage,wola_carrier,$(SP_CARRIER),$(SP_CARRIER_RESULTS),$(sp_carrier_flow),$(LP_CARRIER_RESULTS),$(SP_CARRIER_SITES),SPARE_LEVEL=partition SPARE_ROOT_GATE=u_clock_gate.u_cell)
+	rm -rf $(SP_CARRIER)/final_views
+	mkdir -p $(SP_CARRIER)/final_views
+	cp $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef $(SP_CARRIER)/final_views/
 
 route-sp-carrier: $(SP_CARRIER)/final.def
 
@@ -117,8 +122,7 @@ SP_TOP_SITES = --def $(LP_TOP)/final.def --guide $(TOP_RESULTS)/route.guide \
 	--bound $(SP_TOP_BOUND) --halo 4 --channels $(SP_SITE_OPTIONS)
 
 SP_TOP_INPUTS = $(LP_TOP)/final.def $(SP_CARRIER)/final.gds $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
-	$(TOP_RESULTS)/route.guide $(SP_SCRIPTS) $(SP_TIGHT_PINS) scripts/spares/spares.mk tools/tools.mk \
-	tools/export_layout.tcl
+	$(TOP_RESULTS)/route.guide $(SP_SCRIPTS) $(SP_TIGHT_PINS) tools/tools.mk tools/export_layout.tcl
 
 $(SP_TOP)/layout.sha256: route-lp-top route-sp-carrier FORCE
 	$(call stamp,$(SP_TOP_INPUTS),$(LAYOUT_THREADS) $(SP_TOP_SITES))
@@ -127,3 +131,51 @@ $(SP_TOP)/final.def $(SP_TOP)/final.v $(SP_TOP)/final.gds &: $(SP_TOP)/layout.sh
 	$(call spare_stage,wola_top,$(SP_TOP),$(SP_TOP_RESULTS),$(sp_top_flow),$(LP_TOP_RESULTS),$(SP_TOP_SITES),SPARE_LEVEL=top SPARE_ROOT_GATE=)
 
 route-sp-top: $(SP_TOP)/final.def
+
+# The top's abstract, for the hand-off
+SP_TOP_VIEW_DIR := $(SP_TOP)/final_views
+SP_TOP_VIEWS    := $(SP_TOP_VIEW_DIR)/wola_top.lef
+
+$(SP_TOP_VIEWS): $(SP_TOP)/final.def flow/wola_top/abstract.tcl
+	rm -rf $(SP_TOP_VIEW_DIR)
+	mkdir -p $(SP_TOP_VIEW_DIR)
+	rm -f $(SP_TOP_RESULTS)/wola_top.lef
+	$(sp_top_flow) run RUN_SCRIPT=$(abspath flow/wola_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract \
+	  > $(SP_TOP_VIEW_DIR)/abstract.log 2>&1 || { tail -n 40 $(SP_TOP_VIEW_DIR)/abstract.log; exit 1; }
+	test -s $(SP_TOP_RESULTS)/wola_top.lef || { echo "abstract wrote no wola_top.lef"; exit 1; }
+	cp $(SP_TOP_RESULTS)/wola_top.lef $(SP_TOP_VIEW_DIR)/
+
+# -----------------------------------------------------------------------------
+# Sign-off views and own checks of release 1.3
+# -----------------------------------------------------------------------------
+# The partition's views for the top's sign-off are written from its own
+# sign-off run, as for release 1.2.1. Its abstract stays release 1.2's.
+SP_VIEW_SETTINGS := HANDOFF_CARRIER_SIGNOFF=$(BUILD)/signoff/wola_carrier_sp \
+                    SIGNOFF_VIEW_DIR=$(SP_CARRIER)/signoff_views
+
+.PHONY: signoff-sp-carrier signoff-sp-top own-checks-sp
+
+signoff-sp-carrier: route-sp-carrier
+	signoff run signoff/wola_carrier_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-sp-top: route-sp-top
+	$(MAKE) signoff-views $(SP_VIEW_SETTINGS)
+	signoff run signoff/wola_top_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The own checks of release 1.2 on release 1.3's top, with the spare
+# partition's netlist and sign-off run, each in folders of their own
+SP_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_sp PARTITION_SIGNOFF=$(BUILD)/signoff/wola_carrier_sp \
+                     POWER_DIR=$(BUILD)/power_sp CHECK_WORK=$(BUILD)/checks_sp \
+                     CHECK_TOP_FINAL=$(SP_TOP)/final.v CHECK_TOP_SYNTH=$(ECO_TOP)/synth/synth.v \
+                     CHECK_CARRIER_FINAL=$(SP_CARRIER)/final.v CHECK_CARRIER_PLACED=$(LP_CARRIER)/placed.v \
+                     CHECK_CARRIER_SYNTH=$(LP_CARRIER)/synth/synth.v CHECK_TOP_DESIGN=$(LP)/designs/wola_top.json \
+                     PARTITION_LEF=$(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
+                     PARTITION_LIBERTY=$(LP_CARRIER_VIEW_DIR)/wola_carrier_typ.lib \
+                     IDLE_WINDOW_LOG=$(LP_SIM)/verilated_test_idle.log \
+                     ACTIVITY_BENCH=$(LP)/tb/wola_tb.sv ACTIVITY_CASES=$(LP)/tests/cases
+
+own-checks-sp: $(LP)/designs/wola_top.json
+	status=0; \
+	$(MAKE) --no-print-directory -k -j1 check-floorplan $(LP_CARRIER_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j1 $(LP_OWN_CHECKS) $(SP_CHECK_SETTINGS) || status=1; \
+	exit $$status
