@@ -149,6 +149,24 @@ def judge(code, text):
                   f"{len(passed)} of {len(instances)} comparisons ended)", lines[-5:]
 
 
+def selected_runs(listed, wanted, where):
+    """Plusargs entries to run, each given whole or by its test name."""
+    if not wanted:
+        return list(listed)
+    runs = []
+    for name in wanted:
+        matches = [run for run in listed if run == name or f"+test={name}" in shlex.split(run)]
+        if not matches:
+            raise CheckError(f"{where} lists no test {name}")
+        runs += [run for run in matches if run not in runs]
+    return runs
+
+
+def label(run):
+    """A plusargs entry without the folder of its cases."""
+    return " ".join(word for word in shlex.split(run) if not word.startswith("+cases="))
+
+
 def partition_source(sources, top):
     """The source file that defines the partition's top module."""
     for path in sources:
@@ -168,7 +186,8 @@ def main():
     parser.add_argument("--cell-models", required=True, type=Path, help="kit's cell Verilog folder")
     parser.add_argument("--sram-models", required=True, type=Path, help="kit's SRAM Verilog folder")
     parser.add_argument("--work", required=True, type=Path, help="folder for copies, lists and logs")
-    parser.add_argument("--tests", nargs="*", help="plusargs entries to run, default every one the bench lists")
+    parser.add_argument("--tests", nargs="*",
+                        help="plusargs entries or test names to run, default every entry the bench lists")
     parser.add_argument("--plusargs", default="", help="more plusargs for every test")
     parser.add_argument("--jobs", type=int, default=4, help="tests run at once, one thread each")
     parser.add_argument("--seed", type=int, default=1)
@@ -183,10 +202,7 @@ def main():
         top = design["top"]
         bench = bench_design["bench"]
         period_ns = bench_design["clocks"][0]["period_ns"]
-        runs = args.tests if args.tests else bench["plusargs"]
-        unknown = [run for run in runs if run not in bench["plusargs"]]
-        if unknown:
-            raise CheckError(f"{bench_design_path} lists no test {', '.join(unknown)}")
+        runs = selected_runs(bench["plusargs"], args.tests, bench_design_path)
 
         sources, srams = design_files(args.design)
         top_source = partition_source(sources, top)
@@ -218,15 +234,15 @@ def main():
         return 2
 
     def run_test(run):
-        name = re.sub(r"[^\w.=-]+", "_", run.replace("+", "").strip())
+        name = re.sub(r"[^\w.=-]+", "_", label(run).replace("+", "").strip())
         log = args.work / f"{name}.log"
         plusargs = shlex.split(run) + shlex.split(args.plusargs) + [f"+period_ns={period_ns}"]
         code, seconds, text = simulate(args.simulate, file_list, bench["top"], log, seed=args.seed,
                                        plusargs=plusargs, timeout=args.timeout)
         return run, log, code, seconds, text
 
-    print(f"{'test':22s} {'verdict':28s} {'edges':>7s} {'comparisons':>11s} {'unknown':>8s} {'seconds':>8s}  "
-          f"{'reset/stopped/scan/bist':24s} log")
+    print(f"{'test':22s} {'verdict':28s} {'edges':>7s} {'comparisons':>11s} {'pins':>5s} {'unknown':>8s} "
+          f"{'seconds':>8s}  {'reset/stopped/scan/bist':24s} log")
     all_passed = True
     pin_totals = {}
     try:
@@ -240,18 +256,24 @@ def main():
                 accepted = str(sum(int(count) for _, _, _, count in summaries)) if summaries else "-"
                 modes = COMPARE_MODES.findall(text) if passed else []
                 spread = " / ".join(str(max(int(entry[index]) for entry in modes)) for index in range(4)) if modes else "-"
-                print(f"{run:22s} {verdict:28s} {edges:>7s} {comparisons:>11s} {accepted:>8s} {seconds:8.1f}  "
-                      f"{spread:24s} {log}")
-                for line in details:
-                    print(f"    {line}")
+                # A pin counts when it was compared at every point of the test.
+                pin_counts = {}
                 for pin, compared, changes in (COMPARE_PIN.findall(text) if passed else []):
+                    pin_counts[pin] = pin_counts.get(pin, 0) + int(compared)
                     totals = pin_totals.setdefault(pin, [0, 0])
                     totals[0] += int(compared)
                     totals[1] += int(changes)
+                full_pins = sum(count == int(comparisons) for count in pin_counts.values()) if summaries else 0
+                pins = f"{full_pins}/{len(pin_counts)}" if pin_counts else "-"
+                print(f"{label(run):22s} {verdict:28s} {edges:>7s} {comparisons:>11s} {pins:>5s} {accepted:>8s} "
+                      f"{seconds:8.1f}  {spread:24s} {log}")
+                for line in details:
+                    print(f"    {line}")
     except CheckError as error:
         print(f"FAIL netlist comparison: can't run: {error}")
         return 2
 
+    print("pins of each test compared at every point, of the output pins")
     print("edges of each test with rst_n 0, clk_en 0, scan_mode 1 and bist_enable 1: reset/stopped/scan/bist")
     print("pins over the passing tests and partitions: compared, changes in the reference")
     for pin, (compared, changes) in pin_totals.items():
