@@ -514,6 +514,10 @@ include scripts/eco/eco.mk
 include scripts/lp/lp.mk
 include scripts/lp/layout.mk
 
+# Release 1.3: the partition with spare cells beside release 1.2's, at the
+# gate level
+include tests/spares/compare.mk
+
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk
 
