@@ -2,7 +2,7 @@
 # compare.mk : partition netlists with and without spare cells
 # =============================================================================
 
-.PHONY: compare-sp-carrier compare-sp-carrier-fail
+.PHONY: compare-sp-carrier compare-sp-carrier-top compare-sp-carrier-fail
 
 # -----------------------------------------------------------------------------
 # Netlists
@@ -13,6 +13,7 @@
 SP_COMPARE_REFERENCE ?= build/wola_carrier_lp/final.v
 SP_COMPARE_CANDIDATE ?= build/wola_carrier_sp/final.v
 SP_COMPARE_DESIGN    ?= $(LP)/designs/wola_carrier.json
+SP_COMPARE_TOP       ?= $(LP)/designs/wola_top.json
 
 # -----------------------------------------------------------------------------
 # Settings
@@ -29,9 +30,9 @@ SP_COMPARE_SPARE    ?= ^spare_g[0-9]+_inv_2_0$$
 
 SP_INSTANCE := ^[[:space:]]*sg13g2_[a-z0-9_]+[[:space:]]+spare_g[0-9]+_
 
-# $(call sp_compare_run,CANDIDATE,WORK)
+# $(call sp_compare_run,CANDIDATE,WORK[,MORE_OPTIONS])
 sp_compare_run = python3 tests/compare/run.py --simulate '$(CHECK_SIM_NETLIST)' \
-  --design $(SP_COMPARE_DESIGN) --reference $(SP_COMPARE_REFERENCE) --candidate $(1) \
+  --design $(SP_COMPARE_DESIGN) --reference $(SP_COMPARE_REFERENCE) --candidate $(1) $(3) \
   --cell-models $(CHECK_CELL_MODELS) --sram-models $(CHECK_SRAM_MODELS) \
   --jobs $(THREADS) --seed $(CHECK_SEED) --timeout $(SP_COMPARE_TIMEOUT) \
   $(if $(strip $(SP_COMPARE_TESTS)),--tests $(SP_COMPARE_TESTS)) \
@@ -42,7 +43,7 @@ sp_compare_run = python3 tests/compare/run.py --simulate '$(CHECK_SIM_NETLIST)' 
 # -----------------------------------------------------------------------------
 # A candidate without spares, or a reference with them, would compare release
 # 1.2 with itself, so both are counted first.
-compare-sp-carrier: lp-sources
+define sp_count_spares
 	test -s $(SP_COMPARE_REFERENCE) || { echo "no netlist $(SP_COMPARE_REFERENCE)"; exit 1; }
 	test -s $(SP_COMPARE_CANDIDATE) || { echo "no netlist $(SP_COMPARE_CANDIDATE)"; exit 1; }
 	reference=$$(grep -cE '$(SP_INSTANCE)' $(SP_COMPARE_REFERENCE)); \
@@ -50,10 +51,25 @@ compare-sp-carrier: lp-sources
 	echo "spare cells: $$reference in $(SP_COMPARE_REFERENCE), $$candidate in $(SP_COMPARE_CANDIDATE)"; \
 	test "$$reference" -eq 0 && test "$$candidate" -gt 0 \
 	  || { echo "the reference must have no spare cell and the candidate some"; exit 1; }
+endef
+
+compare-sp-carrier: lp-sources
+	$(sp_count_spares)
 	rm -rf $(SP_COMPARE_WORK)/run
 	mkdir -p $(SP_COMPARE_WORK)/run
 	$(call sp_compare_run,$(SP_COMPARE_CANDIDATE),$(SP_COMPARE_WORK)/run) > $(SP_COMPARE_WORK)/run/summary.txt; \
 	status=$$?; cat $(SP_COMPARE_WORK)/run/summary.txt; exit $$status
+
+# The top's testbench, with release 1.2's top RTL around four compared
+# partitions. It stops the partition clocks through clk_en, which the
+# partition's own testbench holds at 1.
+compare-sp-carrier-top: lp-sources
+	$(sp_count_spares)
+	rm -rf $(SP_COMPARE_WORK)/top
+	mkdir -p $(SP_COMPARE_WORK)/top
+	$(call sp_compare_run,$(SP_COMPARE_CANDIDATE),$(SP_COMPARE_WORK)/top,--bench-design $(SP_COMPARE_TOP)) \
+	  > $(SP_COMPARE_WORK)/top/summary.txt; \
+	status=$$?; cat $(SP_COMPARE_WORK)/top/summary.txt; exit $$status
 
 # Each fault wires one spare of a copy of the candidate into the design's
 # datapath. Every run must end on a difference, with no test timed out,
