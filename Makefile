@@ -526,8 +526,10 @@ include scripts/eco/eco.mk
 include scripts/lp/lp.mk
 include scripts/lp/layout.mk
 
-# Release 1.3: spare groups on release 1.2's routed partition and top
+# Release 1.3: spare groups on release 1.2's routed partition and top, and
+# the partition with spares beside release 1.2's at the gate level
 include scripts/spares/spares.mk
+include tests/spares/compare.mk
 
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk
