@@ -14,6 +14,8 @@ BUFFER_CELL = re.compile(r"^sg13g2_(buf|dlygate|clkbuf)")
 INVERTER_CELL = re.compile(r"^sg13g2_(inv|clkinv)")
 GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+SPARE_FLOP = re.compile(r"^spare_g\d\d_sdfrbpq_1_\d+$")
+HELD_PINS = ("D", "SCD", "SCE", "RESET_B")
 
 STATEMENT = re.compile(r"(\\\S+\s|[^;])*;")
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+\s|[^()]*?)\s*\)")
@@ -179,6 +181,18 @@ def clock_root(module, net, parent=None):
             raise TraceError(f"{module.name}: clock net {net} comes from {cell} {instance}")
 
 
+def held_spares(module):
+    """Spare flops whose data, scan and reset pins are all on tie-low cells."""
+    held = set()
+    for name, (cell, pins) in module.cells.items():
+        if not SPARE_FLOP.match(name) or cell != "sg13g2_sdfrbpq_1":
+            continue
+        drivers = [module.drivers.get(pins.get(pin)) for pin in HELD_PINS]
+        if all(driver and module.cells.get(driver[0], ("",))[0] == "sg13g2_tielo" for driver in drivers):
+            held.add(name)
+    return held
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of both levels")
     parser.add_argument("--top-netlist", required=True)
@@ -215,13 +229,17 @@ def main():
                     clocks.add(clock_root(top, top.cells[name][1]["CLK"]))
             chains.append((chain, order, sorted(clocks), out_inverted))
 
+        # Spare flops held in reset lie outside every chain
+        spares = len(held_spares(top)) + len(blocks) * len(held_spares(partition))
         scan_cells = sum(1 for cell, _ in top.cells.values() if SCAN_CELL.match(cell))
         scan_cells += len(blocks) * sum(1 for cell, _ in partition.cells.values() if SCAN_CELL.match(cell))
+        scan_cells -= spares
         traced = [name for _, order, _, _ in chains for name, _ in order]
         if len(set(traced)) != len(traced):
             raise TraceError("a flop lies on two chains")
         if len(traced) != scan_cells:
-            raise TraceError(f"{len(traced)} flops on the chains, {scan_cells} scan flops in the netlists")
+            raise TraceError(f"{len(traced)} flops on the chains, {scan_cells} scan flops in the netlists "
+                             f"besides {spares} spare flops")
         for chain, _, clocks, _ in chains:
             if len(clocks) != 1:
                 raise TraceError(f"chain {chain} mixes the clocks {', '.join(clocks)}")
@@ -250,7 +268,8 @@ def main():
             order_lines.append(f"{chain}\t{position}\t{name}\t{int(inverted)}")
     (args.out / "scan_chains.tsv").write_text("\n".join(summary) + "\n")
     (args.out / "scan_order.tsv").write_text("\n".join(order_lines) + "\n")
-    print(f"PASS scan chains: {len(chains)} chains, {len(traced)} flops, every scan flop on one chain")
+    print(f"PASS scan chains: {len(chains)} chains, {len(traced)} flops, every scan flop on one chain "
+          f"but {spares} spare flops held in reset")
     return 0
 
 
