@@ -12,6 +12,7 @@ import argparse
 import json
 import re
 import sys
+import traceback
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -158,7 +159,7 @@ def section(text, name, path):
 class Layout:
     """Components and net connections of a DEF."""
 
-    def __init__(self, path, nets=True):
+    def __init__(self, path):
         self.path = path
         try:
             text = Path(path).read_text()
@@ -174,8 +175,7 @@ class Layout:
         self.read_components(*section(text, "COMPONENTS", path))
         self.nets = {}
         self.net_of = {}
-        if nets:
-            self.read_nets(*section(text, "NETS", path))
+        self.read_nets(*section(text, "NETS", path))
 
     def read_components(self, count, body):
         for statement in body.split(";"):
@@ -233,6 +233,8 @@ class Layout:
                     raise CannotRun(f"{self.path}: unparsed connection of net {name}: "
                                     f"{' '.join(words[index:index + 4])}")
                 pin = (plain(words[index + 1]), words[index + 2])
+                if pin in self.net_of and pin[0] != "PIN":
+                    raise CannotRun(f"{self.path}: {pin[0]}/{pin[1]} is on {self.net_of[pin]} and on {name}")
                 pins.append(pin)
                 self.net_of[pin] = name
                 index += 4
@@ -290,13 +292,17 @@ def read_plan(path):
         for key in ("level", "box_um", "bound_um", "bound_rules", "exclusions", "groups", "cells_per_group"):
             plan[key]
         for group in plan["groups"]:
-            group["group"], group["box_um"], group["removed_fill"]
+            group["group"], group["removed_fill"]
+            if len(group["box_um"]) != 4:
+                raise ValueError(f"group {group['group']} has a box of {len(group['box_um'])} values")
             for cell in group["cells"]:
                 cell["name"], cell["master"], cell["x_um"], cell["y_um"], cell["orient"]
         for rule in plan["bound_rules"]:
             rule["x_min_um"], rule["bound_um"], rule["reason"]
         for exclusion in plan["exclusions"]:
-            exclusion["rect_um"], exclusion["reason"]
+            exclusion["reason"]
+            if len(exclusion["rect_um"]) != 4:
+                raise ValueError(f"an exclusion has a rectangle of {len(exclusion['rect_um'])} values")
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CannotRun(f"can't read the plan {path}: {error!r}")
     return plan
@@ -388,7 +394,7 @@ class Report:
             print(f"FAIL {item}: {self.unlisted[item]} more misses, not listed")
         count = self.misses.get(item, 0)
         if count:
-            print(f"FAIL {item}: {count} misses; {text}")
+            print(f"FAIL {item}: {count} miss{'es' if count > 1 else ''}; {text}")
         else:
             print(f"PASS {item}: {text}")
 
@@ -772,17 +778,22 @@ def check_distance(args, layout, lef, plan, spares, complete, report):
                         f"{nearest[3]} at {nearest[1]:.1f} um of {nearest[2]:g} um")
 
 
-def check_start(layout, start, plan, spares, report):
+def check_start(layout, start, lef, plan, spares, report):
     """Every start component kept, decaps counted, fill removed only where planned."""
     item = "start"
-    removed = {name for group in plan["groups"] for name in group["removed_fill"]}
     decaps = [sum(1 for master, _ in level.components.values() if DECAP.match(master)) for level in (start, layout)]
     if decaps[0] != decaps[1]:
         report.fail(item, f"{decaps[1]} decap cells, {decaps[0]} in the start layout")
-    for name in sorted(removed):
-        master = start.components.get(name, ("none",))[0]
-        if not FILL.match(master):
-            report.fail(item, f"the plan removes {name}, which is a {master} in the start layout, not a fill cell")
+    removed = set()
+    for group in plan["groups"]:
+        box = tuple(float(value) for value in group["box_um"])
+        for name in group["removed_fill"]:
+            removed.add(name)
+            master = start.components.get(name, ("none",))[0]
+            if not FILL.match(master):
+                report.fail(item, f"the plan removes {name}, which is a {master} in the start layout, not a fill cell")
+            elif not overlaps(cell_box(start, lef, name), box):
+                report.fail(item, f"the plan removes {name}, which lies outside the box of group {group['group']:02d}")
     kept = moved = 0
     for name, (master, place) in start.components.items():
         if name in removed:
@@ -858,29 +869,35 @@ def main():
         unknown = sorted({master for master, _ in layout.components.values() if master not in lef})
         if unknown:
             raise CannotRun(f"no LEF for {', '.join(unknown[:5])}")
-    except CannotRun as error:
-        print(f"FAIL inputs: {error}")
+    except (CannotRun, IndexError, ValueError) as error:
+        print(f"FAIL inputs: {error if isinstance(error, CannotRun) else repr(error)}")
         print(f"FAIL spare check {args.level}: can't run")
         return 1
     print(f"inputs: {args.layout} ({len(layout.components)} components, {len(layout.nets)} nets), "
           f"start {args.start}, plan {args.plan}")
 
-    spares, complete = check_groups(args, layout, lef, plan, report)
-    check_netlist(netlist, layout, spares, report)
-    check_masters(liberty, report)
-    tied = check_ties(args, layout, liberty, spares, report)
-    clock_of = check_clocks(args, layout, start, liberty, spares, report)
-    check_outputs(layout, liberty, spares, report)
-    check_keepouts(args, layout, lef, plan, spares, report)
-    check_distance(args, layout, lef, plan, spares, complete, report)
-    check_start(layout, start, plan, spares, report)
-    write_list(args.list, args, layout, spares, tied, clock_of)
+    # A fault of the check itself still ends in the verdict line
+    try:
+        spares, complete = check_groups(args, layout, lef, plan, report)
+        check_netlist(netlist, layout, spares, report)
+        check_masters(liberty, report)
+        tied = check_ties(args, layout, liberty, spares, report)
+        clock_of = check_clocks(args, layout, start, liberty, spares, report)
+        check_outputs(layout, liberty, spares, report)
+        check_keepouts(args, layout, lef, plan, spares, report)
+        check_distance(args, layout, lef, plan, spares, complete, report)
+        check_start(layout, start, lef, plan, spares, report)
+        write_list(args.list, args, layout, spares, tied, clock_of)
+    except Exception as error:
+        traceback.print_exc(file=sys.stdout)
+        print(f"FAIL spare check {args.level}: stopped on {error!r}")
+        return 1
     print(f"spare list: {args.list}")
 
     misses = sum(report.misses.values())
     if misses:
         items = ", ".join(f"{item} {count}" for item, count in report.misses.items())
-        print(f"FAIL spare check {args.level}: {misses} misses ({items})")
+        print(f"FAIL spare check {args.level}: {misses} miss{'es' if misses > 1 else ''} ({items})")
         return 1
     print(f"PASS spare check {args.level}: {len(complete)} complete groups, {len(spares)} spare cells")
     return 0

@@ -114,6 +114,10 @@ def carrier_cases(level):
         path.write_text(text)
         return path
 
+    removed = {name for group in level.plan["groups"] for name in group["removed_fill"]}
+    far_fill = next(name for name in re.findall(r"^    - (\S+) sg13g2_fill_2 ", level.start.read_text(), re.M)
+                    if name not in removed)
+
     def over_group(plan):
         plan["exclusions"].append({"rect_um": first["box_um"], "reason": "planted"})
 
@@ -165,6 +169,9 @@ def carrier_cases(level):
          r"^FAIL distance: the plan's rule of 200 um east of 1050 um is not an allowed rule$"),
         ("start cell moved", lambda case: level.check(case, layout=level.bad(case, "move", start_cell, "480", "0")),
          rf"^FAIL start: {start_cell} was a sg13g2_nand2_1 PLACED at .*, now a sg13g2_nand2_1 PLACED at "),
+        ("fill removed elsewhere", lambda case: level.check(
+            case, plan=plan_with(case, lambda plan: plan["groups"][0]["removed_fill"].append(far_fill))),
+         rf"^FAIL start: the plan removes {far_fill}, which lies outside the box of group 01$"),
         ("decap removed", lambda case: level.check(case, layout=level.bad(case, "drop", "DECAP_0")),
          r"^FAIL start: \d+ decap cells, \d+ in the start layout$"),
         ("netlist disagrees", lambda case: level.check(case, netlist=netlist_without(case, "spare_g09_tiehi_0")),
