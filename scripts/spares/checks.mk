@@ -57,20 +57,22 @@ SPARES_TOP_PLAN      ?= $(SPARES_TOP)/spare_plan.json
 SPARES_TOP_LIST      ?= $(SPARES_TOP)/spares.tsv
 SPARES_TOP_START     ?= build/wola_top_lp/final.def
 SPARES_PARTITION_LEF ?= build/wola_carrier_lp/final_views/wola_carrier.lef
-SPARES_TOP_GROUPS    ?= 40
+SPARES_TOP_GROUPS    ?= 42
 SPARES_TOP_BOUND     ?= 200
 
+spares_top = python3 $(SPARES_SCRIPTS)/check_spares.py --level wola_top \
+	--layout $(SPARES_TOP_DEF) --netlist $(SPARES_TOP_NETLIST) --plan $(SPARES_TOP_PLAN) \
+	--start $(SPARES_TOP_START) --lef $(SPARES_CELL_LEF) $(SPARES_PARTITION_LEF) --liberty $(SPARES_LIBERTY) \
+	--groups $(SPARES_TOP_GROUPS) --bound $(SPARES_TOP_BOUND) --halo 0 --list $(SPARES_TOP_LIST)
+
 check-spares-top:
-	python3 $(SPARES_SCRIPTS)/check_spares.py --level wola_top \
-	  --layout $(SPARES_TOP_DEF) --netlist $(SPARES_TOP_NETLIST) --plan $(SPARES_TOP_PLAN) \
-	  --start $(SPARES_TOP_START) --lef $(SPARES_CELL_LEF) $(SPARES_PARTITION_LEF) --liberty $(SPARES_LIBERTY) \
-	  --groups $(SPARES_TOP_GROUPS) --bound $(SPARES_TOP_BOUND) --halo 0 --list $(SPARES_TOP_LIST)
+	$(spares_top)
 
 # Both levels run before the target fails, so that one run shows every miss.
 check-spares:
 	status=0; \
-	$(MAKE) --no-print-directory check-spares-carrier || status=1; \
-	$(MAKE) --no-print-directory check-spares-top || status=1; \
+	$(call spares_carrier,$(SPARES_CARRIER_DEF),$(SPARES_CARRIER_LIST)) || status=1; \
+	$(spares_top) || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
