@@ -812,7 +812,8 @@ def check_start(layout, start, lef, plan, spares, report):
     refill = [name for name in added if FILL.match(layout.components[name][0])]
     for name in sorted(set(added) - set(refill)):
         report.fail(item, f"{name} ({layout.components[name][0]}) is new and neither a spare nor a fill cell")
-    report.result(item, f"{kept} start components kept in place, {len(removed)} fill cells removed by the plan, "
+    report.result(item, f"{kept} start components kept in place, {moved} missing or changed, "
+                        f"{len(removed)} fill cells removed by the plan, "
                         f"{len(refill)} new fill cells, {decaps[1]} decap cells against {decaps[0]}")
 
 

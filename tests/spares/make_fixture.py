@@ -37,7 +37,7 @@ def pack(runs, widths):
     free = [list(run) for run in runs]
     placed = {}
     for index in sorted(range(len(widths)), key=lambda index: -widths[index]):
-        for number, run in enumerate(free):
+        for run in free:
             if run[3] - run[2] >= widths[index]:
                 placed[index] = (run[0], run[2])
                 run[2] += widths[index]
