@@ -529,6 +529,7 @@ include scripts/lp/layout.mk
 # Release 1.3: spare groups on release 1.2's routed partition and top, and
 # the partition with spares beside release 1.2's at the gate level
 include scripts/spares/spares.mk
+include scripts/spares/checks.mk
 include tests/spares/compare.mk
 
 # The flow timer's worst slack by stage, timed as sign-off times

@@ -43,11 +43,13 @@ reason = "release 1.3 adds spare groups to release 1.2's routed top and moves, r
 figure = "power_mw"
 max    = 110.0
 
-# 41 groups of 18 cells (scripts/spares/spares.mk)
+# 42 groups of 18 cells (scripts/spares/spares.mk). The check counts cells
+# with a signal connection, so the open tie-high cell of each group is not
+# counted: 17 a group.
 [[goal]]
 figure = "cells_added"
-min    = 738
-max    = 738
+min    = 714
+max    = 714
 
 [[goal]]
 figure = "cells_moved"
@@ -61,10 +63,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Only the leaves that took a spare flop are routed again.
+# The check counts the 168 new tie nets (four a group) with the 40 leaves
+# that took a spare flop. No other net may change its wiring.
 [[goal]]
 figure = "nets_rerouted"
-max    = NETS_REROUTED
+max    = 208
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -31,10 +31,10 @@ SPARES_CARRIER_GROUPS  ?= 30
 SPARES_CARRIER_BOUND   ?= 150
 SPARES_CARRIER_HALO    ?= 10
 
-# The ramp table's capture registers lie too far from any free site outside
-# the SRAM channel, so the plan may give the cells east of x = 1,050 um a
-# bound of 200 um.
-SPARES_CARRIER_RULES ?= 1050:200
+# The change plan allows the cells east of x = 1,050 um a bound of 200 um
+# where no group fits in the channel between the SRAM halos. A group fits
+# there, so the partition holds every cell to 150 um.
+SPARES_CARRIER_RULES ?=
 
 # $(call spares_carrier,DEF,LIST)
 spares_carrier = python3 $(SPARES_SCRIPTS)/check_spares.py --level wola_carrier \

@@ -168,16 +168,26 @@ foreach inst [$block getInsts] {
     if {$::env(SPARE_ROOT_GATE) ne "" && [lsearch -exact [upstream_cells $net] $::env(SPARE_ROOT_GATE)] < 0} {
         continue
     }
+    # Only a leaf whose every load is a flop's clock pin; one that clocks an
+    # SRAM, a clock gate or further buffers of the tree would move the clock
+    # of many sinks below it.
     set sinks 0
     set points {}
+    set registers_only 1
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             incr sinks
+            if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]
+                    || [[$iterm getMTerm] getName] ne "CLK"} {
+                set registers_only 0
+            }
         }
         set box [[$iterm getInst] getBBox]
         lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    dict set leaves [$net getName] [list $sinks $points]
+    if {$registers_only && $sinks > 0} {
+        dict set leaves [$net getName] [list $sinks $points]
+    }
 }
 puts "Spares: [dict size $leaves] clock leaves to choose from"
 

@@ -19,7 +19,8 @@ SP_CARRIER_GROUPS := 30 40
 SP_CARRIER_BOUND  := 150
 SP_TOP_GROUPS     := 36 70
 SP_TOP_BOUND      := 200
-SP_SITE_OPTIONS   :=
+SP_CARRIER_SITE_OPTIONS :=
+SP_TOP_SITE_OPTIONS     :=
 SP_CELLS_PER_GROUP := 18
 
 # -----------------------------------------------------------------------------
@@ -88,7 +89,7 @@ sp_carrier_flow = $(call flow_make,flow/wola_carrier_lp/config.mk,$(SP_CARRIER)/
 SP_CARRIER_SITES = --def $(LP_CARRIER)/final.def --guide $(LP_CARRIER_RESULTS)/route.guide \
 	--lef $(SP_CELL_LEF) $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
 	--groups $(word 1,$(SP_CARRIER_GROUPS)) --max-groups $(word 2,$(SP_CARRIER_GROUPS)) \
-	--bound $(SP_CARRIER_BOUND) --halo 10 $(SP_SITE_OPTIONS)
+	--bound $(SP_CARRIER_BOUND) --halo 10 $(SP_CARRIER_SITE_OPTIONS)
 
 SP_CARRIER_INPUTS = $(LP_CARRIER)/final.def $(LP_CARRIER)/final.gds $(LP_CARRIER_RESULTS)/route.guide \
 	$(SP_SCRIPTS) $(SP_TIGHT_PINS) tools/tools.mk tools/export_layout.tcl
@@ -119,7 +120,7 @@ sp_top_flow = $(call flow_make,flow/wola_top/config.mk,$(SP_TOP)/flow,wola_top,$
 SP_TOP_SITES = --def $(LP_TOP)/final.def --guide $(TOP_RESULTS)/route.guide \
 	--lef $(SP_CELL_LEF) $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
 	--groups $(word 1,$(SP_TOP_GROUPS)) --max-groups $(word 2,$(SP_TOP_GROUPS)) \
-	--bound $(SP_TOP_BOUND) --halo 4 --channels $(SP_SITE_OPTIONS)
+	--bound $(SP_TOP_BOUND) --halo 4 --channels $(SP_TOP_SITE_OPTIONS)
 
 SP_TOP_INPUTS = $(LP_TOP)/final.def $(SP_CARRIER)/final.gds $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef \
 	$(TOP_RESULTS)/route.guide $(SP_SCRIPTS) $(SP_TIGHT_PINS) tools/tools.mk tools/export_layout.tcl
@@ -174,8 +175,10 @@ SP_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_sp PARTITION_SIGNOFF=
                      IDLE_WINDOW_LOG=$(LP_SIM)/verilated_test_idle.log \
                      ACTIVITY_BENCH=$(LP)/tb/wola_tb.sv ACTIVITY_CASES=$(LP)/tests/cases
 
+SP_OWN_CHECKS := $(LP_OWN_CHECKS) check-spares check-spares-fail compare-sp-carrier
+
 own-checks-sp: $(LP)/designs/wola_top.json
 	status=0; \
 	$(MAKE) --no-print-directory -k -j1 check-floorplan $(LP_CARRIER_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory -k -j1 $(LP_OWN_CHECKS) $(SP_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j1 $(SP_OWN_CHECKS) $(SP_CHECK_SETTINGS) || status=1; \
 	exit $$status
