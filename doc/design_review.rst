@@ -384,3 +384,105 @@ of either level.
      - ``make check-port-budgets``: ``rst_n`` arrives at 3.501 ns in shift
        mode and 3.270 ns in ``func`` and ``mbist`` at the slow corner,
        within 4.0 ns (r20)
+
+
+5 Spare cells of release 1.3
+============================
+
+The plan to add groups of spare cells to release 1.2's routed partition and
+top was reviewed against the requirements, the architecture and the
+repository's make files, sign-off configurations, flow hooks, own checks and
+release records, with site and fill figures computed from the kit's LEF and
+Liberty. The five faults in the following table were found, and each was
+fixed in the plan. The top's distance bound and density, utilization, power
+and idle with clocked spares, tie capacitance, byte-equal rebuilds of releases
+1.0 to 1.2, and the four-state, BIST, drop and hand-off checks gave no failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - With ``CLK`` on a tie-low cell, the timer's ``check_setup`` lists the
+       spare flop's clock pin as an unclocked register pin, also with a case
+       analysis of 0 on the pin, as a one-flop netlist with the kit's slow
+       Liberty shows. Sign-off's ``constrained`` check needs a clean
+       ``check_setup``, so every spare flop of both levels fails it in every
+       mode, and neither level can pass at ``--release``.
+     - high
+     - Each spare flop's ``CLK`` is on the nearest leaf net of the tree with
+       room under the fanout limit of 8, behind the root gate in the
+       partition, and its other inputs are tied low with ``RESET_B`` held
+       low. The spare flops stand under the frozen check's exceptions by name
+       as the trees' only new sinks, and the power counts their clock pins
+       (specification, section 13.3).
+     - The one-group trial of the partition, signed off with ``--only
+       constrained,clocks,slack,electrical,frozen``, passed all five checks
+       with 17 cells added, 5 nets rerouted and worst slacks of +0.261 ns
+       setup and +0.087 ns hold (r21). The sign-off of ``wola_carrier_sp`` and
+       ``wola_top_sp`` at ``--release`` (r21) and the clocks item of ``make
+       check-spares``
+   * - SC-2
+     - Outside the SRAM keep-outs the partition's cells fill about 41% of the
+       core, so a 20 x 20 um box holds about 150 to 240 um2 of fill against a
+       group's 272 um2, and each flop needs an unbroken run of 16.8 um. With
+       every start cell locked the legalizer fails or groups spill into each
+       other. A stock fill removal also deletes every unlocked spacer-class
+       cell, the partition's decaps among them, and the fill step puts back
+       only fill cells.
+     - high
+     - Boxes of 30.24 x 30.24 um, chosen from a map of release 1.2's fill,
+       each cell placed on fill alone. Only the fill cells that a spare covers
+       are taken out, by master name, and no decap is removed.
+     - The groups and start items of ``make check-spares`` (every group
+       complete inside its box, fill taken out only inside its box, the decap
+       count of release 1.2), ``make check-spares-fail``, and the frozen
+       check's ``cells_removed`` of 0 at both levels (r21)
+   * - SC-3
+     - The core is narrower than the two lower SRAMs and the channel, so the
+       ramp table sits in the south-east corner with the tail buffer above
+       it. The ramp table's capture registers at about (1,140, 136) um lie at
+       least 193 um from any site outside the SRAMs, their halos and the
+       channel, and a bound of 150 um fails on every build.
+     - high
+     - A group sits in the channel's east end between the halos where its
+       rows have free sites. Otherwise the cells east of x = 1,050 um take a
+       bound of 200 um, written with its reason. The channel had the sites,
+       so the bound is 150 um everywhere (specification, section 13.5).
+     - The distance item of ``make check-spares`` on the partition, with its
+       worst cell and distance in the record of r21
+   * - SC-4
+     - The router also moves neighbours and clock trunks in an incremental
+       route, whatever their wire type (release 1.1's ECO routed 649 nets
+       again). The port budgets keep +0.019 ns of setup (``bist_fail[1]``)
+       and +0.008 ns of hold (``sym_start``), and the partition's constraints
+       are shared with releases 1.0 to 1.2.1, so a moved clock leaf at either
+       end of a budget cannot be absorbed by a budget change.
+     - medium
+     - Every existing net is held as special wiring in a session from DEF,
+       and only the tie nets and the leaves that take a spare flop are routed
+       and spliced in. No spare flop hangs on a leaf at either end of a
+       budget kept by less than 50 ps, and the budget check runs on the first
+       trial.
+     - The frozen check's ``nets_rerouted`` goals of at most 150 and 208,
+       which count the new tie nets with the leaves (r21), and the port
+       budget check on release 1.3's top (r21)
+   * - SC-5
+     - A group has 30 inputs to tie low once the flops' clocks hang on the
+       tree. The tie pins have no fanout limit of their own, so the Liberty's
+       default of 8 applies, and one tie-low cell a group fails the
+       electrical check. The first count of 15 cells and 250 um2 a group, and
+       the cell and area counts built on it, were wrong.
+     - low
+     - Four tie-low cells a group with eight loads at most each, which makes
+       18 cells and 272.16 um2 a group.
+     - The electrical check on both levels, fanout at most 8 (the partition's
+       trial and r21), the ties item of ``make check-spares``, and the frozen
+       check's ``cells_added`` goals of 510 and 714, 17 cells a group, since
+       the check does not count the open tie-high cell

@@ -26,6 +26,12 @@ outline, pins, pin order and power grid, and its pins are cycle for cycle
 those of release 1.0. The top's layout is release 1.1's byte for byte. What
 changes for the chip is given in section 11.
 
+Release 1.3 adds groups of spare cells to release 1.2's routed partition and
+top on sites that held fill, for a later change on the metal and via layers
+alone. No cell of release 1.2 moves, and the pins, outlines and function stay
+as they were. Where the spares are and how a change uses them is given in
+section 12.
+
 
 1 Outline and pins
 ==================
@@ -285,7 +291,9 @@ release 1.1 and must be regenerated from the release 1.1 netlist.
 ``make handoff`` writes the views of both levels under build/handoff/, one
 folder for each level, from the routed layouts and the sign-off runs. The
 top's folder of release 1.1 comes from the ECO top (build/wola_top_eco and its
-run build/signoff/wola_top_eco). It
+run build/signoff/wola_top_eco). From release 1.3 on both folders come from
+the levels with spares (build/wola_carrier_sp and build/wola_top_sp with
+their sign-off runs), and each also holds its spare list (section 12.1). It
 rebuilds neither, and it stops when an input or a view is missing. The views
 are listed in the following table.
 
@@ -303,6 +311,7 @@ Netlist         as timed by sign-off            as timed by sign-off
 SPEF            slow_1p08V_125C, typ_1p20V_25C  the same three corners
                 and fast_1p32V_m40C
 SDC             ``func``, ``shift``, ``mbist``  ``func``, ``shift``, ``mbist``
+Spare list      from release 1.3 on             from release 1.3 on
 MANIFEST        yes                             yes
 ==============  ==============================  ==============================
 
@@ -366,6 +375,10 @@ Variable                     Default
 ``HANDOFF_BIST_DIR``         build/checks_eco/bist_netlist
 ``HANDOFF_SCAN_LOG``         build/checks_eco/scan/run0.log
 ``HANDOFF_IDLE_WINDOW_LOG``  build/sim_eco/verilated_test_idle.log
+``HANDOFF_CARRIER_SPARES``   none, and build/wola_carrier_sp/spares.tsv
+                             from release 1.3 on
+``HANDOFF_TOP_SPARES``       none, and build/wola_top_sp/spares.tsv from
+                             release 1.3 on
 ``HANDOFF_SDC_DIR``          constraints
 ``HANDOFF_LIBERTY_MODES``    func shift mbist
 ``HANDOFF_LIBERTY_CORNERS``  slow typ fast
@@ -733,7 +746,78 @@ of its eight group gates (runs/r19_release_1_2.rst). The block's idle power
 rises from 7.43 to 7.89 mW, 9.7% of full load.
 
 
-12 What the block does not check
+12 Spare cells
+==============
+
+Release 1.3 carries groups of spare cells in both levels, so that a later
+functional change can be made on the metal and via layers alone
+(specification, section 13). The partition holds 30 groups and the top's own
+logic 42, each of 18 cells in a box of 30.24 x 30.24 um. Every data input of
+a spare is tied low to a tie-low cell of its own group, every spare output is
+open, and each spare flop is clocked from a leaf of the tree and held in
+reset. The spare flops are outside every scan chain. The tie-high cell of
+each group gives a constant 1 for a change, and its output is open until
+then. Pins, outlines, the partition's LEF abstract and the function are those
+of release 1.2.
+
+12.1 Spare lists
+----------------
+
+The hand-off folder of each level holds its spare list, wola_carrier_spares.tsv
+and wola_top_spares.tsv. The spare check writes it from the level's final DEF
+(``make check-spares``), and the manifest lists it with the other views. It is
+a tab-separated file with one row for each spare cell and the columns in the
+following table.
+
+===============  ================================================================
+Column           Content
+===============  ================================================================
+``instance``     the instance name, ``spare_gNN_CELL_K``
+``cell``         the master, for example ``sg13g2_nand2_1``
+``x_um``,        the place of the cell in the level's DEF (its lower-left
+``y_um``         corner, in um)
+``orientation``  the DEF orientation of the cell's row (``N`` or ``FS``)
+``group``        the group number NN
+``tied_pins``    each tied input with its tie net, as ``PIN=spare_gNN_tie0_K``
+``clock_net``    the leaf net on a spare flop's ``CLK``, and ``-`` for every
+                 other cell
+===============  ================================================================
+
+The partition's spares appear in each of the top's four instances
+(``u_carrier0`` to ``u_carrier3``), at the partition's places moved by the
+instance's origin and orientation (specification, section 9.3).
+
+12.2 A metal-only change
+------------------------
+
+A change that uses the spares alters only the metal and via layers, from
+Metal1 up, and keeps every cell and every layer below Metal1 as release 1.3
+made them. It is made as follows.
+
+* A spare input is freed by cutting its tie wire. It is then taken to a
+  design net or tied low again. The group's tie nets give a 0 and its
+  tie-high cell a 1.
+* A spare output is open and needs only a new wire.
+* A spare flop keeps its clock leaf. When it is used, its ``RESET_B`` must be
+  taken off the tie and onto the reset of the registers around it. In the
+  partition this is the synchronized reset from ``u_reset_sync``, behind its
+  scan bypass. In the top it is the reset from ``u_core_reset``, or from
+  ``u_register_reset`` for a flop on a ``reg_clk`` leaf. A flop left with
+  ``RESET_B`` on the tie stays in reset.
+* A used spare flop counts as a design flop in the scan shift check, so the
+  change also stitches it into a chain of its clock (``SCD`` from the chain,
+  ``SCE`` on the scan enable), and the test program is generated again from
+  the changed netlist.
+
+A change inside the partition lands in all four instances of the top
+(``u_carrier0`` to ``u_carrier3``), since the top places one partition GDS
+four times. The next change is judged against release 1.3's layout of each
+level by sign-off's frozen check with the item ``base_layers`` kept, which
+holds the same cells in the same places, fill included, and with ``layers``
+naming the metal and via layers that the change may alter.
+
+
+13 What the block does not check
 ================================
 
 Some items are not judged by the block's sign-off runs. Each is given in the
@@ -768,4 +852,9 @@ Partition port budgets        The partition's sign-off judges its pins against
 Drop and current density      Counted from ideal taps (section 5). The ring, the
 of the supply ring            pads and the difference between taps of one rail
                               belong to the chip.
+Function of the spare cells   The block's checks hold the spares placed, tied,
+                              clocked and held in reset (specification, section
+                              13.7), but no simulation exercises a spare beyond
+                              that state. A change that uses spares is judged
+                              by a release of its own.
 ============================  ==================================================

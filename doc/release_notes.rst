@@ -2,34 +2,74 @@
 Umbrette-WOLA release notes
 ===========================
 
-Umbrette-WOLA has four releases. Release 1.0 is the first, and rtl/ and tb/
+Umbrette-WOLA has five releases. Release 1.0 is the first, and rtl/ and tb/
 stay as it was released. Release 1.1 adds the combiner's clip status register
 as an ECO on release 1.0's routed top, and release 1.2 lowers the power of
 the carrier partitions with a new layout of the partition inside its frozen
 outline and pins. Release 1.2.1 changes how the two levels' timing is handed
-to each other and leaves both layouts as they are. The RTL and test changes of
-both later releases are patches (eco/, lp/) that ``make`` applies to copies
-under build/eco and build/lp.
+to each other and leaves both layouts as they are. Release 1.3 adds spare
+cells to both levels of release 1.2 for later changes on the metal layers
+alone. The RTL and test changes of releases 1.1 and 1.2 are patches (eco/,
+lp/) that ``make`` applies to copies under build/eco and build/lp, and
+release 1.3 changes neither.
 
 
 1 Releases
 ==========
 
 The releases are given in the following table, newest first. Each release
-run built every level from a clean checkout or clone on an empty build
-folder.
+run builds every level from a clean checkout or clone on an empty build
+folder. The commit and record of release 1.3 are those of its release run.
 
 =======  =======  ===========  ==========================  ====================================
 Release  Commit   Release run  Record                      Sign-off target
 =======  =======  ===========  ==========================  ====================================
-1.2.1    b63d458  r20          runs/r20_release_1_2_1.rst  ``make signoff``
+1.3               r21                                      ``make signoff``
+1.2.1    b63d458  r20          runs/r20_release_1_2_1.rst  ``make signoff-release-1.2``
 1.2      3a8cd1e  r19          runs/r19_release_1_2.rst    ``make signoff`` at its commit
 1.1      6e2f99b  r12          runs/r12_release.rst        ``make signoff-release-1.1``
 1.0      60c9878  r10          runs/r10_release.rst        ``make signoff-release-1.1`` (its
                                                            partition and frozen top)
 =======  =======  ===========  ==========================  ====================================
 
-1.1 Release 1.2.1
+1.1 Release 1.3
+---------------
+
+Release 1.3 adds groups of spare cells to release 1.2's routed partition and
+top, so that a later functional change can be made on the metal and via
+layers alone (specification, section 13, and integration notes, section 12).
+The partition takes 30 groups and the top's own logic 42, each of 18 cells in
+a box of 30.24 x 30.24 um on sites that held fill. Every data input of a
+spare is tied low to its own group's tie-low cells, every spare output is
+open, and each spare flop hangs on a leaf of the clock tree and is held in
+reset. A stage of its own for each level (scripts/spares) places the groups
+on release 1.2's final database and routes only the new tie nets and the
+leaves that took a spare flop, with every other net held as it was. The
+hand-off holds each level's spare list, which the spare check (``make
+check-spares``) writes.
+
+The following stays as in release 1.2:
+
+* the RTL, the testbenches, the constraints and the function
+* the place, orientation and size of every cell of release 1.2, and the
+  wiring of every net but the leaves that took a spare flop
+* both clock trees, whose only new sinks are the spare flops
+* the pins, pin order and outlines, and the partition's LEF abstract byte for
+  byte
+* the power goals of 22.5 mW for the partition and 110.0 mW for the top
+
+``make signoff`` builds releases 1.0, 1.1 and 1.2 as the frozen starts, adds
+the spares to the partition and the top (``make route-sp-carrier`` and
+``make route-sp-top``), signs off the partition (signoff/wola_carrier_sp.toml),
+writes its views for the top from that run, signs off the top on them
+(signoff/wola_top_sp.toml) and runs the own checks on that top (``make
+own-checks-sp``). Release 1.2.1 as released is signed off by ``make
+signoff-release-1.2``.
+
+Release 1.3 is not yet signed off. Its release run is r21, which gives the
+release commit, the sign-off results of both levels and the figures.
+
+1.2 Release 1.2.1
 -----------------
 
 Release 1.2.1 keeps every cell and wire of release 1.2. The partition's and
@@ -64,7 +104,7 @@ views for the top's sign-off. The new budgets also apply to release 1.0's
 partition, and ``make signoff-release-1.1`` passed again in the same clone
 with the figures of r12 (r20).
 
-1.2 Release 1.2
+1.3 Release 1.2
 ---------------
 
 Release 1.2 lowers the power of the four carrier partitions with the same
@@ -110,7 +150,7 @@ failed the top at the frozen check alone. That configuration took release
 the check refuses to compare a layout with itself. From r19 on the start is
 release 1.0's routed top.
 
-1.3 Release 1.1
+1.4 Release 1.1
 ---------------
 
 Release 1.1 adds the combiner's clip status register CLIP at top address
@@ -138,7 +178,7 @@ Release 1.1 stays signed off. ``make signoff-release-1.1`` signs off its
 partition, frozen top and ECO top at the release bars, then runs the own
 checks on the ECO top.
 
-1.4 Release 1.0
+1.5 Release 1.0
 ---------------
 
 Release 1.0 is the first release of the design, built from the RTL and
@@ -294,3 +334,21 @@ reason for each.
   sign-off accepts the partition only with the GDS that the partition's own
   run judged. After the partition is streamed again, its sign-off must be
   run again before the top's.
+* The frozen check of release 1.3 counts only cells with a signal
+  connection. The open tie-high cell of each group is therefore not counted,
+  so its ``cells_added`` goals are 17 cells a group (510 and 714), and
+  neither is the fill taken out or put back. It also counts the new tie nets
+  as rerouted nets, so its ``nets_rerouted`` goals (150 and 208) stand for
+  the tie nets and the leaves that took a spare flop together. A change to
+  the wiring of any other net still exceeds them.
+* The spares' own function is not simulated beyond their held state. Their
+  outputs are open, so no testbench reaches them, and a change that uses
+  spares is verified in a release of its own.
+* The side-by-side run of release 1.2's and release 1.3's partition netlists
+  (``make compare-sp-carrier``, and ``compare-sp-carrier-top`` under the
+  top's testbench) is a simulation on the partition's cases, not a proof. A
+  difference that no case reaches would pass it.
+* The own floorplan checks read each level's placement before routing, which
+  release 1.3 does not change, so they do not see the spares. The spare
+  check holds the spares' keep-outs (specification, section 13.7), and the
+  utilization with the spares is given by sign-off's placement check (r21).

@@ -93,6 +93,9 @@ change. Figures in this specification that come from a layout run belong to
 release 1.0. The cell counts, timing and power of the release 1.1 top are
 given in the run record of that change in runs/.
 
+Release 1.3 adds groups of spare cells to the routed partition and top of
+release 1.2 (section 13). It changes no function and no pin.
+
 
 2 Numerologies and frame timing
 ===============================
@@ -168,7 +171,7 @@ reference is reset. ``dac_valid`` falls at a restart and rises again 48 cycles
 after the new strobe. Output samples that still carry data from before a
 restart are not specified. The top's testbench runs use one strobe, or
 strobes exactly 10 ms apart, and the partition testbench's ``restart`` run
-moves the timing by a restart (section 13.3).
+moves the timing by a restart (section 14.3).
 
 2.3 Symbol settings and when they apply
 ---------------------------------------
@@ -1158,10 +1161,322 @@ not specified, so the host must pulse ``rst_n`` before traffic and reload the
 ramp tables.
 
 
-13 Verification
+13 Spare cells
+==============
+
+From release 1.3 on, both levels carry groups of spare cells, so that a later
+functional change can be made on the metal and via layers alone. The groups
+are added to the routed partition and top of release 1.2 on sites that held
+fill, and no cell of release 1.2 is moved, removed or resized. Every data
+input of a spare is tied low and every output is left open, so the spares
+change neither the function nor the pins of either level. The spare cells are
+marked do-not-touch, so no later resizing, buffering or removal step of the
+flow changes them. How a change uses them is described in the integration
+notes, section 12.
+
+13.1 Group
+----------
+
+Each group holds the cells in the following table, placed together in one
+box, so that a change finds every function within one short wire. The mix
+serves the usual changes after tape-out: one or two register bits with their
+decode and read-back, an extra term in an enable or a condition, a change of
+polarity or select, and drive for one slow net.
+
+====================  =====  =========  ==========================================
+Cell                  Count  Width, um  Use
+====================  =====  =========  ==========================================
+``sg13g2_sdfrbpq_1``  2      16.80      a register bit or a retimed term, in the
+                                        design's own scan register cell
+``sg13g2_nand2_1``    2      1.92       decode and enable terms
+``sg13g2_nor2_1``     2      1.92       decode and enable terms
+``sg13g2_a21oi_1``    1      2.40       a term added to an existing condition
+``sg13g2_o21ai_1``    1      2.40       a term added to an existing condition
+``sg13g2_mux2_1``     1      4.80       a select or a hold
+``sg13g2_xor2_1``     1      3.84       a polarity or a compare
+``sg13g2_inv_2``      2      1.92       polarity
+``sg13g2_buf_4``      1      3.84       drive for a long or slow net
+``sg13g2_tielo``      4      1.92       the group's ties (section 13.2)
+``sg13g2_tiehi``      1      1.92       a constant 1 for a change
+====================  =====  =========  ==========================================
+
+A group holds 18 cells on 72.00 um of row (150 sites), which is 272.16 um2 at
+the row height of 3.78 um.
+
+13.2 Names and ties
+-------------------
+
+The names of the spares are given in the following table, where NN is the
+group number from 01 in two digits, CELL the master name without
+``sg13g2_``, and K the index of the cell within its group from 0.
+
+=========  ======================  ================================================
+Item       Name                    Example
+=========  ======================  ================================================
+Cell       ``spare_gNN_CELL_K``    ``spare_g01_sdfrbpq_1_1``, ``spare_g07_nand2_1_1``,
+                                   ``spare_g12_tiehi_0``
+Tie net    ``spare_gNN_tie0_K``,   ``spare_g12_tie0_3``, driven by
+           K from 0 to 3           ``spare_g12_tielo_3/L_LO``
+New fill   ``SPARE_FILL_*``        fill in the sites that the spares leave free
+                                   in a box
+=========  ======================  ================================================
+
+Every data input of a spare is on one of the four tie nets of its own group.
+The tied pins are given in the following table, 30 a group.
+
+========================================  ====================================  =========
+Cells                                     Pins tied low                         Per group
+========================================  ====================================  =========
+``sg13g2_sdfrbpq_1``                      ``D``, ``SCD``, ``SCE``, ``RESET_B``  8
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``     ``A``, ``B``                          8
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``    ``A1``, ``A2``, ``B1``                6
+``sg13g2_mux2_1``                         ``A0``, ``A1``, ``S``                 3
+``sg13g2_xor2_1``                         ``A``, ``B``                          2
+``sg13g2_inv_2``                          ``A``                                 2
+``sg13g2_buf_4``                          ``A``                                 1
+========================================  ====================================  =========
+
+The kit's tie cells have no fanout limit of their own, so the Liberty's
+default of 8 applies, and a tie net drives eight loads at most. A group
+therefore needs four tie-low cells (design review, SC-5). Each tie net is a
+routed wire and not an abutment, so a change can cut it on metal.
+
+With ``RESET_B`` low each spare flop is held in reset, and its ``Q`` is 0 in
+every simulation and on silicon. With ``SCE`` low it never shifts. The
+tie-high output ``L_HI`` and every spare output (``Q``, ``Y``, ``X``) are left
+open. The spare flops are in no scan chain, so the chains keep the flops,
+order and lengths of release 1.2. The scan shift check of section 14.5 leaves
+a spare flop out of the registers that the chains must hold only while its
+``D``, ``SCD``, ``SCE`` and ``RESET_B`` are on tie-low nets and its ``Q``
+drives nothing. A spare flop that a change uses is therefore held to the
+chains like every design flop.
+
+13.3 Clocks of the spare flops
+------------------------------
+
+A flop whose ``CLK`` is tied is an unclocked register pin to the timer, and a
+case analysis on the pin does not clear it, so sign-off's ``constrained``
+check would fail on every spare flop (design review, SC-1). Each spare flop's
+``CLK`` is therefore on an existing leaf net of the clock tree, a net driven by
+a ``clkbuf_leaf_*`` cell whose every sink is a register's clock pin. The two
+flops of a group take the nearest leaf that stays within the fanout limit of
+8 with both, measured from the group's first flop to the nearest cell on the
+leaf. Only where no leaf has room for two does each flop take its own nearest
+leaf with room. In the partition only leaves behind the root gate
+``u_clock_gate`` take a spare, so the branches beside the root gate keep
+their load and the spares stop with the partition's clock. The spare flops
+are the only new sinks of either tree.
+
+A spare flop on a leaf moves the clock arrival at the leaf's other sinks by a
+few ps. On release 1.2's top the partition's port budgets are kept by as
+little as 19 ps in setup (``bist_fail[1]``) and 8 ps in hold (``sym_start``),
+and they are shared with releases 1.0 to 1.2.1 (integration notes, section
+10.6). A leaf that clocks a register at either end of a port budget kept by
+less than 50 ps therefore takes no spare. These are the budgets of the 53
+partition pins in doc/generated/spare_tight_pins.txt, which ``make
+spare-tight-pins`` writes from the result of release 1.2.1's port budget check
+(r20). In the partition the registers are found from each such pin through
+logic cells up to the first registers. In the top they are found from the
+same pin of each partition instance, back to the top's launching registers for
+an input and forward to its capturing registers for an output.
+
+The clock pin of a spare flop takes about 2.6 uW at the typical corner (design
+review, LP-2). This gives an estimate of 0.16 mW for the 60 spare flops of a
+partition and 0.22 mW for the 84 of the top. The power of both levels with the
+spares is measured by sign-off in release run r21.
+
+13.4 Sites
+----------
+
+Every cell of release 1.2 stays locked, so a group can use only sites that
+held fill. A group's box is 30.24 x 30.24 um, 63 sites by 8 rows. The box
+must hold the group's 150 sites in fill, among them two unbroken runs of
+16.80 um for the flops. Outside the SRAM keep-outs the partition's cells fill
+about 41% of the core, so a 20 x 20 um box holds only 150 to 240 um2 of fill
+against a group's 272.16 um2 (design review, SC-2). At that density the
+914 um2 of a 30.24 um box hold about 540 um2 of fill, twice a group, which
+leaves room for the placement rules below.
+
+The cells of a group are placed widest first in the rows of the box nearest
+its centre, each where the following holds:
+
+* the cell's Metal1 meets no Metal1 of another net of release 1.2's routing
+* every pin that takes a wire (a tied input, ``CLK`` or ``L_LO``) has room
+  for a via clear of other nets' Metal2 by 0.46 um in x and 0.2 um in y
+
+Only fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) that a spare covers
+are taken out, chosen by master name. Decap cells are never removed, and a
+box that would need one is not used. The sites that the spares leave free in
+a box take new fill.
+
+A later change needs free tracks beside its spares. Release 1.2's global route
+guides are counted per 7.2 um gcell on Metal2 to Metal5 against each layer's
+tracks, and a box in the busiest quarter of all candidate boxes is taken only
+where the bound of section 13.5 needs it. Neither level needed one.
+
+The keep-outs of each level are given in the following table.
+
+================  ================================================================
+Level             Keep-out
+================  ================================================================
+``wola_carrier``  each SRAM with a halo of 10 um
+``wola_top``      the partition array, with a halo of 4 um around each instance
+                  and the 30 um channels between the instances
+================  ================================================================
+
+The top's groups therefore lie in its north, south and east bands. The west
+strip is narrower than a box.
+
+13.5 Count and distance bound
+-----------------------------
+
+Every logic cell of a level must lie within its bound of a complete group,
+measured as the Manhattan distance from the cell's centre to the centre of
+the group's box. Logic cells are all standard cells except fill, decap and
+antenna diodes, and neither the spares nor the SRAMs and partitions count. The
+bound is 150 um in the partition and 200 um in the top.
+
+Groups are placed one at a time. Each new group serves the logic cell that
+lies farthest from every group so far, relative to its bound. Of the usable
+boxes within that cell's bound, the group takes the one that brings the most
+uncovered cells within their bounds, and a box outside the busiest quarter
+before one inside it. Placing stops once every logic cell is covered and the
+least count is reached, 30 groups in the partition and 36 in the top. The
+stage fails when 40 groups in the partition, or 70 in the top, leave a cell
+uncovered. A group that no cell needs, because every cell near it also lies
+within its bound of another group, is then dropped, one at a time down to the
+least count.
+
+The ramp table's capture registers at the east end of the channel between the
+SRAM rows lie at least 193 um from any site outside the SRAMs, their halos and
+the channel (design review, SC-3). One group therefore sits in the channel
+between the ramp table's halo and the tail buffer's, in the box from
+(1,008.96, 139.86) to (1,039.20, 170.10) um, and the bound is 150 um
+everywhere. The spare check accepts a bound of 200 um for the cells east of
+x = 1,050 um where the plan writes it with its reason, for a layout whose
+channel rows have no room. The partition's plan holds no such rule.
+
+13.6 Insertion and routing
+--------------------------
+
+A stage of its own for each level (scripts/spares) works on release 1.2's
+final routed database. It chooses the sites from that layout's DEF, fill and
+global route guides and writes them with the keep-outs and the removed fill
+into spare_plan.json beside the level's final.def. It then takes out the fill
+cells in the boxes, creates the spares at their planned places with every
+start cell locked, connects the ties and the flops' clocks, and puts fill back.
+The stage stops if legalization moves a spare.
+
+The router's incremental mode also moves untouched neighbours and clock
+trunks, whatever their wire type (release 1.1's ECO routed 649 nets again). The
+new nets are therefore routed in a session of their own, which reads the
+layout from DEF and holds every other signal net as special wiring, and their
+wiring is spliced into the placed DEF. Every other net keeps release 1.2's
+wiring. The partition keeps release 1.2's LEF abstract byte for byte, since
+its size, pins, pin shapes and obstructions do not change. The top's layout
+reads that abstract, merges release 1.3's partition GDS and adds the top's own
+groups.
+
+The stage gave the figures in the following table on the build that preceded
+release run r21. The figures of the release are those of r21.
+
+====================================  =============================  ==============================
+Figure                                ``wola_carrier``               ``wola_top``
+====================================  =============================  ==============================
+Groups                                30                             42
+Spare cells                           540                            756
+Spare cell area                       8,165 um2                      11,431 um2
+Fill cells taken out                  2,318                          3,279
+New fill cells                        119                            228
+Logic cells measured                  19,295                         24,501
+Worst distance                        149.7 um, ``hold4563`` at      199.8 um, ``feed_near_12110022``
+                                      (532.3, 636.9) um              at (1,559.3, 179.5) um
+Bound                                 150 um                         200 um
+Leaves held for the port budgets      14                             89
+Leaves that took spare flops          30, two flops each             40
+Nets routed                           150 (120 tie nets, 30 leaves)  208 (168 tie nets, 40 leaves)
+Nets held as special wiring           19,552                         24,904
+Routing violations                    0                              0
+====================================  =============================  ==============================
+
+13.7 Checks
+-----------
+
+The spare check (``make check-spares``) reads each level's final DEF and
+netlist, its spare_plan.json and release 1.2's final DEF of that level, and
+holds the items in the following table. It also writes the level's spare
+list (integration notes, section 12.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Item
+     - Holds
+   * - groups
+     - 30 groups in the partition and 42 in the top, numbered from 01 without
+       a gap, each complete in cells and counts, named as in section 13.2,
+       inside its box and at the places of the plan
+   * - netlist
+     - the same spares with the same connections in the netlist as in the DEF
+   * - masters
+     - the tied inputs and clock pins of section 13.2 for each master, as the
+       kit's Liberty gives them
+   * - ties
+     - every tied input on a tie net of its own group, each tie net driven by
+       its own tie-low cell alone, with eight loads at most
+   * - clocks
+     - each spare flop's ``CLK`` on a leaf net of release 1.2 driven by a
+       ``clkbuf_leaf_*`` cell, which reaches registers' clock pins only, gains
+       only spare flops and has eight sinks at most, and in the partition lies
+       behind a clock gate
+   * - outputs
+     - no spare output connected except the tie-low outputs on their own tie
+       nets
+   * - keepouts
+     - no spare over a keep-out of section 13.4 or over another cell
+   * - distance
+     - every logic cell within its bound of a complete group (section 13.5)
+   * - start
+     - every component of release 1.2 in its place, fill taken out only where
+       the plan takes it and inside its group's box, no new cell other than
+       spares and fill, and the decap count of release 1.2
+
+``make check-spares-fail`` takes ``spare_g01_sdfrbpq_1_1`` out of a copy of
+the partition's DEF and passes only when the check fails on group 01.
+
+Sign-off's frozen check compares each level with release 1.2's final layout
+of that level. It keeps placement, clock tree, logic, pins, pin order and
+outline, and the spare flops stand under its exceptions by name as the trees'
+only new sinks. Its goals are given in the following table.
+
+========================================  ================  ============
+Figure                                    ``wola_carrier``  ``wola_top``
+========================================  ================  ============
+``cells_added``                           510               714
+``cells_moved``, ``cells_removed``,       0                 0
+``cells_resized``
+``nets_rerouted``                         at most 150       at most 208
+========================================  ================  ============
+
+The check counts only cells with a signal connection, so the open tie-high
+cell of each group is not counted (17 cells a group), and neither is fill. It
+counts the new tie nets as rerouted nets, with the leaves that took a spare
+flop.
+
+``make compare-sp-carrier`` simulates release 1.2's routed partition netlist
+beside release 1.3's on every partition test and compares every output at
+every edge, ``scan_out`` included. ``make compare-sp-carrier-top`` runs the
+same two netlists under the top's testbench, which also stops the partition
+clocks. ``make compare-sp-carrier-fail`` wires one spare's output onto a
+datapath net and one datapath pin onto a spare tie, in copies of release 1.3's
+netlist, and passes only when both runs end on a difference.
+
+
+14 Verification
 ===============
 
-13.1 Testbench
+14.1 Testbench
 --------------
 
 A self-checking testbench drives ``wola_top`` with four IFFT models and a
@@ -1213,13 +1528,13 @@ cycles after the earliest edge at which the host can raise its request and 122
 core cycles after the latest. A read of CLIP whose COUNT can differ between
 those edges is of kind 09, with the range of COUNT that they give, and its
 flags must be the same at all of them. Kind 09 and the CLIP content of the runs
-in section 13.2 belong to the testbench of release 1.1. The testbench of
+in section 14.2 belong to the testbench of release 1.1. The testbench of
 release 1.0 (tb/wola_tb.sv) has neither. ``make eco-sources`` applies the test
 patch in eco/, which adds them to a copy of the testbench and the model, and
 copies the regenerated cases of ``fullscale``, ``core_reset``, ``reg_reset``
 and ``mbist`` over the copy's cases.
 
-13.2 Runs
+14.2 Runs
 ---------
 
 The testbench has the runs in the following table, selected with
@@ -1295,7 +1610,7 @@ Run                  Content                                                    
                      ``rst_n``
 ===================  ================================================================  ==============
 
-13.3 Partition testbench
+14.3 Partition testbench
 ------------------------
 
 The partition's coverage and mutants are counted with a testbench of its own,
@@ -1307,7 +1622,7 @@ gives them, and compares ``out_data`` at every edge with cases of the reference
 model. The cases are written by model/gen_carrier_cases.py into
 tests/cases/carrier/<run>/. Most of them are one carrier of a run of the top's
 cases, taken at the partition's pins. The files are listed in the following
-table, in the conventions of section 13.1.
+table, in the conventions of section 14.1.
 
 ===========  ====================================================================
 File         Words
@@ -1405,7 +1720,7 @@ fields carry noise in every cycle without ``sym_start``, since only that pulse
 qualifies them. The last six runs drive symbols of their own and check
 ``out_data`` only against ``out_active``.
 
-13.4 Assertions
+14.4 Assertions
 ---------------
 
 The RTL and the testbench hold the assertions in the following table.
@@ -1450,7 +1765,7 @@ meet. It reads nets that a netlist does not keep, so it is compiled only where
 sign-off bench holds no reference into the design, and the mutant runs
 simulate a flat netlist without internal names, so neither runs the monitor.
 
-13.5 Own checks
+14.5 Own checks
 ---------------
 
 Beside the sign-off command, which runs the testbench on RTL and netlists,
@@ -1489,5 +1804,8 @@ a bad input.
      - sections 9 and 11
    * - Memory BIST on the final netlists
      - all 12 SRAMs pass, a planted fault fails
+   * - Spare groups of both levels against their plan and release 1.2's
+       layout, from release 1.3 on
+     - every item of section 13.7
 
 The results of every run are given in the README's results table and runs/.
