@@ -182,3 +182,23 @@ own-checks-sp: $(LP)/designs/wola_top.json
 	$(MAKE) --no-print-directory -k -j1 check-floorplan $(LP_CARRIER_SETTINGS) || status=1; \
 	$(MAKE) --no-print-directory -k -j1 $(SP_OWN_CHECKS) $(SP_CHECK_SETTINGS) || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# Each level with only its spare cells drawn, beside its SRAMs or partitions
+.PHONY: picture-sp-carrier picture-sp-top
+
+sp_picture = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SP_CELL_LEF) \
+	ADDITIONAL_LEFS="$(2)" LAYOUT_DEF=$(1) IMAGE=$(3) IMAGE_RESOLUTION=$(4) \
+	$(LAYOUT_VIEWER) -exit scripts/spares/picture.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }; \
+	test -s $(3)
+
+$(SP_CARRIER)/spares.png: $(SP_CARRIER)/final.def scripts/spares/picture.tcl
+	$(call sp_picture,$<,$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef),$@,1.2)
+
+$(SP_TOP)/spares.png: $(SP_TOP)/final.def scripts/spares/picture.tcl
+	$(call sp_picture,$<,$(SP_CARRIER)/final_views/wola_carrier.lef,$@,2.5)
+
+picture-sp-carrier: $(SP_CARRIER)/spares.png
+picture-sp-top: $(SP_TOP)/spares.png
