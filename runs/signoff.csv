@@ -31,6 +31,22 @@ wola_carrier_lp,setup_slack_ns,0.26585
 wola_carrier_lp,synth_cells,16532
 wola_carrier_lp,timed_endpoints,17624
 wola_carrier_lp,wire_length_um,807113
+wola_carrier_sp,bench_cycles,29878
+wola_carrier_sp,bench_workload_end_ns,238008
+wola_carrier_sp,bench_workload_start_ns,23457.8
+wola_carrier_sp,cell_area_um2,291523
+wola_carrier_sp,core_area_um2,892032
+wola_carrier_sp,die_area_um2,905262
+wola_carrier_sp,excepted_endpoints,3566
+wola_carrier_sp,exceptions,6
+wola_carrier_sp,hold_slack_ns,0.087039
+wola_carrier_sp,max_delays_ns,8
+wola_carrier_sp,period_ns,8.138
+wola_carrier_sp,power_mw,21.4698
+wola_carrier_sp,setup_slack_ns,0.296121
+wola_carrier_sp,synth_cells,16532
+wola_carrier_sp,timed_endpoints,17624
+wola_carrier_sp,wire_length_um,812617
 wola_top,bench_cycles,92319
 wola_top,bench_idle_end_ns,386234
 wola_top,bench_idle_start_ns,176037
