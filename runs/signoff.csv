@@ -107,3 +107,23 @@ wola_top_lp,setup_slack_ns,0.187045
 wola_top_lp,synth_cells,18941
 wola_top_lp,timed_endpoints,25787
 wola_top_lp,wire_length_um,2.57622e+06
+wola_top_sp,bench_cycles,92319
+wola_top_sp,bench_idle_end_ns,386234
+wola_top_sp,bench_idle_start_ns,176037
+wola_top_sp,bench_latency_cycles,43
+wola_top_sp,bench_output_samples_per_cycle,1
+wola_top_sp,bench_workload_end_ns,751540
+wola_top_sp,bench_workload_start_ns,524596
+wola_top_sp,cell_area_um2,404542
+wola_top_sp,core_area_um2,5.15894e+06
+wola_top_sp,die_area_um2,5.21078e+06
+wola_top_sp,excepted_endpoints,5798
+wola_top_sp,exceptions,21
+wola_top_sp,hold_slack_ns,0.102969
+wola_top_sp,max_delays_ns,8.138
+wola_top_sp,period_ns,8.138
+wola_top_sp,power_mw,105.855
+wola_top_sp,setup_slack_ns,0.16606
+wola_top_sp,synth_cells,18941
+wola_top_sp,timed_endpoints,25787
+wola_top_sp,wire_length_um,2.58424e+06
