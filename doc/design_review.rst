@@ -425,9 +425,12 @@ case.
      - The one-group trial of the partition, signed off with ``--only
        constrained,clocks,slack,electrical,frozen``, passed all five checks
        with 17 cells added, 5 nets rerouted and worst slacks of +0.261 ns
-       setup and +0.087 ns hold (r21). The sign-off of ``wola_carrier_sp`` and
-       ``wola_top_sp`` at ``--release`` (r21) and the clocks item of ``make
-       check-spares``
+       setup and +0.087 ns hold, and the top's trial did so with +0.187 and
+       +0.103 ns (r21). The sign-off of ``wola_carrier_sp`` and
+       ``wola_top_sp`` at ``--release`` (r21, constrained and clocks passed)
+       and the clocks item of ``make check-spares``, which also found the
+       leaves that clock an SRAM or a clock gate and led to the rule that a
+       spare flop takes only a leaf of flops
    * - SC-2
      - Outside the SRAM keep-outs the partition's cells fill about 41% of the
        core, so a 20 x 20 um box holds about 150 to 240 um2 of fill against a
@@ -442,8 +445,9 @@ case.
        are taken out, by master name, and no decap is removed.
      - The groups and start items of ``make check-spares`` (every group
        complete inside its box, fill taken out only inside its box, the decap
-       count of release 1.2), ``make check-spares-fail``, and the frozen
-       check's ``cells_removed`` of 0 at both levels (r21)
+       count of release 1.2, 4,628 in the partition), ``make
+       check-spares-fail``, and the frozen check's ``cells_removed`` of 0 at
+       both levels (r21)
    * - SC-3
      - The core is narrower than the two lower SRAMs and the channel, so the
        ramp table sits in the south-east corner with the tail buffer above
@@ -455,8 +459,9 @@ case.
        rows have free sites. Otherwise the cells east of x = 1,050 um take a
        bound of 200 um, written with its reason. The channel had the sites,
        so the bound is 150 um everywhere (specification, section 13.5).
-     - The distance item of ``make check-spares`` on the partition, with its
-       worst cell and distance in the record of r21
+     - The distance item of ``make check-spares`` on the partition in r21:
+       every one of 19,295 logic cells within 150 um, the worst
+       ``hold4563`` at 149.7 um
    * - SC-4
      - The router also moves neighbours and clock trunks in an incremental
        route, whatever their wire type (release 1.1's ECO routed 649 nets
@@ -470,9 +475,11 @@ case.
        and spliced in. No spare flop hangs on a leaf at either end of a
        budget kept by less than 50 ps, and the budget check runs on the first
        trial.
-     - The frozen check's ``nets_rerouted`` goals of at most 150 and 208,
-       which count the new tie nets with the leaves (r21), and the port
-       budget check on release 1.3's top (r21)
+     - The frozen check's ``nets_rerouted`` of 150 and 208, which count the
+       new tie nets with the leaves, so no held net changed (r21). The port
+       budget check on the trial top (+0.016 ns setup, +0.007 ns hold) and on
+       release 1.3's top (+0.014 and +0.007 ns, r21), where the spares' load
+       on shared branches of the partition's tree takes 5 ps and 1 ps
    * - SC-5
      - A group has 30 inputs to tie low once the flops' clocks hang on the
        tree. The tie pins have no fanout limit of their own, so the Liberty's
@@ -482,7 +489,7 @@ case.
      - low
      - Four tie-low cells a group with eight loads at most each, which makes
        18 cells and 272.16 um2 a group.
-     - The electrical check on both levels, fanout at most 8 (the partition's
-       trial and r21), the ties item of ``make check-spares``, and the frozen
+     - The electrical check on both levels, fanout at most 8 (both trials and
+       r21), the ties item of ``make check-spares``, and the frozen
        check's ``cells_added`` goals of 510 and 714, 17 cells a group, since
        the check does not count the open tie-high cell

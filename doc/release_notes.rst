@@ -24,7 +24,7 @@ folder. The commit and record of release 1.3 are those of its release run.
 =======  =======  ===========  ==========================  ====================================
 Release  Commit   Release run  Record                      Sign-off target
 =======  =======  ===========  ==========================  ====================================
-1.3               r21                                      ``make signoff``
+1.3      04dab46  r21          runs/r21_release_1_3.rst    ``make signoff``
 1.2.1    b63d458  r20          runs/r20_release_1_2_1.rst  ``make signoff-release-1.2``
 1.2      3a8cd1e  r19          runs/r19_release_1_2.rst    ``make signoff`` at its commit
 1.1      6e2f99b  r12          runs/r12_release.rst        ``make signoff-release-1.1``
@@ -66,8 +66,9 @@ writes its views for the top from that run, signs off the top on them
 own-checks-sp``). Release 1.2.1 as released is signed off by ``make
 signoff-release-1.2``.
 
-Release 1.3 is not yet signed off. Its release run is r21, which gives the
-release commit, the sign-off results of both levels and the figures.
+Release 1.3 is signed off by release run r21 (runs/r21_release_1_3.rst) at
+commit 04dab46. Both levels passed sign-off at the release bars, and every
+own check passed on the top.
 
 1.2 Release 1.2.1
 -----------------
@@ -207,9 +208,9 @@ frozen start, so ``make signoff-release-1.1`` signs off both again.
 ============================
 
 The README's results table gives each target of the specification against
-release run r19. Every figure in the notes to its rows is from r19 unless
-another run is named. The goals of release 1.2 stand in
-signoff/wola_carrier_lp.toml and signoff/wola_top_lp.toml, each with its
+release run r21. Every figure in the notes to its rows is from r21 unless
+another run is named. The goals of release 1.3 stand in
+signoff/wola_carrier_sp.toml and signoff/wola_top_sp.toml, each with its
 reason.
 
 2.1 Current density
@@ -217,9 +218,9 @@ reason.
 
 The worst item of the flat grid, which runs from the taps through the
 partitions' TopMetal1 to every cell, is a VSS Metal1 rail at (1716.5, 211.3) um
-of the top. It is the partition's own worst item, at (493.9, 767.3) um and
-32.7% of the limit, in ``u_carrier3``. The top's own analysis peaks at 22.3%
-(Metal1). The cells on that rail, the partition's input registers along its
+of the top, at 39.1% of the limit (38.8% in r20). It is the partition's own
+worst item, at (493.9, 767.3) um and 32.8% of the limit, in ``u_carrier3``.
+The top's own analysis peaks at 23.5% (Metal1). The cells on that rail, the partition's input registers along its
 north edge, put 6.2% of the limit through the item. The rest is current along
 the north-edge rows, which the drop analysis passes through the joined supply
 pins of abutting flops and which shows on the rail only in the gaps between
@@ -257,26 +258,34 @@ edge in idle outside the windows around the symbol boundaries.
 
 The top's DRC runs the kit's main rules with the partitions as black boxes,
 which the partition's own run signs off, and leaves out the deck's extra
-rules, as a release run does above 10,000 cells. The top's layout is release
-1.1's, on which ``make drc-top-extra`` ran them with no marker
-(runs/r12_drc_extra.rst). The release 1.2 partition's record run in r18
-included them with no marker.
+rules, as a release run does above 10,000 cells. ``make drc-top-extra`` ran
+them with no marker on release 1.1's top (runs/r12_drc_extra.rst), which
+release 1.3's top keeps but for its 42 spare groups, their ties and 40
+leaves. They were not run on release 1.3's top. The release 1.3 partition's
+sign-off run in r21 included them (862 rules) with no marker.
 
 2.4 Mutants of the partition
 ----------------------------
 
 The partition's mutants are counted by its own testbench, which is its main
-bench and checks its pins against the reference model. With the side-by-side
-bench against release 1.0's netlist, the record run of r18 counts 30 and 20.
+bench and checks its pins against the reference model, with the side-by-side
+bench against release 1.0's RTL as an extra bench. r21 counts 30 of 30 and
+20 of 20, r20 29 and 19 on the same RTL and benches.
 
-2.5 Frozen check of the top
----------------------------
+2.5 Frozen check of both levels
+-------------------------------
 
-The top's frozen check compares it with release 1.0's routed top. Placement,
-pins, pin order and outline are unchanged, and release 1.1's ECO cells are
-the only ones added. The limits of that row are the goals of
-signoff/wola_top_lp.toml. ``make route-lp-top`` also compares the top's DEF
-with release 1.1's byte for byte.
+Each level's frozen check compares it with release 1.2's routed layout of
+that level and keeps placement, clock tree, logic, pins, pin order and
+outline, with the spare flops excepted as the tree's only new sinks. The
+check counts a cell only if it has a signal connection, so each group of 18
+counts 17 (its tie-high cell is open), and it counts the new tie nets as
+rerouted nets beside the leaves that took a spare flop. The goals are those
+counts: 510 cells and 150 nets (120 tie nets, 30 leaves) in the partition,
+714 cells and 208 nets (168 tie nets, 40 leaves) in the top. No other net
+changed its wiring. Fill cells taken out of the boxes and put back in their
+gaps are not counted. Release 1.2's own top, checked against release 1.0's,
+keeps its row in runs/r20_release_1_2_1.rst.
 
 
 3 Checks left out
@@ -321,6 +330,20 @@ reason for each.
   mode at the slow corner (r20, run by hand). Release 1.1's flat timing
   passes, and the budget was not raised, since that would move release
   1.2.1's constraints.
+* Release 1.3's partition and top keep the budgets of release 1.2.1 with
+  +0.014 ns of setup (``bist_fail[1]``) and +0.007 ns of hold
+  (``sym_start``) to spare (r21). No spare flop hangs on a leaf at either end
+  of a budget within 50 ps of its limit, and the 5 ps and 1 ps lost come
+  from the spares' load on shared branches of the partition's tree.
+* The spare flops hang on the nearest leaf of flops with room, up to 125.7 um
+  away in the partition and 136.1 um in the top, where the nearer leaves
+  drive eight sinks already or clock registers at tight budgets. Their clock
+  wires give each level's worst clock slew, 122.7 ps in the partition and
+  148.4 ps in the top at the typical corner, against sign-off's 150 ps (r21).
+  A later change that moves a spare flop's clock must check its slew again.
+* The kit's extra DRC rules were not run on release 1.3's top, whose only
+  change to release 1.1's checked top is its 42 spare groups, their ties and
+  40 leaves. The partition's sign-off ran them.
 * The own current density check reads the drop analysis' current as given.
   That analysis joins each cell's supply pin shapes into one node, so current
   along a row of abutting flops shows on the rail only in the gaps between
@@ -350,5 +373,6 @@ reason for each.
   difference that no case reaches would pass it.
 * The own floorplan checks read each level's placement before routing, which
   release 1.3 does not change, so they do not see the spares. The spare
-  check holds the spares' keep-outs (specification, section 13.7), and the
-  utilization with the spares is given by sign-off's placement check (r21).
+  check holds the spares' keep-outs (specification, section 13.7). The
+  partition's cell area rose from 283,358 to 291,523 um2 (+2.9%) in r21,
+  and no own check measures the utilization with the spares.

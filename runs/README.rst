@@ -53,6 +53,12 @@ r19    wola_carrier  1.2 release, PASS     +0.266   0      +0.087  0         0  
 r19    wola_top      1.2 release, PASS     +0.187   0      +0.103  0         0      393,112
 r20    wola_carrier  1.2.1 release, PASS   +0.266   0      +0.087  0         0      457,243
 r20    wola_top      1.2.1 release, PASS   +0.187   0      +0.103  0         0      393,112
+r21    wola_carrier  1.3 trial, 5 checks   +0.261   0      +0.087  -         -      -
+r21    wola_top      1.3 trial, 5 checks   +0.187   0      +0.103  -         -      -
+r21    wola_carrier  1.3 record, PASS      +0.296   0      +0.087  0         0      465,408
+r21    wola_top      1.3 record, PASS      +0.166   0      +0.103  0         0      404,542
+r21    wola_carrier  1.3 release, PASS     +0.296   0      +0.087  0         0      465,408
+r21    wola_top      1.3 release, PASS     +0.166   0      +0.103  0         0      404,542
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -127,3 +133,5 @@ The records are:
   partition's sign-off run, the partition's port budgets against the top's
   delivery and set to it, and the release run of release 1.2.1 from a clean
   clone
+* r21_release_1_3.rst: spare groups on release 1.2's routed partition and
+  top, the one-group trials, the leaf rule, and release 1.3's release run
