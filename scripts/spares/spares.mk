@@ -146,6 +146,20 @@ $(SP_TOP_VIEWS): $(SP_TOP)/final.def flow/wola_top/abstract.tcl
 	test -s $(SP_TOP_RESULTS)/wola_top.lef || { echo "abstract wrote no wola_top.lef"; exit 1; }
 	cp $(SP_TOP_RESULTS)/wola_top.lef $(SP_TOP_VIEW_DIR)/
 
+# The kit's extra DRC rules on release 1.3's top, which its sign-off leaves
+# out as a release run does above 10,000 cells. The partitions are black
+# boxes, whose own sign-off run included these rules.
+DRC_EXTRA_SP := $(BUILD)/drc_extra_sp
+
+.PHONY: drc-top-extra-sp
+
+drc-top-extra-sp: route-sp-top
+	mkdir -p $(DRC_EXTRA_SP)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top_sp.toml > $(DRC_EXTRA_SP)/wola_top_sp.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_SP)/wola_top_sp.toml \
+	  || { echo "signoff/wola_top_sp.toml sets no extra_rules = false to turn"; exit 1; }
+	signoff run $(DRC_EXTRA_SP)/wola_top_sp.toml -j $(THREADS) --only drc --out $(DRC_EXTRA_SP)/run
+
 # -----------------------------------------------------------------------------
 # Sign-off views and own checks of release 1.3
 # -----------------------------------------------------------------------------
