@@ -70,6 +70,13 @@ Release 1.3 is signed off by release run r21 (runs/r21_release_1_3.rst) at
 commit 04dab46. Both levels passed sign-off at the release bars, and every
 own check passed on the top.
 
+Runs r22 and r23 rebuilt release 1.3 on replaced machines from the release
+commit's inputs, each with SIGNOFF PASS on both levels, every own check
+passed and every DEF byte for byte equal to r21's. Run r23 also found no
+marker with ``make check-antenna-strict`` on the top's merged GDS, and every
+planted fault of the netlist comparisons (``make compare-fail`` and ``make
+compare-sp-carrier-fail``) was caught (runs/r23_rebuild_1_3.rst).
+
 1.2 Release 1.2.1
 -----------------
 

@@ -61,6 +61,8 @@ r21    wola_carrier  1.3 release, PASS     +0.296   0      +0.087  0         0  
 r21    wola_top      1.3 release, PASS     +0.166   0      +0.103  0         0      404,542
 r22    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0      465,408
 r22    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
+r23    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0      465,408
+r23    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -139,3 +141,6 @@ The records are:
   top, the one-group trials, the leaf rule, and release 1.3's release run
 * r22_rebuild_1_3.rst: release 1.3 rebuilt on a replaced machine, its DEFs
   byte-equal to r21's
+* r23_rebuild_1_3.rst: release 1.3 rebuilt again, byte-equal to r21, with
+  the strict antenna deck on its top and the netlist comparisons' planted
+  faults
