@@ -531,6 +531,7 @@ include scripts/lp/layout.mk
 include scripts/spares/spares.mk
 include scripts/spares/checks.mk
 include tests/spares/compare.mk
+include scripts/drc/drc.mk
 
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk
