@@ -323,8 +323,10 @@ check-floorplan-top: $(TOP)/placed.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
 # Continuous integration
 # -----------------------------------------------------------------------------
 # The ECO bench's own RTL runs carry the CLIP monitor, which neither the
-# sign-off bench nor its mutant runs can build.
-test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan
+# sign-off bench nor its mutant runs can build. The fragment check's planted
+# input needs the kit alone.
+test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan \
+      check-fragment-area-fail
 
 # -----------------------------------------------------------------------------
 # Routing, sign-off and hand-off
