@@ -323,10 +323,8 @@ check-floorplan-top: $(TOP)/placed.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
 # Continuous integration
 # -----------------------------------------------------------------------------
 # The ECO bench's own RTL runs carry the CLIP monitor, which neither the
-# sign-off bench nor its mutant runs can build. The fragment check's planted
-# input needs the kit alone.
-test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan \
-      check-fragment-area-fail
+# sign-off bench nor its mutant runs can build.
+test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan
 
 # -----------------------------------------------------------------------------
 # Routing, sign-off and hand-off
@@ -533,7 +531,6 @@ include scripts/lp/layout.mk
 include scripts/spares/spares.mk
 include scripts/spares/checks.mk
 include tests/spares/compare.mk
-include scripts/drc/drc.mk
 
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk

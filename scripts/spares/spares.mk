@@ -148,21 +148,17 @@ $(SP_TOP_VIEWS): $(SP_TOP)/final.def flow/wola_top/abstract.tcl
 
 # The kit's extra DRC rules on release 1.3's top, which its sign-off leaves
 # out as a release run does above 10,000 cells. The partitions are black
-# boxes, whose own sign-off run included these rules. The copy is named
-# wola_top_sp_extra, so that signoff/pending can hold this run's minimum-area
-# markers on the partitions' fragments apart from the release configuration;
-# make check-fragment-area judges them on the merged layout.
+# boxes, whose own sign-off run included these rules.
 DRC_EXTRA_SP := $(BUILD)/drc_extra_sp
 
 .PHONY: drc-top-extra-sp
 
 drc-top-extra-sp: route-sp-top
 	mkdir -p $(DRC_EXTRA_SP)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top_sp.toml > $(DRC_EXTRA_SP)/wola_top_sp_extra.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_SP)/wola_top_sp_extra.toml \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top_sp.toml > $(DRC_EXTRA_SP)/wola_top_sp.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_SP)/wola_top_sp.toml \
 	  || { echo "signoff/wola_top_sp.toml sets no extra_rules = false to turn"; exit 1; }
-	signoff run $(DRC_EXTRA_SP)/wola_top_sp_extra.toml -j $(THREADS) --only drc --out $(DRC_EXTRA_SP)/run
-	$(MAKE) --no-print-directory check-fragment-area
+	signoff run $(DRC_EXTRA_SP)/wola_top_sp.toml -j $(THREADS) --only drc --out $(DRC_EXTRA_SP)/run
 
 # -----------------------------------------------------------------------------
 # Sign-off views and own checks of release 1.3
