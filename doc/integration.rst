@@ -830,9 +830,11 @@ Metal density and fill        Not checked, and no fill is drawn in either level.
                               The chip must fill the block's area and check
                               density over it.
 The kit's extra DRC rules     Left out of the top's sign-off, as a release does
-at the top                    above 10,000 cells, and run once on the final top
-                              by ``make drc-top-extra`` (runs/r10_release.rst).
-                              The partition's sign-off includes them.
+at the top                    above 10,000 cells, and run on the final top by
+                              ``make drc-top-extra`` (release 1.1, r12) and
+                              ``make drc-top-extra-sp`` (release 1.3, r23),
+                              with no violation. The partition's sign-off
+                              includes them.
 LVS of the top                The partitions are black boxes in the top's LVS,
                               and each partition is compared in its own run.
 Antenna ratios across the     The sign-off command does not see the partitions'

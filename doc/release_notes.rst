@@ -268,8 +268,12 @@ which the partition's own run signs off, and leaves out the deck's extra
 rules, as a release run does above 10,000 cells. ``make drc-top-extra`` ran
 them with no marker on release 1.1's top (runs/r12_drc_extra.rst), which
 release 1.3's top keeps but for its 42 spare groups, their ties and 40
-leaves. They were not run on release 1.3's top. The release 1.3 partition's
-sign-off run in r21 included them (862 rules) with no marker.
+leaves. The release 1.3 partition's sign-off run in r21 included them (862
+rules) with no marker. ``make drc-top-extra-sp`` ran them on release 1.3's top
+after the release, in r23 (3 h 52 min at ``-j 6``), and the DRC check passed
+with 0 violations. Its marker files hold three Metal3 minimum-area markers
+inside the partitions, which the check does not count; each is part of a
+partition polygon that meets the rule (runs/r23_rebuild_1_3.rst).
 
 2.4 Mutants of the partition
 ----------------------------
@@ -348,9 +352,9 @@ reason for each.
   wires give each level's worst clock slew, 122.7 ps in the partition and
   148.4 ps in the top at the typical corner, against sign-off's 150 ps (r21).
   A later change that moves a spare flop's clock must check its slew again.
-* The kit's extra DRC rules were not run on release 1.3's top, whose only
-  change to release 1.1's checked top is its 42 spare groups, their ties and
-  40 leaves. The partition's sign-off ran them.
+* The kit's extra DRC rules ran on release 1.3's top after its release run,
+  in r23, not in the release run itself, which leaves them out above 10,000
+  cells. The partition's sign-off ran them.
 * The own current density check reads the drop analysis' current as given.
   That analysis joins each cell's supply pin shapes into one node, so current
   along a row of abutting flops shows on the rail only in the gaps between

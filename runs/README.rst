@@ -63,6 +63,7 @@ r22    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0  
 r22    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
 r23    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0      465,408
 r23    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
+r23    wola_top      extra DRC, PASS       -        -      -       -         0      -
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -142,5 +143,5 @@ The records are:
 * r22_rebuild_1_3.rst: release 1.3 rebuilt on a replaced machine, its DEFs
   byte-equal to r21's
 * r23_rebuild_1_3.rst: release 1.3 rebuilt again, byte-equal to r21, with
-  the strict antenna deck on its top and the netlist comparisons' planted
-  faults
+  the strict antenna deck, the extra DRC rules and the hand-off on it, and
+  the netlist comparisons' planted faults

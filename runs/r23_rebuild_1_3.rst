@@ -1,5 +1,5 @@
-r23 release 1.3 rebuilt again, strict antenna and planted comparisons
-=====================================================================
+r23 release 1.3 rebuilt again, its top's antenna and extra DRC rules
+====================================================================
 
 The machine was replaced once more after r22, and the build folder was lost
 with it. This run rebuilt release 1.3 on an empty build folder with ``make
@@ -117,12 +117,45 @@ output groups, ``scan_out`` among them, with no unknown value.
 
    PASS netlist comparison: 12 tests, every output equal at every edge
 
+Hand-off
+--------
+
+``make -j4 handoff THREADS=4`` ran on this build from 17:13:29 to 17:27:29
+and ended with exit 0. Its manifests list 22 files for ``wola_carrier``, 19
+for ``wola_top`` and 10 report files, as in r21, and the partition's Liberty
+views read back within -1.23 to +0.39 ps at the slow corner, -1.20 to +0.22
+ps at the typical one and -0.65 to +0.15 ps at the fast one, r21's figures
+(the hand-off's limits are -10 and +5 ps).
+
+Extra DRC rules on release 1.3's top
+------------------------------------
+
+The commands of ``make drc-top-extra-sp`` ran by hand at ``-j 6`` from
+15:43:05 to 19:34:58, while the build's own checks still ran at first, on a
+copy of signoff/wola_top_sp.toml with the extra rules turned on. The DRC
+check took 13,908 s (3 h 52 min); the longest of the six extra groups, on one
+core, ended 3 h 46 min after it began. It ended in PASS:
+
+::
+
+   PASS  drc          3 of 3 items passed, 13908 s
+           note: black boxes, not checked inside: wola_carrier (passed in build/signoff/wola_carrier_sp/report.json)
+           note: density was not checked
+
+The three items are the GDS against the database (0 shapes missing, 0 cells
+differing) and the deck, 862 KLayout rules with 0 violations in the report.
+One of the deck's marker files (build/drc_extra_sp/run/drc/extra5.lyrdb)
+holds three markers of M3.d, the Metal3 minimum area of 0.144 um2, which the
+check does not count: each lies 0.7 to 1.6 um inside the outer edge of
+``u_carrier0`` or ``u_carrier2``, inside a black box. A one-off KLayout query
+of the merged top GDS, partitions in place, found each to be a via cover or a
+wire of a larger Metal3 polygon of the partition (1.4049, 0.1449 and 0.1449
+um2, so within the rule), and the same polygons stand in release 1.2's
+partition GDS. The partition's own sign-off run with the extra rules (r21)
+found no marker.
+
 Not run
 -------
 
-``make handoff`` was not run again; r21's hand-off stands. The kit's extra
-DRC rules on release 1.3's top (``make drc-top-extra-sp``, its commands run
-by hand at ``-j 6`` from 15:43:05, while the build's own checks were still
-running) had not ended when this record was written. On release 1.1's top
-the same rules took 4 h 25 min at eight threads (r12), since six rule groups
-run on one core each.
+The extra rules were not run on release 1.2's top as such, which holds
+release 1.1's top and the same partition polygons.
