@@ -234,6 +234,10 @@ register except the ramp tables. The IFFT must drop its credits while
 ``ifft_ready`` is 0 and continue at a symbol start afterwards. The host then
 repeats steps 3 and 4.
 
+A restarting strobe may come only while every carrier is muted and flushed and
+its input buffer is empty, with all 256 credits at the IFFT. Otherwise the host
+pulses ``rst_n`` before the strobe.
+
 
 7 Memory BIST
 =============

@@ -603,7 +603,8 @@ Step  Action
 ``reg_rdata`` is 0 after a write and is not specified while ``reg_ack`` is 0. With
 neither domain in reset, every access is acknowledged within 1 us of the
 ``reg_clk`` edge that samples ``reg_req`` = 1, in every mode, also while memory
-BIST runs. An access that meets a reset follows section 10.
+BIST runs. ``reg_ack`` falls within 1 us of the ``reg_clk`` edge that samples
+``reg_req`` = 0. An access that meets a reset follows section 10.
 
 4.2 Crossing
 ------------
@@ -655,7 +656,9 @@ table.
    * - Credits in traffic
      - The block returns one credit pulse for every buffer entry that leaves the
        input buffer, whether it is read, dropped or discarded. At most one
-       pulse is sent per cycle.
+       pulse is sent per cycle. The pulse is on ``ifftK_credit`` from edge
+       R + 1 for an entry read at slot R, and two edges after an entry is
+       discarded or dropped, later only behind earlier pulses.
    * - Depth
      - The IFFT can run ahead of the read slots by up to its 256 credits.
 
@@ -668,7 +671,10 @@ except a symbol that it had already begun (sample 0 sent) before it learned of
 the mute, which it sends completely. It must not begin a symbol later than that
 symbol's deadline for sample 0. It sends no sample of symbol k before the first
 read slot of symbol k - 1. A first-flagged entry at the head of the buffer when
-a muted symbol starts therefore always belongs to that muted symbol.
+a muted symbol starts therefore always belongs to that muted symbol. When a
+change of ENABLE may apply at symbol k + 1 or k + 2 (specification, section
+2.3), the IFFT sends symbol k + 1, which the carrier discards if it is muted
+(section 12.3).
 
 5.3 Deadline
 ------------
@@ -701,7 +707,8 @@ sample is lost to a closed gate.
 cycles in which the frame timing runs. Their timing, from edge Es + 48 after the
 strobe, is given in the specification, section 3.9. ``dac_valid`` and
 ``dac_data`` are 0 while the core is in reset and until the first strobe after
-it. A restarting strobe clears ``dac_valid`` until 48 cycles after it.
+it. A restarting strobe clears ``dac_valid`` as given in the specification,
+section 2.2.
 ``dac_data`` is 0 while every carrier is muted and flushed.
 
 ``frame_strobe`` is sampled at every edge of ``clk``. A single cycle at 1 is a
@@ -754,8 +761,9 @@ registered stage. The signals are given in the following table.
    * - Signal
      - Meaning
    * - ``bist_enable``
-     - level, 1 from the start of BIST until it ends, enters and leaves BIST
-       mode in the collars
+     - level, 1 from the start of BIST until its last operation has drained
+       (15 cycles before ``mbist_done`` rises), enters and leaves BIST mode in
+       the collars
    * - ``bist_valid``
      - one operation in this cycle
    * - ``bist_write``
@@ -798,8 +806,9 @@ following table.
        flags and COUNT of CLIP are 0, and the frame timing stops (RUNNING = 0).
    * - IFFT port
      - ``ifft_ready`` falls and ``ifftK_valid`` is ignored. The input buffers
-       and FIFOs are emptied, and samples in flight are lost. After the
-       release ``ifft_ready`` rises and every carrier returns 256 credits.
+       and FIFOs are emptied, and samples in flight are lost. ``ifft_ready``
+       rises within 4 ``clk`` cycles of the release of ``rst_n``, and every
+       carrier's 256 credit pulses start within 4 cycles after it.
    * - DAC port
      - ``dac_valid`` and ``dac_data`` are 0 until edge Es + 48 after the next
        strobe.
@@ -889,8 +898,9 @@ the testbench must accept both.
      - The latching rule of the specification, section 2.3, applies. A write
        inside the latching interval takes effect at symbol k + 1 or k + 2
        (order free). A numerology change is deferred to the next subframe
-       start. Of two writes to one register before the same latch, the later
-       one counts.
+       start, and it must not be carried out inside the latching interval
+       before one. Of two writes to one register before the same latch, the
+       later one counts.
    * - Mute write against a symbol boundary
      - As for CTRL. A symbol that the IFFT had begun before the mute applies is
        discarded (section 12.3).
@@ -915,7 +925,9 @@ the testbench must accept both.
      - The access waits, is carried out on the reset state after the core has
        left reset, and is acknowledged (section 10.1). A read returns the value
        after reset, and a write that the core had already carried out before
-       the reset is carried out again.
+       the reset, but that ``reg_ack`` had not yet acknowledged, is carried out
+       again. An access that ``reg_ack`` had already acknowledged when the
+       reset asserts may or may not be carried out again (order free).
    * - Register access across a register-port reset
      - The access may or may not have been carried out, and ``reg_ack`` stays 0
        for it (section 10.2).
@@ -930,7 +942,9 @@ the testbench must accept both.
        BIST and samples in flight reach it.
        ``dac_valid`` stays 1 while the timing runs. Register accesses are
        carried out. During BIST a RAMP write is ignored and a RAMP read
-       returns an unspecified value. The host pulses ``rst_n`` after BIST.
+       returns an unspecified value. BIST ends when ``mbist_done`` rises, and
+       a RAMP access after that is carried out. The host pulses ``rst_n``
+       after BIST.
    * - ``mbist_en`` lowered before ``mbist_done``
      - BIST stops by the exit rule. SRAM contents are not specified, and the
        host pulses ``rst_n``.
@@ -973,11 +987,18 @@ head at any later slot of a symbol, MISALIGN is set and the entry is not read.
 It waits for the next symbol, and the rest of the symbol is zeros. Zeros that
 replace samples are also what the suffix capture stores.
 
+UNDERFLOW and MISALIGN are set at edge R - 1 of the read slot R at which the
+event is found. MISALIGN for a first entry that ends a discard is set at the
+edge at which that entry is written, or, if it was already stored, at the edge
+after it reaches the head.
+
 12.3 Discard of a begun symbol
 ------------------------------
 
-At the first read slot of a muted symbol the carrier input checks the head
+At the first read slot R of a muted symbol the carrier input checks the head
 entry. If it carries the first flag, the carrier input discards P + N entries,
-the muted symbol's own prefix and body, as they arrive, and returns a credit
-for each. The partition keeps ``out_active`` at 1 until the last is discarded.
-Discarded entries never reach the window and set no flag.
+the muted symbol's own prefix and body, and returns a credit for each. They are
+discarded in order, at most one a cycle from edge R on, each at the edge at
+which it is written to the buffer, or at once if it is already stored. The
+partition keeps ``out_active`` at 1 until the last is discarded. Discarded
+entries never reach the window and set no flag.

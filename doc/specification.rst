@@ -167,11 +167,14 @@ frames after the strobe that started the timing, while TIMING holds the same
 start position as then, is the expected strobe and changes nothing. Any other
 strobe restarts the timing as described above, from its own edge. Every carrier
 is then muted until the next half boundary, its tail is dropped and its phase
-reference is reset. ``dac_valid`` falls at a restart and rises again 48 cycles
-after the new strobe. Output samples that still carry data from before a
-restart are not specified. The top's testbench runs use one strobe, or
-strobes exactly 10 ms apart, and the partition testbench's ``restart`` run
-moves the timing by a restart (section 14.3).
+reference is reset. After a restarting strobe sampled at Es, ``dac_valid`` is 0
+from edge Es + 2 to Es + 47, and at Es + 1 it still follows the timing that the
+strobe ends. Output samples that still carry data from before a restart are not
+specified. A restarting strobe may come only while every carrier is muted and
+flushed and its input buffer is empty, with all 256 credits at the IFFT.
+Otherwise the host pulses ``rst_n`` before the strobe. The top's testbench runs
+use one strobe, or strobes exactly 10 ms apart, and the partition testbench's
+``restart`` run moves the timing by a restart (section 14.3).
 
 2.3 Symbol settings and when they apply
 ---------------------------------------
@@ -195,19 +198,22 @@ fcw         NCO_FCW
 
 The settings of symbol k + 1 are fixed while symbol k starts. They are taken
 from the CTRL and NCO_FCW registers within the 32 core cycles that end at edge
-R_k - 5, where R_k is the read slot of the first sample of symbol k. A write
-carried out in the core before that interval applies to symbol k + 1. A write
-carried out after it applies to symbol k + 2 at the earliest. For a write
-carried out inside the interval either outcome is allowed. The first symbol of
-the timing takes its settings in the same way, in the 32 cycles that end at its
-own edge R - 5.
+R_k - 5 (the latching interval), where R_k is the read slot of the first sample
+of symbol k. A write carried out in the core before that interval applies to
+symbol k + 1. A write carried out after it applies to symbol k + 2 at the
+earliest. For a write carried out inside the interval either outcome is
+allowed. The first symbol of the timing takes its settings in the same way, in
+the 32 cycles that end at its own edge R - 5.
 
 A numerology may change only at a subframe start. If the pending NUMEROLOGY
 differs from that of symbol k and symbol k + 1 does not begin at a subframe
 start, the whole pending CTRL is deferred. Symbol k + 1 then keeps the CTRL
 settings of symbol k and the decision is taken again at the next symbol.
-NCO_FCW is never deferred. The first symbol of the timing uses the NUMEROLOGY in
-the register even if its half boundary is not a subframe start.
+A NUMEROLOGY change must be carried out before or after the latching interval
+of the symbol that precedes a subframe start, never inside it, because the
+IFFT cannot serve both symbol lengths. NCO_FCW is never deferred. The first
+symbol of the timing uses the NUMEROLOGY in the register even if its half
+boundary is not a subframe start.
 
 GAIN is not latched per symbol. It applies in the combiner from the cycle in
 which the write is carried out.
@@ -1153,7 +1159,8 @@ SRAM datasheet forbids any access in the cycle before and after a change of
 12.4 Results
 ------------
 
-``mbist_done`` is 1 from the end of pass 1 until ``mbist_en`` falls.
+``mbist_done`` is 1 from the end of pass 1 until ``mbist_en`` falls. It rises
+within 5,200 core cycles of the edge that samples ``mbist_en`` = 1.
 ``mbist_fail`` is the OR of all fail bits. The BIST register holds the fail bit
 of each SRAM and the done flag (interface description, section 3). After a
 complete BIST every SRAM holds zeros, and the partitions' functional state is
