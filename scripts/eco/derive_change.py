@@ -17,6 +17,7 @@ The change list is written as a Tcl script of database commands.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import subprocess
@@ -426,6 +427,36 @@ def read_locations(path):
     return locations
 
 
+def stem(name):
+    return name.split("$", 1)[0]
+
+
+def rename_by_stem(frozen, patched, cells, locations):
+    """Frozen registers whose name the patched netlist lacks take the name of
+    the one patched register with the same stem (a flop that lost its reset
+    or gained an enable keeps its signal name but not its suffix)."""
+    def registers(netlist):
+        return {name for name, (master, connections) in netlist.instances.items()
+                if cells.get(master) is not None and cells[master].sequential}
+    frozen_registers = registers(frozen)
+    patched_registers = registers(patched)
+    by_stem = defaultdict(list)
+    for name in patched_registers - frozen_registers:
+        by_stem[stem(name)].append(name)
+    renames = []
+    for name in sorted(frozen_registers - patched_registers):
+        matches = by_stem.get(stem(name), [])
+        if len(matches) == 1 and stem(name) != name:
+            renames.append((name, matches[0]))
+    for old_name, new_name in renames:
+        frozen.instances[new_name] = frozen.instances.pop(old_name)
+        if old_name in locations:
+            locations[new_name] = locations.pop(old_name)
+    if renames:
+        frozen.index(cells)
+    return renames
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="routed netlist of the frozen top")
@@ -440,6 +471,12 @@ def main():
     parser.add_argument("--anchor", nargs=2, action="append", default=[],
                         metavar=("PREFIX", "INSTANCE"), help="new registers under PREFIX lie near INSTANCE")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--keep-frozen", nargs="*", default=[], metavar="GLOB",
+                        help="frozen registers that the patched netlist lacks and the change leaves alone")
+    parser.add_argument("--remove-unread", action="store_true",
+                        help="frozen cells that the change leaves without a load are taken out")
+    parser.add_argument("--rename-stem", action="store_true",
+                        help="a frozen register takes the name of the patched one with its stem")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -450,6 +487,9 @@ def main():
     frozen = Netlist(args.frozen, cells, args.top)
     patched = Netlist(args.patched, cells, args.top)
     locations = read_locations(args.frozen_def)
+    renames = []
+    if args.rename_stem:
+        renames = rename_by_stem(frozen, patched, cells, locations)
     scan_twin = dict(args.scan_master)
     report = []
 
@@ -477,9 +517,13 @@ def main():
 
     new_registers = sorted(name for name in patched.instances
                            if is_register(patched, name) and name not in frozen.instances)
-    gone = [name for name in frozen.instances if is_register(frozen, name) and name not in patched.instances]
+    gone = [name for name in frozen.instances if is_register(frozen, name) and name not in patched.instances
+            and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep_frozen)]
     if gone:
         sys.exit(f"derive_change: registers missing from the patched netlist: {gone[:10]}")
+    report.append(f"renamed registers       : {len(renames)}")
+    for old_name, new_name in renames:
+        report.append(f"  renamed {old_name} to {new_name}")
     report.append(f"new registers and gates : {len(new_registers)}")
     for name in new_registers:
         report.append(f"  new {name} ({patched.instances[name][0]})")
@@ -899,6 +943,11 @@ def main():
         out.write("    $iterm connect $net\n")
         out.write("    $net setDoNotTouch $held\n")
         out.write("}\n\n")
+        if renames:
+            out.write("# Registers that keep their cell and place under the patched netlist's name\n")
+            for old_name, new_name in renames:
+                out.write(f"[$block findInst {{{escaped(old_name)}}}] rename {{{escaped(new_name)}}}\n")
+            out.write("\n")
         out.write("# New nets\n")
         nets = sorted({net for master, pins in created_instances.values() for net in pins.values()
                        if net.startswith(args.prefix)})
@@ -920,6 +969,20 @@ def main():
         out.write("\n# Frozen pins moved to new logic\n")
         for name, pin, target in rewires:
             out.write(f"connect_pin {{{name}}} {pin} {{{target}}}\n")
+        if args.remove_unread and dead:
+            out.write("\n# Frozen cells left without a load, with their output nets\n")
+            for name in sorted(dead):
+                out.write(f"set inst [$block findInst {{{escaped(name)}}}]\n")
+                out.write("foreach iterm [$inst getITerms] {\n")
+                out.write("    set net [$iterm getNet]\n")
+                out.write("    if {$net ne \"NULL\" && [$iterm isOutputSignal]} {\n")
+                out.write("        $iterm disconnect\n")
+                out.write("        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {\n")
+                out.write("            odb::dbNet_destroy $net\n")
+                out.write("        }\n")
+                out.write("    }\n")
+                out.write("}\n")
+                out.write("odb::dbInst_destroy $inst\n")
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(line for line in report if not line.startswith("  unread")))
