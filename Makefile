@@ -168,7 +168,8 @@ bench-signoff-eco: eco-sources
 	signoff run signoff/wola_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/wola_top_eco.bench
 
-bench-signoff: bench-signoff-top bench-signoff-carrier bench-signoff-eco bench-signoff-lp-carrier bench-signoff-lp-top
+bench-signoff: bench-signoff-top bench-signoff-carrier bench-signoff-eco bench-signoff-lp-carrier bench-signoff-lp-top \
+               bench-signoff-fx-carrier bench-signoff-fx-top
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -464,13 +465,24 @@ SIGNOFF_FLAGS ?= --release
 signoff-carrier: $(CARRIER)/final.gds $(CARRIER)/synth/synth.v
 	signoff run signoff/wola_carrier.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Release 1.3: releases 1.0, 1.1 and 1.2 are built as the frozen starts, the
-# spare groups are added to release 1.2's partition and top, the new
-# partition is signed off, its views for the top are written from that run,
-# and the top is signed off on them. The own checks then run on that top.
-# Every level and own check runs even where one before it fails, so that one
-# run shows every miss.
+# Release 1.4: releases 1.0 to 1.3 are built as the frozen starts, and the
+# corrections are laid out on release 1.3's routed top. The partition, which
+# keeps release 1.3's layout, is signed off against the corrected copy, its
+# views for the top are written from that run, and the top is signed off on
+# them. The own checks then run on that top. Every level and own check runs
+# even where one before it fails, so that one run shows every miss.
 signoff: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
+         route-sp-carrier route-sp-top lp-compare-list fx-sources route-fx-top
+	status=0; \
+	signoff run signoff/wola_carrier_fx.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-views $(FX_VIEW_SETTINGS) || status=1; \
+	signoff run signoff/wola_top_fx.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j1 own-checks-fx || status=1; \
+	exit $$status
+
+# Release 1.3 as released: spare groups on release 1.2's partition and top,
+# the partition's views for the top, the top, and the own checks on that top
+signoff-release-1.3: $(CARRIER)/final.gds route-top route-eco route-lp-carrier lp-carrier-views route-lp-top \
          route-sp-carrier route-sp-top lp-compare-list
 	status=0; \
 	signoff run signoff/wola_carrier_sp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -532,34 +544,38 @@ include scripts/spares/spares.mk
 include scripts/spares/checks.mk
 include tests/spares/compare.mk
 
+# Release 1.4: the corrections of the register bridge and the partition's
+# discard check, as an ECO on release 1.3's routed top
+include scripts/fix/fix.mk
+
 # The flow timer's worst slack by stage, timed as sign-off times
 include scripts/timing/timing.mk
 
 # Views of both levels from the final layouts and the sign-off runs, then the
-# power, BIST and scan reports beside them. Release 1.3 hands off the
-# partition and the top with spares, with the own checks that ran on them and
-# each level's list of spares.
+# power, BIST and scan reports beside them. Release 1.4 hands off release
+# 1.3's partition, judged by its release 1.4 sign-off run, and the corrected
+# top, with the own checks that ran on them and each level's list of spares.
 HANDOFF_CARRIER_BUILD        := $(BUILD)/wola_carrier_sp
-HANDOFF_CARRIER_SIGNOFF      := $(BUILD)/signoff/wola_carrier_sp
+HANDOFF_CARRIER_SIGNOFF      := $(BUILD)/signoff/wola_carrier_fx
 HANDOFF_JUDGED_CARRIER_GDS   := $(BUILD)/wola_carrier_sp/final.gds
 HANDOFF_JUDGED_CARRIER_VIEWS := $(BUILD)/wola_carrier_sp/final_views
-HANDOFF_TOP_BUILD            := $(BUILD)/wola_top_sp
-HANDOFF_TOP_SIGNOFF          := $(BUILD)/signoff/wola_top_sp
-HANDOFF_JUDGED_TOP_GDS       := $(BUILD)/wola_top_sp/final.gds
-HANDOFF_POWER_DIR            := $(BUILD)/power_sp
-HANDOFF_BIST_DIR             := $(BUILD)/checks_sp/bist_netlist
-HANDOFF_SCAN_LOG             := $(BUILD)/checks_sp/scan/run0.log
-HANDOFF_IDLE_WINDOW_LOG      := $(BUILD)/sim_lp/verilated_test_idle.log
+HANDOFF_TOP_BUILD            := $(BUILD)/wola_top_fx
+HANDOFF_TOP_SIGNOFF          := $(BUILD)/signoff/wola_top_fx
+HANDOFF_JUDGED_TOP_GDS       := $(BUILD)/wola_top_fx/final.gds
+HANDOFF_POWER_DIR            := $(BUILD)/power_fx
+HANDOFF_BIST_DIR             := $(BUILD)/checks_fx/bist_netlist
+HANDOFF_SCAN_LOG             := $(BUILD)/checks_fx/scan/run0.log
+HANDOFF_IDLE_WINDOW_LOG      := $(BUILD)/sim_fx/verilated_test_idle.log
 HANDOFF_CARRIER_SPARES       := $(BUILD)/wola_carrier_sp/spares.tsv
-HANDOFF_TOP_SPARES           := $(BUILD)/wola_top_sp/spares.tsv
+HANDOFF_TOP_SPARES           := $(BUILD)/wola_top_fx/spares.tsv
 SIGNOFF_VIEW_DIR             := $(BUILD)/wola_carrier_lp/signoff_views
-HANDOFF_CARRIER_LIBERTY      := $(BUILD)/wola_carrier_sp/signoff_views
-HANDOFF_JUDGED_CARRIER_LIBERTY := $(BUILD)/wola_carrier_sp/signoff_views
+HANDOFF_CARRIER_LIBERTY      := $(BUILD)/wola_carrier_fx/signoff_views
+HANDOFF_JUDGED_CARRIER_LIBERTY := $(BUILD)/wola_carrier_fx/signoff_views
 include scripts/handoff/handoff.mk
 
 # The top's abstract is written from its routed layout, which sign-off does
 # not need.
-handoff-top: $(SP_TOP_VIEWS)
+handoff-top: $(FX_TOP_VIEWS)
 
 handoff: handoff-carrier handoff-top handoff-reports
 
