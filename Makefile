@@ -325,7 +325,7 @@ check-floorplan-top: $(TOP)/placed.def $(CARRIER_VIEW_DIR)/wola_carrier.lef
 # -----------------------------------------------------------------------------
 # The ECO bench's own RTL runs carry the CLIP monitor, which neither the
 # sign-off bench nor its mutant runs can build.
-test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan
+test: model-check bench-signoff sim-verilator-eco place-carrier equiv early check-floorplan check-fx-tests-fail
 
 # -----------------------------------------------------------------------------
 # Routing, sign-off and hand-off

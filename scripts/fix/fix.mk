@@ -248,3 +248,26 @@ $(FX_TOP_VIEWS): $(FX_TOP)/final.def flow/wola_top/abstract.tcl
 	  > $(FX_TOP_VIEW_DIR)/abstract.log 2>&1 || { tail -n 40 $(FX_TOP_VIEW_DIR)/abstract.log; exit 1; }
 	test -s $(FX_RESULTS)/wola_top.lef || { echo "abstract wrote no wola_top.lef"; exit 1; }
 	cp $(FX_RESULTS)/wola_top.lef $(FX_TOP_VIEW_DIR)/
+
+# -----------------------------------------------------------------------------
+# The tests of the corrections on release 1.3's RTL
+# -----------------------------------------------------------------------------
+# The reg_reset run must hang on the register port and the mbist run must stop
+# on the discard check, each with its own line.
+.PHONY: check-fx-tests-fail
+
+# $(call frozen_must_fail,TEST,PATTERN)
+define frozen_must_fail
+	$(SIM_EXE) sim -f $(FX_SIM)/frozen_top.f --top wola_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS) \
+	  +test=$(1) +cases=$(FX)/tests/cases +period_ns=$(CORE_PERIOD) > $(FX_SIM)/frozen_fail_$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -Eq '$(2)' $(FX_SIM)/frozen_fail_$(1).log; then \
+	  tail -n 20 $(FX_SIM)/frozen_fail_$(1).log; \
+	  echo "the $(1) run did not fail on release 1.3 as it must (exit $$status)"; exit 1; fi; \
+	grep -Em1 '$(2)' $(FX_SIM)/frozen_fail_$(1).log
+endef
+
+check-fx-tests-fail: $(FX_SIM)/frozen_top.f
+	$(call frozen_must_fail,reg_reset,^BENCH FAIL register access to [0-9a-f]+ raised at cycle [0-9]+ not acknowledged within 1 us)
+	$(call frozen_must_fail,mbist,wola_carrier_input\.sv:[0-9]+: \[ProcAssertFail\] concurrent assertion failed)
+	@echo "PASS check-fx-tests-fail: both tests fail on release 1.3's RTL"
