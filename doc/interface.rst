@@ -613,8 +613,12 @@ The register bridge holds the only crossing between ``reg_clk`` and ``clk``.
 The port registers for ``reg_req``, ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and the output registers for ``reg_ack`` and ``reg_rdata`` are on
 ``reg_clk``. The registered ``reg_req`` crosses into ``clk`` through a two-flop
-synchronizer (``wola_sync``). Address and data are stable while it is 1, so the
-core takes them as qualified data without synchronizers of their own. The
+synchronizer (``wola_sync``). The port registers of ``reg_write``, ``reg_addr``
+and ``reg_wdata`` have no reset and are loaded only at an edge that samples
+``reg_req`` = 1 while the registered request is 0, so they hold from a new
+request until the next, through a register-port reset too. Address and data are
+therefore stable while the synchronized request is 1, and the core takes them
+as qualified data without synchronizers of their own. The
 core's acknowledge level returns through a second two-flop synchronizer, and
 ``reg_rdata`` is loaded on ``reg_clk`` when the synchronized acknowledge rises.
 The core also synchronizes the reset state of the ``reg_clk`` side and ignores

@@ -669,7 +669,9 @@ the reset synchronizer runs on the gated clock. From release 1.2 on, part of it
 runs on the group gates of section 8.5, which take the same retimed enable. If
 the retiming flop samples ``clk_en`` = 1 at edge t, the gated clock delivers
 edges from t + 1 on. The top treats the partition clock as running from t + 2
-on, to keep one cycle of margin.
+on, to keep one cycle of margin. A top register that the partition samples,
+such as ``cfg_valid``, is sampled at the edge after the one that loads it, so
+the top loads it only at an edge before which ``clk_en`` of that carrier is 1.
 
 The retiming flop is clocked at the root, about one insertion delay ahead of the
 port registers (about 1.5 ns at the slow corner and 0.7 ns at the fast corner,
@@ -1604,7 +1606,13 @@ Run                  Content                                                    
                      before the reset and in one across it, CLIP is read before
                      and after it with COUNT kept and still counting, a write of
                      the bits that do not clear is ignored, and a write of all
-                     ones clears it
+                     ones clears it. Release 1.4: after core resets, with every
+                     carrier muted and TIMING at reset, seven timings whose
+                     strobes lie 689 cycles apart, so that one STATUS read in
+                     each, aimed at the end of the first boundary window, meets
+                     every core edge of a ``reg_clk`` period, then 20 STATUS
+                     reads while a begun muted symbol reaches the stopped
+                     partition one sample every 8 cycles
 ``ramp_load``        reloads of the other numerology's ramp half during traffic, read  ramp port
                      back, then a switch to it at the next subframe                    against window
                                                                                        reads
@@ -1614,7 +1622,11 @@ Run                  Content                                                    
                      CLIP (release 1.1): carrier 2 (GAIN 0xFFFF) saturates before
                      BIST, CLIP is read before BIST, read with mask 0 (not
                      checked) during the first BIST, and read as 0 after
-                     ``rst_n``
+                     ``rst_n``. Release 1.4: after a core reset, BIST entered
+                     while four carriers transmit at their deadlines, in bursts
+                     and early, the IFFT stopping at ``mbist_en``, register
+                     accesses during BIST, ``mbist_done`` without
+                     ``mbist_fail``, then ``rst_n``
 ===================  ================================================================  ==============
 
 14.3 Partition testbench
@@ -1739,12 +1751,19 @@ input buffer  no port B read address equals the port A write address of
               the same cycle
 BIST collar   no SRAM access in the cycle before or after a change of
               ``A_BIST_EN`` or ``B_BIST_EN``
-top           ``cfg_valid`` only while the partition clock runs
+top           every ``cfg_valid`` pulse meets an edge of the partition
+              clock
+input buffer  at most two first entries stored at once
+discard       an underflow during a discard only at a symbol's first read
+              slot, from reset until the collars first block the SRAMs
 testbench     exactly 256 credit pulses, one per cycle, after
               ``ifft_ready`` rises
 testbench     the IFFT never holds more than 256 credits
 testbench     ``ifft_ready`` low and no credit pulse while ``rst_n`` is
               asserted, ``reg_ack`` low while ``reg_rst_n`` is
+testbench     every register access acknowledged within 1 us of the
+              ``reg_clk`` edge that samples ``reg_req`` = 1, unless it
+              meets a core reset
 testbench     ``dac_valid`` and ``dac_data`` 0 until strobe + 48, then
               ``dac_valid`` 1 until the next core reset
 testbench     ``mbist_done`` only after 5,120 cycles of ``mbist_en``, never

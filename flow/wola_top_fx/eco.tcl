@@ -151,7 +151,11 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# A database read back from the spare stage holds no global connection
+# rules, so new cells and fill would keep their supply pins open.
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 

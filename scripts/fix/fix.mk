@@ -168,7 +168,18 @@ $(FX_TOP)/routed.png: $(FX_TOP)/final.def $(LP_CARRIER_VIEW_DIR)/wola_carrier.le
 	$(LAYOUT_VIEWER) -exit flow/wola_top/picture.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	test -s $@
 
-picture-fx: $(FX_TOP)/routed.png
+# The same top with only the cells that release 1.4 added, and the port
+# registers that it renamed, drawn
+$(FX_TOP)/change.png: $(FX_TOP)/final.def $(SP_TOP)/final.def scripts/fix/new_cells.py scripts/fix/picture.tcl
+	python3 scripts/fix/new_cells.py --start $(SP_TOP)/final.def --layout $< --out $(FX_TOP)/new_cells.txt
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	CARRIER_LEF=$(LP_CARRIER_VIEW_DIR)/wola_carrier.lef LAYOUT_DEF=$< KEEP_CELLS=$(FX_TOP)/new_cells.txt \
+	IMAGE=$@ IMAGE_RESOLUTION=2.0 \
+	$(LAYOUT_VIEWER) -exit scripts/fix/picture.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	test -s $@
+
+picture-fx: $(FX_TOP)/routed.png $(FX_TOP)/change.png
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.4
