@@ -2,16 +2,18 @@
 Umbrette-WOLA release notes
 ===========================
 
-Umbrette-WOLA has five releases. Release 1.0 is the first, and rtl/ and tb/
+Umbrette-WOLA has six releases. Release 1.0 is the first, and rtl/ and tb/
 stay as it was released. Release 1.1 adds the combiner's clip status register
 as an ECO on release 1.0's routed top, and release 1.2 lowers the power of
 the carrier partitions with a new layout of the partition inside its frozen
 outline and pins. Release 1.2.1 changes how the two levels' timing is handed
 to each other and leaves both layouts as they are. Release 1.3 adds spare
 cells to both levels of release 1.2 for later changes on the metal layers
-alone. The RTL and test changes of releases 1.1 and 1.2 are patches (eco/,
-lp/) that ``make`` applies to copies under build/eco and build/lp, and
-release 1.3 changes neither.
+alone. Release 1.4 corrects the register bridge and one assertion of the
+partition, as an ECO on release 1.3's routed top. The RTL and test changes of
+releases 1.1, 1.2 and 1.4 are patches (eco/, lp/, fix/) that ``make``
+applies to copies under build/eco, build/lp and build/fx, and release 1.3
+changes neither.
 
 
 1 Releases
@@ -32,7 +34,57 @@ Release  Commit   Release run  Record                      Sign-off target
                                                            partition and frozen top)
 =======  =======  ===========  ==========================  ====================================
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+Release 1.4 corrects three faults of release 1.3. Two lie in the register
+bridge of the top and one in an assertion of the partition.
+
+* A configuration access to a carrier whose clock was about to stop could be
+  lost, and the register port then never acknowledged again. The bridge sent
+  ``cfg_valid`` when the partition's current edge existed, but the partition
+  samples the registered pulse at the next edge. The bridge now sends it only
+  when that carrier's ``clk_en`` is 1 as well (specification, section 8.1).
+* The port registers of ``reg_write``, ``reg_addr`` and ``reg_wdata`` were
+  cleared by a register-port reset while the core could still take them
+  behind its synchronized request, so a write could land partly cleared at
+  another address. They now have no reset and are loaded only at an edge
+  that samples a new request, and hold until the next (interface, section
+  4.2).
+* The partition's discard check failed a legal simulation after a memory BIST
+  entered during traffic. It now ends at the first edge at which the collars
+  block the SRAMs, since the function is not specified from then until the
+  next core reset. Synthesis leaves the check out, so the partition's netlist
+  and layout stay release 1.3's.
+
+The change is laid out on release 1.3's routed top by a stage of its own
+(flow/wola_top_fx). The change list is derived from the corrected synthesis
+by scripts/eco/derive_change.py and proved equal to it by SAT. New cells take
+free sites, and repair touches only new cells and nets. The 45 port
+registers keep their cells, places and clock leaves under the names that
+synthesis gives a flop without reset, and eight cells that the change leaves
+without a load are taken out. The spare groups of release 1.3 stay as they
+are, since the change needs new cells near the bridge beyond what its
+nearest groups hold.
+
+The following stays as in release 1.3:
+
+* the partition's netlist and layout, its abstract and its Liberty views
+* the place, orientation and size of every cell of release 1.3's top but
+  the eight that were taken out, both clock trees, the pins, pin order and
+  outline
+* every spare group of both levels
+* the power goals of 22.5 mW for the partition and 110.0 mW for the top
+
+``make signoff`` builds releases 1.0 to 1.3 as the frozen starts, lays out
+the change (``make route-fx-top``), signs off the partition
+(signoff/wola_carrier_fx.toml), writes its views for the top from that run,
+signs off the top on them (signoff/wola_top_fx.toml) and runs the own checks
+on that top (``make own-checks-fx``). Release 1.3 as released is signed off
+by ``make signoff-release-1.3``. Every script of the earlier releases still
+builds a frozen start of release 1.4.
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 adds groups of spare cells to release 1.2's routed partition and
@@ -77,7 +129,7 @@ marker with ``make check-antenna-strict`` on the top's merged GDS, and every
 planted fault of the netlist comparisons (``make compare-fail`` and ``make
 compare-sp-carrier-fail``) was caught (runs/r23_rebuild_1_3.rst).
 
-1.2 Release 1.2.1
+1.3 Release 1.2.1
 -----------------
 
 Release 1.2.1 keeps every cell and wire of release 1.2. The partition's and
@@ -112,7 +164,7 @@ views for the top's sign-off. The new budgets also apply to release 1.0's
 partition, and ``make signoff-release-1.1`` passed again in the same clone
 with the figures of r12 (r20).
 
-1.3 Release 1.2
+1.4 Release 1.2
 ---------------
 
 Release 1.2 lowers the power of the four carrier partitions with the same
@@ -158,7 +210,7 @@ failed the top at the frozen check alone. That configuration took release
 the check refuses to compare a layout with itself. From r19 on the start is
 release 1.0's routed top.
 
-1.4 Release 1.1
+1.5 Release 1.1
 ---------------
 
 Release 1.1 adds the combiner's clip status register CLIP at top address
@@ -186,7 +238,7 @@ Release 1.1 stays signed off. ``make signoff-release-1.1`` signs off its
 partition, frozen top and ECO top at the release bars, then runs the own
 checks on the ECO top.
 
-1.5 Release 1.0
+1.6 Release 1.0
 ---------------
 
 Release 1.0 is the first release of the design, built from the RTL and

@@ -15,6 +15,22 @@ wola_carrier,setup_slack_ns,0.67809
 wola_carrier,synth_cells,18054
 wola_carrier,timed_endpoints,17603
 wola_carrier,wire_length_um,826512
+wola_carrier_fx,bench_cycles,29878
+wola_carrier_fx,bench_workload_end_ns,238008
+wola_carrier_fx,bench_workload_start_ns,23457.8
+wola_carrier_fx,cell_area_um2,291523
+wola_carrier_fx,core_area_um2,892032
+wola_carrier_fx,die_area_um2,905262
+wola_carrier_fx,excepted_endpoints,3566
+wola_carrier_fx,exceptions,6
+wola_carrier_fx,hold_slack_ns,0.087039
+wola_carrier_fx,max_delays_ns,8
+wola_carrier_fx,period_ns,8.138
+wola_carrier_fx,power_mw,21.4698
+wola_carrier_fx,setup_slack_ns,0.296121
+wola_carrier_fx,synth_cells,16532
+wola_carrier_fx,timed_endpoints,17624
+wola_carrier_fx,wire_length_um,812617
 wola_carrier_lp,bench_cycles,29878
 wola_carrier_lp,bench_workload_end_ns,238008
 wola_carrier_lp,bench_workload_start_ns,23457.8
@@ -87,6 +103,26 @@ wola_top_eco,setup_slack_ns,0.187045
 wola_top_eco,synth_cells,18941
 wola_top_eco,timed_endpoints,25787
 wola_top_eco,wire_length_um,2.57622e+06
+wola_top_fx,bench_cycles,92319
+wola_top_fx,bench_idle_end_ns,386234
+wola_top_fx,bench_idle_start_ns,176037
+wola_top_fx,bench_latency_cycles,43
+wola_top_fx,bench_output_samples_per_cycle,1
+wola_top_fx,bench_workload_end_ns,751540
+wola_top_fx,bench_workload_start_ns,524596
+wola_top_fx,cell_area_um2,405936
+wola_top_fx,core_area_um2,5.15894e+06
+wola_top_fx,die_area_um2,5.21078e+06
+wola_top_fx,excepted_endpoints,5708
+wola_top_fx,exceptions,21
+wola_top_fx,hold_slack_ns,0.120669
+wola_top_fx,max_delays_ns,8.138
+wola_top_fx,period_ns,8.138
+wola_top_fx,power_mw,105.857
+wola_top_fx,setup_slack_ns,0.181987
+wola_top_fx,synth_cells,18961
+wola_top_fx,timed_endpoints,25652
+wola_top_fx,wire_length_um,2.60907e+06
 wola_top_lp,bench_cycles,92319
 wola_top_lp,bench_idle_end_ns,386234
 wola_top_lp,bench_idle_start_ns,176037

@@ -45,25 +45,35 @@ reason = "release 1.4 corrects the register bridge on release 1.3's routed top: 
 figure = "power_mw"
 max    = 110.0
 
+# The check counts each renamed port register as one cell removed and one
+# added. The change list copies 125 cells, and the layout stage adds taps,
+# ties, repair and hold buffers: 176 new cells on the development layout,
+# which with the 45 renamed registers make 221 added. 240 bounds a change
+# that copied more logic than it needs.
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 240
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
+# 45 renamed port registers and the 8 cells left without a load
 [[goal]]
 figure = "cells_removed"
-max    = 8
+min    = 53
+max    = 53
 
 [[goal]]
 figure = "cells_resized"
 max    = 0
 
+# 151 frozen nets gain or lose pins and are routed again, and the router
+# moves frozen neighbours out of the new wires' way: 445 nets on the
+# development layout. 600 bounds a route that spread further.
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 600
 
 # -----------------------------------------------------------------------------
 # Modes
