@@ -64,6 +64,10 @@ r22    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0  
 r23    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0      465,408
 r23    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
 r23    wola_top      extra DRC, PASS       -        -      -       -         0      -
+r24    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0      465,408
+r24    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
+r24    wola_carrier  1.4 record, PASS      +0.296   0      +0.087  0         0      465,408
+r24    wola_top      1.4 record, goals     +0.182   0      +0.121  0         0      405,936
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -145,3 +149,6 @@ The records are:
 * r23_rebuild_1_3.rst: release 1.3 rebuilt again, byte-equal to r21, with
   the strict antenna deck, the extra DRC rules and the hand-off on it, and
   the netlist comparisons' planted faults
+* r24_fix_1_4.rst: release 1.3 rebuilt as the start, the corrections of
+  release 1.4 and their tests, the change list and layout stage on release
+  1.3's routed top, and the record runs of both levels
