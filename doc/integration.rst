@@ -32,6 +32,12 @@ alone. No cell of release 1.2 moves, and the pins, outlines and function stay
 as they were. Where the spares are and how a change uses them is given in
 section 12.
 
+Release 1.4 corrects the register bridge of the top on release 1.3's routed
+top. The change adds 176 cells in free sites and takes out 8, so the top's
+base layers differ from release 1.3's, and every mask of the top is made
+again. The partition, its pins, the top's pins and outline and every spare
+group stay as in release 1.3.
+
 
 1 Outline and pins
 ==================
@@ -296,8 +302,10 @@ release 1.1 and must be regenerated from the release 1.1 netlist.
 folder for each level, from the routed layouts and the sign-off runs. The
 top's folder of release 1.1 comes from the ECO top (build/wola_top_eco and its
 run build/signoff/wola_top_eco). From release 1.3 on both folders come from
-the levels with spares (build/wola_carrier_sp and build/wola_top_sp with
-their sign-off runs), and each also holds its spare list (section 12.1). It
+the levels with spares, and each also holds its spare list (section 12.1).
+Release 1.4 hands off release 1.3's partition (build/wola_carrier_sp) with its
+release 1.4 sign-off run (build/signoff/wola_carrier_fx), and the corrected
+top (build/wola_top_fx and build/signoff/wola_top_fx). It
 rebuilds neither, and it stops when an input or a view is missing. The views
 are listed in the following table.
 
@@ -381,8 +389,9 @@ Variable                     Default
 ``HANDOFF_IDLE_WINDOW_LOG``  build/sim_eco/verilated_test_idle.log
 ``HANDOFF_CARRIER_SPARES``   none, and build/wola_carrier_sp/spares.tsv
                              from release 1.3 on
-``HANDOFF_TOP_SPARES``       none, and build/wola_top_sp/spares.tsv from
-                             release 1.3 on
+``HANDOFF_TOP_SPARES``       none, build/wola_top_sp/spares.tsv in release
+                             1.3 and build/wola_top_fx/spares.tsv from
+                             release 1.4 on
 ``HANDOFF_SDC_DIR``          constraints
 ``HANDOFF_LIBERTY_MODES``    func shift mbist
 ``HANDOFF_LIBERTY_CORNERS``  slow typ fast
@@ -795,7 +804,7 @@ instance's origin and orientation (specification, section 9.3).
 ------------------------
 
 A change that uses the spares alters only the metal and via layers, from
-Metal1 up, and keeps every cell and every layer below Metal1 as release 1.3
+Metal1 up, and keeps every cell and every layer below Metal1 as release 1.4
 made them. It is made as follows.
 
 * A spare input is freed by cutting its tie wire. It is then taken to a
@@ -815,7 +824,7 @@ made them. It is made as follows.
 
 A change inside the partition lands in all four instances of the top
 (``u_carrier0`` to ``u_carrier3``), since the top places one partition GDS
-four times. The next change is judged against release 1.3's layout of each
+four times. The next change is judged against release 1.4's layout of each
 level by sign-off's frozen check with the item ``base_layers`` kept, which
 holds the same cells in the same places, fill included, and with ``layers``
 naming the metal and via layers that the change may alter.
@@ -837,8 +846,9 @@ The kit's extra DRC rules     Left out of the top's sign-off, as a release does
 at the top                    above 10,000 cells, and run on the final top by
                               ``make drc-top-extra`` (release 1.1, r12) and
                               ``make drc-top-extra-sp`` (release 1.3, r23),
-                              with no violation. The partition's sign-off
-                              includes them.
+                              with no violation. They were not run on release
+                              1.4's top. The partition's sign-off includes
+                              them.
 LVS of the top                The partitions are black boxes in the top's LVS,
                               and each partition is compared in its own run.
 Antenna ratios across the     The sign-off command does not see the partitions'
