@@ -222,9 +222,10 @@ FX_CHECK_SETTINGS := TOP_SIGNOFF=$(BUILD)/signoff/wola_top_fx PARTITION_SIGNOFF=
                      IDLE_WINDOW_LOG=$(FX_SIM)/verilated_test_idle.log \
                      ACTIVITY_BENCH=$(FX)/tb/wola_tb.sv ACTIVITY_CASES=$(FX)/tests/cases \
                      SPARES_TOP_DEF=$(FX_TOP)/final.def SPARES_TOP_NETLIST=$(FX_TOP)/final.v \
-                     SPARES_TOP_LIST=$(FX_TOP)/spares.tsv
+                     SPARES_TOP_LIST=$(FX_TOP)/spares.tsv SPARES_TOP_START=$(SP_TOP)/final.def \
+                     SPARES_TOP_SCOPE=spares
 FX_OWN_CHECKS := $(filter-out sim-verilator-lp,$(LP_OWN_CHECKS:sim-verilator-lp=sim-verilator-fx)) \
-                 check-spares check-spares-fail
+                 check-spares check-spares-fail check-spares-fx-fail
 
 own-checks-fx: $(FX_DESIGNS)
 	status=0; \
@@ -282,3 +283,22 @@ check-fx-tests-fail: $(FX_SIM)/frozen_top.f
 	$(call frozen_must_fail,reg_reset,^BENCH FAIL register access to [0-9a-f]+ raised at cycle [0-9]+ not acknowledged within 1 us)
 	$(call frozen_must_fail,mbist,wola_carrier_input\.sv:[0-9]+: \[ProcAssertFail\] concurrent assertion failed)
 	@echo "PASS check-fx-tests-fail: both tests fail on release 1.3's RTL"
+
+# The top's spare check against release 1.3 keeps the start's spares alone,
+# since the change adds and removes cells. A copy of the top's DEF with one
+# spare moved by a site must fail it.
+SPARES_FX_BAD_DIR  := $(BUILD)/spares_bad_fx
+SPARES_FX_BAD_CELL := spare_g01_nand2_1_0
+.PHONY: check-spares-fx-fail
+
+check-spares-fx-fail:
+	mkdir -p $(SPARES_FX_BAD_DIR)
+	python3 $(SPARES_SCRIPTS)/bad_inputs.py move $(FX_TOP)/final.def $(SPARES_FX_BAD_DIR)/final.def \
+	  $(SPARES_FX_BAD_CELL) 480 0
+	$(MAKE) --no-print-directory check-spares-top SPARES_TOP_DEF=$(SPARES_FX_BAD_DIR)/final.def \
+	  SPARES_TOP_NETLIST=$(FX_TOP)/final.v SPARES_TOP_LIST=$(SPARES_FX_BAD_DIR)/spares.tsv \
+	  SPARES_TOP_START=$(SP_TOP)/final.def SPARES_TOP_SCOPE=spares > $(SPARES_FX_BAD_DIR)/check.log 2>&1; \
+	status=$$?; grep '^FAIL' $(SPARES_FX_BAD_DIR)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL start: spare $(SPARES_FX_BAD_CELL) was a' $(SPARES_FX_BAD_DIR)/check.log; then \
+	  echo "the spare check did not fail on the copy with $(SPARES_FX_BAD_CELL) moved"; exit 1; fi
+	@echo "PASS check-spares-fx-fail: the check fails with $(SPARES_FX_BAD_CELL) moved"

@@ -650,7 +650,7 @@ def check_clocks(args, layout, start, liberty, spares, report):
         before = start.nets.get(net)
         if before is None:
             report.fail(item, f"{net} is not a net of the start layout")
-        elif sorted(before) != sorted(pin for pin in pins if pin[0] not in spares):
+        elif sorted(pin for pin in before if pin[0] not in spares) != sorted(pin for pin in pins if pin[0] not in spares):
             report.fail(item, f"{net} gains or loses pins other than spare flops against the start layout")
         print(f"     leaf {net:40s} {len(sinks):3d} sinks, spare flops {' '.join(flops)}")
     report.result(item, f"{len(clock_of)} spare flops on {len(leaves)} leaf nets")
@@ -778,12 +778,32 @@ def check_distance(args, layout, lef, plan, spares, complete, report):
                         f"{nearest[3]} at {nearest[1]:.1f} um of {nearest[2]:g} um")
 
 
-def check_start(layout, start, lef, plan, spares, report):
+def check_start(layout, start, lef, plan, spares, report, scope="all"):
     """Every start component kept, decaps counted, fill removed only where planned."""
     item = "start"
     decaps = [sum(1 for master, _ in level.components.values() if DECAP.match(master)) for level in (start, layout)]
     if decaps[0] != decaps[1]:
         report.fail(item, f"{decaps[1]} decap cells, {decaps[0]} in the start layout")
+
+    # A later change on a layout with spares keeps every spare of its start.
+    if scope == "spares":
+        kept = 0
+        for name, (master, place) in start.components.items():
+            if not name.startswith("spare_"):
+                continue
+            now = layout.components.get(name)
+            if now is None:
+                report.fail(item, f"spare {name} ({master}) of the start layout is missing")
+            elif now != (master, place):
+                report.fail(item, f"spare {name} was a {master} {place_text(layout, place)}, now a {now[0]} "
+                                  f"{place_text(layout, now[1])}")
+            else:
+                kept += 1
+        if kept == 0:
+            report.fail(item, "the start layout holds no spare cell")
+        report.result(item, f"{kept} spare cells of the start layout kept in place, "
+                            f"{decaps[1]} decap cells against {decaps[0]}")
+        return
     removed = set()
     for group in plan["groups"]:
         box = tuple(float(value) for value in group["box_um"])
@@ -852,6 +872,8 @@ def main():
     parser.add_argument("--tie-fanout", type=int, default=8)
     parser.add_argument("--leaf-fanout", type=int, default=8)
     parser.add_argument("--behind-gate", action="store_true", help="each leaf must lie behind a clock gate")
+    parser.add_argument("--start-scope", choices=["all", "spares"], default="all",
+                        help="keep every start component (the spare stage) or the start's spares alone (a later change)")
     parser.add_argument("--list", required=True, type=Path, help="spare list to write")
     parser.add_argument("--max-listed", type=int, default=20, help="misses listed for each long item")
     args = parser.parse_args()
@@ -887,7 +909,7 @@ def main():
         check_outputs(layout, liberty, spares, report)
         check_keepouts(args, layout, lef, plan, spares, report)
         check_distance(args, layout, lef, plan, spares, complete, report)
-        check_start(layout, start, lef, plan, spares, report)
+        check_start(layout, start, lef, plan, spares, report, args.start_scope)
         write_list(args.list, args, layout, spares, tied, clock_of)
     except Exception as error:
         traceback.print_exc(file=sys.stdout)

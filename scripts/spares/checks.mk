@@ -56,6 +56,7 @@ SPARES_TOP_NETLIST   ?= $(SPARES_TOP)/final.v
 SPARES_TOP_PLAN      ?= $(SPARES_TOP)/spare_plan.json
 SPARES_TOP_LIST      ?= $(SPARES_TOP)/spares.tsv
 SPARES_TOP_START     ?= build/wola_top_lp/final.def
+SPARES_TOP_SCOPE     ?= all
 SPARES_PARTITION_LEF ?= build/wola_carrier_lp/final_views/wola_carrier.lef
 SPARES_TOP_GROUPS    ?= 42
 SPARES_TOP_BOUND     ?= 200
@@ -63,7 +64,8 @@ SPARES_TOP_BOUND     ?= 200
 spares_top = python3 $(SPARES_SCRIPTS)/check_spares.py --level wola_top \
 	--layout $(SPARES_TOP_DEF) --netlist $(SPARES_TOP_NETLIST) --plan $(SPARES_TOP_PLAN) \
 	--start $(SPARES_TOP_START) --lef $(SPARES_CELL_LEF) $(SPARES_PARTITION_LEF) --liberty $(SPARES_LIBERTY) \
-	--groups $(SPARES_TOP_GROUPS) --bound $(SPARES_TOP_BOUND) --halo 0 --list $(SPARES_TOP_LIST)
+	--groups $(SPARES_TOP_GROUPS) --bound $(SPARES_TOP_BOUND) --halo 0 --start-scope $(SPARES_TOP_SCOPE) \
+	--list $(SPARES_TOP_LIST)
 
 check-spares-top:
 	$(spares_top)
