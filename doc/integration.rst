@@ -580,6 +580,14 @@ handoff-liberty-fail`` shows the read-back failing on the partition's
 made 0.1 ns shorter (+99.96 ps at ``in_valid``), and on its ``shift`` view
 read as ``func`` (-2,477.92 ps at ``rst_n``).
 
+On release 1.4's top (r25) the slow views of every mode give up 12.70 ps at
+the hold of a falling ``reg_wdata[31]``, and more than 10 ps at 24 of the
+``reg_addr`` and ``reg_wdata`` inputs, whose path runs through the port
+registers' load mux. The top's step fails there, and its manifest is not
+written. Its typical and fast views stay within the limits (-7.71 and
+-4.37 ps at the same inputs). These views claim less slack than the netlist,
+on the safe side.
+
 10.5 The partition's views of the top's sign-off
 ------------------------------------------------
 

@@ -21,12 +21,14 @@ changes neither.
 
 The releases are given in the following table, newest first. Each release
 run builds every level from a clean checkout or clone on an empty build
-folder. The commit and record of release 1.3 are those of its release run.
+folder. The commit and record of releases 1.3 and 1.4 are those of their
+release runs.
 
 =======  =======  ===========  ==========================  ====================================
 Release  Commit   Release run  Record                      Sign-off target
 =======  =======  ===========  ==========================  ====================================
-1.3      04dab46  r21          runs/r21_release_1_3.rst    ``make signoff``
+1.4      4548116  r25          runs/r25_release_1_4.rst    ``make signoff``
+1.3      04dab46  r21          runs/r21_release_1_3.rst    ``make signoff-release-1.3``
 1.2.1    b63d458  r20          runs/r20_release_1_2_1.rst  ``make signoff-release-1.2``
 1.2      3a8cd1e  r19          runs/r19_release_1_2.rst    ``make signoff`` at its commit
 1.1      6e2f99b  r12          runs/r12_release.rst        ``make signoff-release-1.1``
@@ -83,6 +85,13 @@ signs off the top on them (signoff/wola_top_fx.toml) and runs the own checks
 on that top (``make own-checks-fx``). Release 1.3 as released is signed off
 by ``make signoff-release-1.3``. Every script of the earlier releases still
 builds a frozen start of release 1.4.
+
+Release 1.4 is signed off by release run r25 (runs/r25_release_1_4.rst) at
+commit 4548116. Both levels passed sign-off at the release bars, and every
+own check passed on the top, the spare check as corrected in that commit.
+The tests of the change fail on release 1.3's RTL and pass on the corrected
+copy (``make check-fx-tests-fail``, ``make sim-fx``). The top's hand-off
+stops at the read-back of its slow-corner Liberty views (section 3).
 
 1.2 Release 1.3
 ---------------
@@ -267,10 +276,12 @@ frozen start, so ``make signoff-release-1.1`` signs off both again.
 ============================
 
 The README's results table gives each target of the specification against
-release run r21. Every figure in the notes to its rows is from r21 unless
-another run is named. The goals of release 1.3 stand in
-signoff/wola_carrier_sp.toml and signoff/wola_top_sp.toml, each with its
-reason.
+release run r25. Every figure in the notes to its rows is from r25 unless
+another run is named. The goals of release 1.4 stand in
+signoff/wola_carrier_fx.toml and signoff/wola_top_fx.toml, each with its
+reason. Release 1.4 keeps release 1.3's partition and changes the top in the
+register bridge alone, so the power, drop and current density figures below
+equal release 1.3's (r21).
 
 2.1 Current density
 -------------------
@@ -332,11 +343,27 @@ partition polygon that meets the rule (runs/r23_rebuild_1_3.rst).
 
 The partition's mutants are counted by its own testbench, which is its main
 bench and checks its pins against the reference model, with the side-by-side
-bench against release 1.0's RTL as an extra bench. r21 counts 30 of 30 and
-20 of 20, r20 29 and 19 on the same RTL and benches.
+bench against release 1.0's RTL as an extra bench. r25 counts 29 of 30 and
+19 of 20, as r20 and the rebuild of release 1.3 in r24 did on the same RTL
+and benches, and r21 counted 30 and 20. The two survivors are
+``!access_pending`` stuck at 1 in ``wola_carrier_regs`` and the tail buffer
+address's ``slot == 2'd3`` stuck at 1 in ``wola_window``. No test was added
+for them in release 1.4.
 
 2.5 Frozen check of both levels
 -------------------------------
+
+Release 1.4's top is compared with release 1.3's routed top and keeps
+placement, clock tree, pins, pin order and outline. The check counts each of
+the 45 renamed port registers as one cell removed and one added, beside the
+176 new cells and the 8 taken out, so it reads 221 added and 53 removed, with
+those 53 and the renamed registers' clock pins excepted by name. It counts
+445 nets rerouted: the 151 frozen nets whose pins changed and the frozen
+neighbours that the router moved out of the new wires' way. The partition is
+release 1.3's layout, and its check keeps release 1.3's start and counts.
+
+The rest of this section gives release 1.3's counts.
+
 
 Each level's frozen check compares it with release 1.2's routed layout of
 that level and keeps placement, clock tree, logic, pins, pin order and
@@ -404,9 +431,30 @@ reason for each.
   wires give each level's worst clock slew, 122.7 ps in the partition and
   148.4 ps in the top at the typical corner, against sign-off's 150 ps (r21).
   A later change that moves a spare flop's clock must check its slew again.
+* Release 1.4's top keeps the budgets with +0.009 ns of setup
+  (``in_data[22]`` of ``u_carrier1``) and +0.008 ns of hold (``sym_start``)
+  to spare (r25). The setup margin fell from release 1.3's 14 ps because the
+  change's routes moved neighbouring frozen wires.
 * The kit's extra DRC rules ran on release 1.3's top after its release run,
   in r23, not in the release run itself, which leaves them out above 10,000
-  cells. The partition's sign-off ran them.
+  cells. They were not run on release 1.4's top, whose layout is release
+  1.3's but for the change's 176 cells in the north band and its rerouted
+  nets. The partition's sign-off ran them.
+* The hand-off of release 1.4's top stops at its Liberty read-back. The
+  slow-corner views of all three modes claim up to 12.70 ps less hold slack
+  than the netlist at 24 ``reg_addr`` and ``reg_wdata`` inputs, whose path now
+  runs through the port registers' load mux, against a limit of 10 ps
+  (typical 7.71 ps, fast 4.37 ps). The views err on the safe side, the cause
+  was not found, and the top's manifest is not written (r25).
+* The release 1.4 tests aim their accesses at the edges where the faults
+  showed, and neither polls with 0 to 3 idle ``reg_clk`` cycles as a random
+  host would. The begun muted symbol's part of ``reg_reset`` fails release
+  1.3 only in a scratch run of it alone, since the boundary-window part
+  hangs release 1.3 first. BIST during traffic is entered at one offset.
+* The crossing check judges the structure of the register bridge's
+  qualified crossing. That the port registers stay stable while the
+  synchronized request is 1 rests on their load rule (interface, section
+  4.2), not on a check.
 * The own current density check reads the drop analysis' current as given.
   That analysis joins each cell's supply pin shapes into one node, so current
   along a row of abutting flops shows on the rail only in the gaps between

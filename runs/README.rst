@@ -68,6 +68,8 @@ r24    wola_carrier  1.3 rebuild, PASS     +0.296   0      +0.087  0         0  
 r24    wola_top      1.3 rebuild, PASS     +0.166   0      +0.103  0         0      404,542
 r24    wola_carrier  1.4 record, PASS      +0.296   0      +0.087  0         0      465,408
 r24    wola_top      1.4 record, goals     +0.182   0      +0.121  0         0      405,936
+r25    wola_carrier  1.4 release, PASS     +0.296   0      +0.087  0         0      465,408
+r25    wola_top      1.4 release, PASS     +0.182   0      +0.121  0         0      405,936
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -152,3 +154,6 @@ The records are:
 * r24_fix_1_4.rst: release 1.3 rebuilt as the start, the corrections of
   release 1.4 and their tests, the change list and layout stage on release
   1.3's routed top, and the record runs of both levels
+* r25_release_1_4.rst: release 1.4's release run from a clean clone, the
+  spare check corrected and run again in it, and the hand-off, which stops at
+  the top's slow-corner Liberty read-back
