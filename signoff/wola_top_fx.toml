@@ -47,9 +47,9 @@ max    = 110.0
 
 # The check counts each renamed port register as one cell removed and one
 # added. The change list copies 125 cells, and the layout stage adds taps,
-# ties and repair buffers: 152 new cells on the development layout, which
-# with the 45 renamed registers make 197 added. 240 bounds a change that
-# copied more logic than it needs.
+# ties, repair and hold buffers: 176 new cells on the development layout,
+# which with the 45 renamed registers make 221 added. 240 bounds a change
+# that copied more logic than it needs.
 [[goal]]
 figure = "cells_added"
 max    = 240
@@ -69,7 +69,7 @@ figure = "cells_resized"
 max    = 0
 
 # 151 frozen nets gain or lose pins and are routed again, and the router
-# moves frozen neighbours out of the new wires' way: 412 nets on the
+# moves frozen neighbours out of the new wires' way: 445 nets on the
 # development layout. 600 bounds a route that spread further.
 [[goal]]
 figure = "nets_rerouted"

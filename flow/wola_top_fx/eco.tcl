@@ -57,63 +57,6 @@ foreach {name where} $placement_hints {
     $inst setLocation [expr {round([lindex $where 0] * 1000)}] [expr {round([lindex $where 1] * 1000)}]
     $inst setPlacementStatus PLACED
 }
-
-# The cells that feed a register's D pin alone, and the cells that feed only
-# those, sit beside the register, so that its input keeps a short wire. Placed
-# among their inputs, the port registers' load muxes sat up to 100 um away,
-# and their long input and output wires made the top's slow Liberty view
-# differ from the netlist by 12.7 ps at the register port inputs.
-proc sole_load {iterm} {
-    set loads {}
-    foreach other [[$iterm getNet] getITerms] {
-        if {$other ne $iterm && [$other isInputSignal]} {
-            lappend loads $other
-        }
-    }
-    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-}
-
-proc new_driver {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [string match "fix_*" [[$other getInst] getName]] && [sole_load $other] eq $iterm} {
-            return $other
-        }
-    }
-    return ""
-}
-
-set beside 0
-foreach inst [$block getInsts] {
-    set d_pin [$inst findITerm D]
-    if {$d_pin eq "NULL" || ![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set place [$inst getLocation]
-    set pending [list $d_pin]
-    while {[llength $pending] > 0} {
-        set pin [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set driver [new_driver $pin]
-        if {$driver eq ""} {
-            continue
-        }
-        set cell [$driver getInst]
-        $cell setLocation {*}$place
-        $cell setPlacementStatus PLACED
-        incr beside
-        foreach input [$cell getITerms] {
-            if {[$input isInputSignal]} {
-                lappend pending $input
-            }
-        }
-    }
-}
-puts "eco.tcl: $beside new cells beside the register that they feed"
-
 source $scripts/taps.tcl
 
 remove_fillers
@@ -160,13 +103,10 @@ foreach net [$block getNets] {
     }
 }
 
-# The new cells sit beside the registers that they feed, where placement
-# estimates read the short wires about as extraction does. A hold margin of
-# 0.25 ns inserted 45 hold buffers on the port registers' inputs, 0.1 ns none.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.5
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.25
 legalize_new_cells $frozen_cells
 
 foreach inst $lifted_cells {
