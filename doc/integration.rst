@@ -586,7 +586,8 @@ the hold of a falling ``reg_wdata[31]``, and more than 10 ps at 24 of the
 registers' load mux. The top's step fails there, and its manifest is not
 written. Its typical and fast views stay within the limits (-7.71 and
 -4.37 ps at the same inputs). These views claim less slack than the netlist,
-on the safe side.
+on the safe side. The muxes' long wires cause the difference, which the
+change list's placement of them among their inputs gives.
 
 10.5 The partition's views of the top's sign-off
 ------------------------------------------------

@@ -444,8 +444,12 @@ reason for each.
   slow-corner views of all three modes claim up to 12.70 ps less hold slack
   than the netlist at 24 ``reg_addr`` and ``reg_wdata`` inputs, whose path now
   runs through the port registers' load mux, against a limit of 10 ps
-  (typical 7.71 ps, fast 4.37 ps). The views err on the safe side, the cause
-  was not found, and the top's manifest is not written (r25).
+  (typical 7.71 ps, fast 4.37 ps). The views err on the safe side, and the
+  top's manifest is not written (r25). The cause is the muxes' long wires,
+  since the change list placed them among their inputs. A layout with the
+  muxes beside their registers read back within the limits, but its routing
+  cost ``cfg_wdata[2]`` its port budget by 3 ps, so it was not kept (r24,
+  r26).
 * The release 1.4 tests aim their accesses at the edges where the faults
   showed, and neither polls with 0 to 3 idle ``reg_clk`` cycles as a random
   host would. The begun muted symbol's part of ``reg_reset`` fails release

@@ -70,6 +70,9 @@ r24    wola_carrier  1.4 record, PASS      +0.296   0      +0.087  0         0  
 r24    wola_top      1.4 record, goals     +0.182   0      +0.121  0         0      405,936
 r25    wola_carrier  1.4 release, PASS     +0.296   0      +0.087  0         0      465,408
 r25    wola_top      1.4 release, PASS     +0.182   0      +0.121  0         0      405,936
+r24    wola_top      1.4 second layout     +0.181   0      +0.120  0         0      405,713
+r26    wola_carrier  1.4 second, PASS      +0.296   0      +0.087  0         0      465,408
+r26    wola_top      1.4 second, PASS      +0.181   0      +0.120  0         0      405,713
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -157,3 +160,6 @@ The records are:
 * r25_release_1_4.rst: release 1.4's release run from a clean clone, the
   spare check corrected and run again in it, and the hand-off, which stops at
   the top's slow-corner Liberty read-back
+* r26_release_1_4.rst: the release run of a second release 1.4 layout with
+  the port registers' muxes beside them, whose hand-off passed and whose
+  port budget check missed ``cfg_wdata[2]`` by 3 ps, so it was not kept

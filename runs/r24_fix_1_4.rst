@@ -4,8 +4,9 @@ r24 release 1.4: the corrections laid out on release 1.3's top
 r24 is the development of release 1.4 in one build folder: release 1.3
 rebuilt as the start, the corrected copy and its tests, the layout stage on
 release 1.3's routed top, and the ``--record`` runs of both levels. The
-release run of the change is r25 (runs/r25_release_1_4.rst). Every sign-off
-run used signoff 1.6d.
+release run of the change is r25 (runs/r25_release_1_4.rst), and r26 is the
+release run of a second layout that was not kept. Every sign-off run used
+signoff 1.6d.
 
 Start
 -----
@@ -151,6 +152,49 @@ mutants are release 1.3's four. The crossing check passed with the new
 reason for the qualified crossing. It checks the crossings' structure, and
 the stability of the port registers while the synchronized request is 1
 rests on the load rule and the argument of interface 4.2, not on a check.
+
+Cells beside their registers
+----------------------------
+
+After the release run r25, a second layout was tried. r25 found the top's
+slow-corner Liberty views 12.70 ps below the netlist's hold slack at
+``reg_wdata[31]``, beyond the hand-off's 10 ps, at 24 register port inputs. The change list had placed each port
+register's load mux among its inputs, and the path from ``hold9744`` through
+the mux to the register's D pin carried 28 fF and 26 fF of wire at 0.15 ns
+slews. The trial stage moved every new cell that feeds a register's D pin
+alone, and the new cells that feed only those, to the register before
+legalization (96 cells, commit 74da383). The hold margin of 0.25 ns, which
+release 1.1's CLIP paths needed, then put 45 hold buffers on the port
+registers' inputs, and 0.1 ns put none. The layout was made again (DEF sha256 62c443ad...).
+
+A trial sign-off of the new layout (constrained, clocks, slack, electrical,
+frozen, crossings, parasitics) passed, and the top's ``func`` view at the
+slow corner, written and read back from that run's layout and parasitics,
+read -7.92 to +1.33 ps, with ``scan_out[13]`` at the low end as in r12. The
+top was then recorded again:
+
+::
+
+   SIGNOFF PASS wola_top_fx: 31 passed; not applicable: rebuilt, faults, record
+
+=============================  ====================  ====================
+Figure                         First layout          Second layout
+=============================  ====================  ====================
+Top setup / hold               +0.182 / +0.121 ns    +0.181 / +0.120 ns
+Cells added / removed          221 / 53              197 / 53
+Nets rerouted                  445                   412
+Wire length                    2,609,070 um          2,601,980 um
+=============================  ====================  ====================
+
+The stage's repair reports a driver over the fanout limit
+(``scan_enable_tree_15504``) and reset nets exposed to switching neighbours
+(``reset_tree__16441__root6493``). Both are frozen nets that repair may not
+touch here, and release 1.1's ECO stage reports the same.
+
+The second layout's release run r26 (runs/r26_release_1_4.rst) then failed
+the own port budget check at ``cfg_wdata[2]`` by 3 ps. Release 1.4 kept the
+first layout, and commit 4220074 reverts the trial stage and its record rows,
+so runs/signoff.csv holds the first layout's figures.
 
 Not run in r24: the extra DRC rules on the top, which its sign-off leaves
 out above 10,000 cells.

@@ -114,8 +114,11 @@ through the port register's load mux (``sg13g2_a22oi_1`` and
 ``sg13g2_inv_1``). The view claims less slack than the netlist, so it errs on
 the safe side, and the difference grows with the corner's delay (4.4, 7.7 and
 12.7 ps). It is not the derates: a session with every ``set_timing_derate``
-taken out of the top's SDC read -13.29 ps on the same port. The cause was not
-found, and the check's limit was left as it is.
+taken out of the top's SDC read -13.29 ps on the same port. The check's limit
+was left as it is. A second layout with the muxes beside their registers read
+back within the limits, which shows their long wires to be the cause, but it
+missed a port budget and was not kept (runs/r24_fix_1_4.rst, last section,
+and runs/r26_release_1_4.rst).
 
 CI
 --
