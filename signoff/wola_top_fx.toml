@@ -46,10 +46,10 @@ figure = "power_mw"
 max    = 110.0
 
 # The check counts each renamed port register as one cell removed and one
-# added. The change list copies 125 cells, and the layout stage adds taps,
-# ties, repair and hold buffers: 176 new cells on the development layout,
-# which with the 45 renamed registers make 221 added. 240 bounds a change
-# that copied more logic than it needs.
+# added. The change list copies 125 cells, and the first layout stage adds
+# taps, ties, repair and hold buffers: 176 new cells, which with the 45
+# renamed registers make 221 added. The second stage moves new cells alone.
+# 240 bounds a change that copied more logic than it needs.
 [[goal]]
 figure = "cells_added"
 max    = 240
@@ -69,8 +69,8 @@ figure = "cells_resized"
 max    = 0
 
 # 151 frozen nets gain or lose pins and are routed again, and the router
-# moves frozen neighbours out of the new wires' way: 445 nets on the
-# development layout. 600 bounds a route that spread further.
+# moves frozen neighbours out of the new wires' way: 455 nets. 600 bounds a
+# route that spread further.
 [[goal]]
 figure = "nets_rerouted"
 max    = 600

@@ -121,24 +121,27 @@ $(FX_TOP)/change.tcl: $(FX_TOP)/synth/synth.v $(SP_TOP)/final.def scripts/eco/de
 fx-change: $(FX_TOP)/change.tcl
 
 # -----------------------------------------------------------------------------
-# Layout stage on release 1.3's routed top
+# Layout stages on release 1.3's routed top
 # -----------------------------------------------------------------------------
-# The stage runs in a work folder of its own from release 1.3's final
+# The stages run in a work folder of their own from release 1.3's final
 # database, constraints and parasitics, then the flow's final report and GDS
 # merge. The partitions stay release 1.3's, read through release 1.2's
-# abstract as in release 1.3.
-FX_FLOW_FILES = $(shell find flow/wola_top_fx -type f | sort)
-FX_LAYOUT_INPUTS = $(FX_TOP)/change.tcl $(FX_FLOW_FILES) scripts/fix/rename_sdc.py $(SP_TOP)/final.def $(SP_CARRIER)/final.gds \
-                   $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef tools/tools.mk tools/export_layout.tcl
+# abstract as in release 1.3. The first stage (eco.tcl) places, repairs and
+# routes the change list and keeps its database as fix_routed.odb; the second
+# (beside.tcl) moves the load muxes beside their registers and routes the
+# nets on their pins again.
+FX_FIX_INPUTS = $(FX_TOP)/change.tcl flow/wola_top_fx/eco.tcl flow/wola_top_fx/taps.tcl scripts/fix/rename_sdc.py \
+                $(SP_TOP)/final.def $(SP_CARRIER)/final.gds $(LP_CARRIER_VIEW_DIR)/wola_carrier.lef tools/tools.mk
+FX_BESIDE_INPUTS = $(FX_TOP)/fix.sha256 flow/wola_top_fx/beside.tcl $(SP_TOP)/final.def tools/tools.mk tools/export_layout.tcl
 
 fx_flow = $(call flow_make,flow/wola_top/config.mk,$(FX_TOP)/flow,wola_top,$(FX_TOP)/synth/synth.v) \
 	CARRIER_VIEWS=$(abspath $(LP_CARRIER_VIEW_DIR)) CARRIER_GDS=$(abspath $(SP_CARRIER)/final.gds) \
 	$(call flow_keep_netlist,$(FX_RESULTS))
 
-$(FX_TOP)/layout.sha256: $(FX_TOP)/change.tcl $(SP_TOP)/final.def FORCE
-	$(call stamp,$(FX_LAYOUT_INPUTS),$(LAYOUT_THREADS))
+$(FX_TOP)/fix.sha256: $(FX_TOP)/change.tcl $(SP_TOP)/final.def FORCE
+	$(call stamp,$(FX_FIX_INPUTS),$(LAYOUT_THREADS))
 
-$(FX_TOP)/final.def $(FX_TOP)/final.v $(FX_TOP)/final.gds &: $(FX_TOP)/layout.sha256
+$(FX_RESULTS)/fix_routed.odb: $(FX_TOP)/fix.sha256
 	rm -rf $(FX_TOP)/flow $(FX_TOP)/final.*
 	mkdir -p $(FX_RESULTS)
 	cp $(SP_TOP_RESULTS)/6_final.odb $(FX_RESULTS)/fix_start.odb
@@ -151,6 +154,23 @@ $(FX_TOP)/final.def $(FX_TOP)/final.v $(FX_TOP)/final.gds &: $(FX_TOP)/layout.sh
 	  || { tail -n 40 $(FX_TOP)/fix.log; exit 1; }
 	! grep -E '^(Error|\[ERROR)' $(FX_TOP)/fix.log
 	test -s $(FX_RESULTS)/6_1_fill.odb || { tail -n 40 $(FX_TOP)/fix.log; echo "the layout stage wrote no database"; exit 1; }
+	mv $(FX_RESULTS)/6_1_fill.odb $@
+
+# Release 1.3's cell names, which the second stage never moves
+$(FX_TOP)/frozen_cells.txt: $(SP_TOP)/final.def
+	awk '/^COMPONENTS /{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" {gsub(/\\/, "", $$2); print $$2}' $< > $@
+	test -s $@
+
+$(FX_TOP)/layout.sha256: $(FX_TOP)/fix.sha256 FORCE
+	$(call stamp,$(FX_BESIDE_INPUTS),$(LAYOUT_THREADS))
+
+$(FX_TOP)/final.def $(FX_TOP)/final.v $(FX_TOP)/final.gds &: $(FX_TOP)/layout.sha256 $(FX_RESULTS)/fix_routed.odb $(FX_TOP)/frozen_cells.txt
+	rm -f $(FX_TOP)/final.* $(FX_RESULTS)/6_1_fill.* $(FX_RESULTS)/6_final.* $(FX_RESULTS)/5_route.sdc
+	$(fx_flow) run RUN_SCRIPT=$(abspath flow/wola_top_fx/beside.tcl) RUN_LOG_NAME_STEM=beside \
+	  BESIDE_FROZEN_CELLS=$(abspath $(FX_TOP)/frozen_cells.txt) > $(FX_TOP)/beside.log 2>&1 \
+	  || { tail -n 40 $(FX_TOP)/beside.log; exit 1; }
+	! grep -E '^(Error|\[ERROR)' $(FX_TOP)/beside.log
+	test -s $(FX_RESULTS)/6_1_fill.odb || { tail -n 40 $(FX_TOP)/beside.log; echo "the second layout stage wrote no database"; exit 1; }
 	cp $(FX_RESULTS)/fix_renamed.sdc $(FX_RESULTS)/6_1_fill.sdc
 	cp $(FX_RESULTS)/fix_renamed.sdc $(FX_RESULTS)/5_route.sdc
 	$(fx_flow) do-6_final.sdc do-6_report do-gds > $(FX_TOP)/finish.log 2>&1 \
@@ -302,3 +322,17 @@ check-spares-fx-fail:
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL start: spare $(SPARES_FX_BAD_CELL) was a' $(SPARES_FX_BAD_DIR)/check.log; then \
 	  echo "the spare check did not fail on the copy with $(SPARES_FX_BAD_CELL) moved"; exit 1; fi
 	@echo "PASS check-spares-fx-fail: the check fails with $(SPARES_FX_BAD_CELL) moved"
+
+# The kit's extra DRC rules on release 1.4's top, which its configuration
+# leaves out as a release does above 10,000 cells. The partitions are black
+# boxes, whose own sign-off run included these rules. Hours on a few cores.
+DRC_EXTRA_FX := $(BUILD)/drc_extra_fx
+
+.PHONY: drc-top-extra-fx
+
+drc-top-extra-fx: route-fx-top
+	mkdir -p $(DRC_EXTRA_FX)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/wola_top_fx.toml > $(DRC_EXTRA_FX)/wola_top_fx.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_FX)/wola_top_fx.toml \
+	  || { echo "signoff/wola_top_fx.toml sets no extra_rules = false to turn"; exit 1; }
+	signoff run $(DRC_EXTRA_FX)/wola_top_fx.toml -j $(THREADS) --only drc --out $(DRC_EXTRA_FX)/run
