@@ -115,14 +115,14 @@ wola_top_fx,core_area_um2,5.15894e+06
 wola_top_fx,die_area_um2,5.21078e+06
 wola_top_fx,excepted_endpoints,5708
 wola_top_fx,exceptions,21
-wola_top_fx,hold_slack_ns,0.120669
+wola_top_fx,hold_slack_ns,0.120708
 wola_top_fx,max_delays_ns,8.138
 wola_top_fx,period_ns,8.138
 wola_top_fx,power_mw,105.857
 wola_top_fx,setup_slack_ns,0.181987
 wola_top_fx,synth_cells,18961
 wola_top_fx,timed_endpoints,25652
-wola_top_fx,wire_length_um,2.60907e+06
+wola_top_fx,wire_length_um,2.60282e+06
 wola_top_lp,bench_cycles,92319
 wola_top_lp,bench_idle_end_ns,386234
 wola_top_lp,bench_idle_start_ns,176037
