@@ -580,14 +580,13 @@ handoff-liberty-fail`` shows the read-back failing on the partition's
 made 0.1 ns shorter (+99.96 ps at ``in_valid``), and on its ``shift`` view
 read as ``func`` (-2,477.92 ps at ``rst_n``).
 
-On release 1.4's top (r25) the slow views of every mode give up 12.70 ps at
-the hold of a falling ``reg_wdata[31]``, and more than 10 ps at 24 of the
-``reg_addr`` and ``reg_wdata`` inputs, whose path runs through the port
-registers' load mux. The top's step fails there, and its manifest is not
-written. Its typical and fast views stay within the limits (-7.71 and
--4.37 ps at the same inputs). These views claim less slack than the netlist,
-on the safe side. The muxes' long wires cause the difference, which the
-change list's placement of them among their inputs gives.
+On release 1.4's top (r27), over all three modes, the views read back
+within a range of -7.93 to +2.10 ps at the slow corner, of -3.64 to
++2.08 ps at the typical one and of -1.93 to +1.05 ps at the fast one, with
+the same clock-to-output arcs at the low end. Its register port inputs,
+whose path runs through the port registers' load muxes beside the
+registers, lie at most 7.37 ps below the netlist at the slow corner
+(``reg_addr[1]``, hold of a fall).
 
 10.5 The partition's views of the top's sign-off
 ------------------------------------------------
@@ -855,8 +854,10 @@ The kit's extra DRC rules     Left out of the top's sign-off, as a release does
 at the top                    above 10,000 cells, and run on the final top by
                               ``make drc-top-extra`` (release 1.1, r12) and
                               ``make drc-top-extra-sp`` (release 1.3, r23),
-                              with no violation. They were not run on release
-                              1.4's top. The partition's sign-off includes
+                              with no violation. On release 1.4's top
+                              (``make drc-top-extra-fx``) they were started
+                              and had not ended when the release was
+                              committed. The partition's sign-off includes
                               them.
 LVS of the top                The partitions are black boxes in the top's LVS,
                               and each partition is compared in its own run.

@@ -27,7 +27,7 @@ release runs.
 =======  =======  ===========  ==========================  ====================================
 Release  Commit   Release run  Record                      Sign-off target
 =======  =======  ===========  ==========================  ====================================
-1.4      4548116  r25          runs/r25_release_1_4.rst    ``make signoff``
+1.4      43ff1a8  r27          runs/r27_release_1_4.rst    ``make signoff``
 1.3      04dab46  r21          runs/r21_release_1_3.rst    ``make signoff-release-1.3``
 1.2.1    b63d458  r20          runs/r20_release_1_2_1.rst  ``make signoff-release-1.2``
 1.2      3a8cd1e  r19          runs/r19_release_1_2.rst    ``make signoff`` at its commit
@@ -59,13 +59,19 @@ bridge of the top and one in an assertion of the partition.
   next core reset. Synthesis leaves the check out, so the partition's netlist
   and layout stay release 1.3's.
 
-The change is laid out on release 1.3's routed top by a stage of its own
+The change is laid out on release 1.3's routed top by two stages of its own
 (flow/wola_top_fx). The change list is derived from the corrected synthesis
-by scripts/eco/derive_change.py and proved equal to it by SAT. New cells take
-free sites, and repair touches only new cells and nets. The 45 port
-registers keep their cells, places and clock leaves under the names that
-synthesis gives a flop without reset, and eight cells that the change leaves
-without a load are taken out. The spare groups of release 1.3 stay as they
+by scripts/eco/derive_change.py and proved equal to it by SAT. The first
+stage (eco.tcl) places each new cell among its inputs on free sites,
+repairs only new cells and nets, and routes them. The second (beside.tcl)
+moves each port register's load mux, with the buffers that feed it alone,
+beside the register on free sites, and routes again only the nets on the
+moved cells' pins, so that the long wire from each port is driven by the
+frozen buffer that drove it in release 1.3 and every other wire stays as the
+first stage left it. Every new cell that drives a register's D pin lies
+within 14 um of it. The 45 port registers keep their cells, places and
+clock leaves under the names that synthesis gives a flop without reset, and
+eight cells that the change leaves without a load are taken out. The spare groups of release 1.3 stay as they
 are, since the change needs new cells near the bridge beyond what its
 nearest groups hold.
 
@@ -86,12 +92,12 @@ on that top (``make own-checks-fx``). Release 1.3 as released is signed off
 by ``make signoff-release-1.3``. Every script of the earlier releases still
 builds a frozen start of release 1.4.
 
-Release 1.4 is signed off by release run r25 (runs/r25_release_1_4.rst) at
-commit 4548116. Both levels passed sign-off at the release bars, and every
-own check passed on the top, the spare check as corrected in that commit.
-The tests of the change fail on release 1.3's RTL and pass on the corrected
-copy (``make check-fx-tests-fail``, ``make sim-fx``). The top's hand-off
-stops at the read-back of its slow-corner Liberty views (section 3).
+Release 1.4 is signed off by release run r27 (runs/r27_release_1_4.rst) at
+commit 43ff1a8. Both levels passed sign-off at the release bars, every own
+check passed on the top, and ``make handoff`` passed, every view of both
+levels reading back within the integration notes' limits. The tests of the
+change fail on release 1.3's RTL and pass on the corrected copy (``make
+check-fx-tests-fail``, ``make sim-fx``).
 
 1.2 Release 1.3
 ---------------
@@ -276,7 +282,7 @@ frozen start, so ``make signoff-release-1.1`` signs off both again.
 ============================
 
 The README's results table gives each target of the specification against
-release run r25. Every figure in the notes to its rows is from r25 unless
+release run r27. Every figure in the notes to its rows is from r27 unless
 another run is named. The goals of release 1.4 stand in
 signoff/wola_carrier_fx.toml and signoff/wola_top_fx.toml, each with its
 reason. Release 1.4 keeps release 1.3's partition and changes the top in the
@@ -343,7 +349,7 @@ partition polygon that meets the rule (runs/r23_rebuild_1_3.rst).
 
 The partition's mutants are counted by its own testbench, which is its main
 bench and checks its pins against the reference model, with the side-by-side
-bench against release 1.0's RTL as an extra bench. r25 counts 29 of 30 and
+bench against release 1.0's RTL as an extra bench. r27 counts 29 of 30 and
 19 of 20, as r20 and the rebuild of release 1.3 in r24 did on the same RTL
 and benches, and r21 counted 30 and 20. The two survivors are
 ``!access_pending`` stuck at 1 in ``wola_carrier_regs`` and the tail buffer
@@ -358,7 +364,7 @@ placement, clock tree, pins, pin order and outline. The check counts each of
 the 45 renamed port registers as one cell removed and one added, beside the
 176 new cells and the 8 taken out, so it reads 221 added and 53 removed, with
 those 53 and the renamed registers' clock pins excepted by name. It counts
-445 nets rerouted: the 151 frozen nets whose pins changed and the frozen
+455 nets rerouted: the 151 frozen nets whose pins changed and the frozen
 neighbours that the router moved out of the new wires' way. The partition is
 release 1.3's layout, and its check keeps release 1.3's start and counts.
 
@@ -432,24 +438,19 @@ reason for each.
   148.4 ps in the top at the typical corner, against sign-off's 150 ps (r21).
   A later change that moves a spare flop's clock must check its slew again.
 * Release 1.4's top keeps the budgets with +0.009 ns of setup
-  (``in_data[22]`` of ``u_carrier1``) and +0.008 ns of hold (``sym_start``)
-  to spare (r25). The setup margin fell from release 1.3's 14 ps because the
-  change's routes moved neighbouring frozen wires.
+  (``in_data[22]`` of ``u_carrier1``, and ``cfg_wdata[2]``) and +0.008 ns of
+  hold (``sym_start``) to spare (r27). The setup margin fell from release
+  1.3's 14 ps because the change's routes moved neighbouring frozen wires.
+  These paths run through weak frozen buffers at slews up to 1.1 ns, so a
+  few femtofarads of new wire beside them cost picoseconds: a later change
+  must keep its new wires off them or check the budgets again.
 * The kit's extra DRC rules ran on release 1.3's top after its release run,
   in r23, not in the release run itself, which leaves them out above 10,000
-  cells. They were not run on release 1.4's top, whose layout is release
-  1.3's but for the change's 176 cells in the north band and its rerouted
-  nets. The partition's sign-off ran them.
-* The hand-off of release 1.4's top stops at its Liberty read-back. The
-  slow-corner views of all three modes claim up to 12.70 ps less hold slack
-  than the netlist at 24 ``reg_addr`` and ``reg_wdata`` inputs, whose path now
-  runs through the port registers' load mux, against a limit of 10 ps
-  (typical 7.71 ps, fast 4.37 ps). The views err on the safe side, and the
-  top's manifest is not written (r25). The cause is the muxes' long wires,
-  since the change list placed them among their inputs. A layout with the
-  muxes beside their registers read back within the limits, but its routing
-  cost ``cfg_wdata[2]`` its port budget by 3 ps, so it was not kept (r24,
-  r26).
+  cells. On release 1.4's top, whose layout is release 1.3's but for the
+  change's 176 cells in the north band and its rerouted nets, they were
+  started after the release run (``make drc-top-extra-fx``) and did not end
+  before release 1.4 was committed. The partition's sign-off ran them. The
+  strict antenna deck found no marker on release 1.4's top (r27).
 * The release 1.4 tests aim their accesses at the edges where the faults
   showed, and neither polls with 0 to 3 idle ``reg_clk`` cycles as a random
   host would. The begun muted symbol's part of ``reg_reset`` fails release

@@ -73,6 +73,9 @@ r25    wola_top      1.4 release, PASS     +0.182   0      +0.121  0         0  
 r24    wola_top      1.4 second layout     +0.181   0      +0.120  0         0      405,713
 r26    wola_carrier  1.4 second, PASS      +0.296   0      +0.087  0         0      465,408
 r26    wola_top      1.4 second, PASS      +0.181   0      +0.120  0         0      405,713
+r27    wola_top      1.4 record, PASS      +0.182   0      +0.121  0         0      405,936
+r27    wola_carrier  1.4 release, PASS     +0.296   0      +0.087  0         0      465,408
+r27    wola_top      1.4 release, PASS     +0.182   0      +0.121  0         0      405,936
 =====  ============  ====================  =======  =====  ======  ========  =====  ============
 
 The release 1.2 top's OPEN and FAIL verdicts of r17 and r18 come from the
@@ -163,3 +166,7 @@ The records are:
 * r26_release_1_4.rst: the release run of a second release 1.4 layout with
   the port registers' muxes beside them, whose hand-off passed and whose
   port budget check missed ``cfg_wdata[2]`` by 3 ps, so it was not kept
+* r27_release_1_4.rst: release 1.4's top laid out again with a second
+  stage that puts the load muxes beside their registers, the cause of r26's
+  lost budget, its release run, and the hand-off on both release 1.4
+  layouts (failing on r25's, passing on r27's)
