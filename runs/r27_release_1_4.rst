@@ -166,6 +166,12 @@ r25: 12.70 ps at ``reg_wdata[31]``), the typical 3.64 ps and the fast
 1.73 ps. The low end of the slow range is ``scan_out[13]``'s clock-to-output
 arc, as in r12 (integration notes, section 10.4).
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 53bebb8 with an empty environment ran
+from 12:14:33 to 12:24:05 UTC and ended with exit 0.
+
 Antenna and extra DRC rules
 ---------------------------
 
